@@ -1,0 +1,44 @@
+"""Reading and writing the hex files of a test case."""
+import os
+
+from fhc_model import PRE_FRAME, ApbOp
+from fhc_packets import Beat
+
+META_FIELDS = ("beats", "apb", "words", "malformed", "eaxc", "early", "late", "hb1_taps", "last_cycle")
+
+
+def write_case(folder, beats, apb_ops, words, counters, hb1_taps, last_cycle):
+    os.makedirs(folder, exist_ok=True)
+    beat_lines = [f"{beat.cycle:08x}{int(beat.last):01x}{beat.keep:02x}{beat.data:016x}" for beat in beats]
+    apb_lines = []
+    for op in apb_ops:
+        cycle = 0xFFFFFFFF if op.cycle is PRE_FRAME else op.cycle
+        apb_lines.append(f"{cycle:08x}{op.op:01x}{op.address & 0xFFF:03x}{op.data & 0xFFFFFFFF:08x}")
+    word_lines = [f"{word:016x}" for word in words]
+    meta = [len(beat_lines), len(apb_lines), len(word_lines), counters["malformed"], counters["eaxc"],
+            counters["early"], counters["late"], hb1_taps, last_cycle]
+    files = {"meta.hex": [f"{value:08x}" for value in meta], "beats.hex": beat_lines,
+             "apb.hex": apb_lines, "expect.hex": word_lines}
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+
+
+def read_lines(folder, name):
+    with open(os.path.join(folder, name)) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def read_case(folder):
+    meta = dict(zip(META_FIELDS, (int(line, 16) for line in read_lines(folder, "meta.hex"))))
+    beats = []
+    for line in read_lines(folder, "beats.hex"):
+        beats.append(Beat(int(line[0:8], 16), int(line[11:27], 16),
+                          int(line[9:11], 16), bool(int(line[8], 16) & 1)))
+    apb_ops = []
+    for line in read_lines(folder, "apb.hex"):
+        cycle = int(line[0:8], 16)
+        apb_ops.append(ApbOp(PRE_FRAME if cycle == 0xFFFFFFFF else cycle, int(line[8], 16),
+                             int(line[9:12], 16), int(line[12:20], 16)))
+    words = [int(line, 16) for line in read_lines(folder, "expect.hex")]
+    return meta, beats, apb_ops, words

@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+"""Writes the test vectors of tests/cases/ from the reference model."""
+import argparse
+import itertools
+import os
+import sys
+
+import numpy as np
+
+import fhc_dsp as dsp
+from case_files import write_case
+from fhc_model import (ADDRESS_CONTROL, ADDRESS_TWIDDLE15, ADDRESS_TWIDDLE30, DEFAULT_HB1_TAPS, DEFAULT_L15,
+                       EGRESS_DELAY, OP_READ, OP_WRITE, PRE_FRAME, ApbOp, SliceModel, part_instant,
+                       symbol_word, transform_start, window_margin, word_cycle)
+from fhc_packets import PART_15, PART_30, PRBS, Prb, Section, build_packet, to_beats
+
+CASES = ("workload", "errors", "commit")
+SEEDS = {"workload": 101, "errors": 202, "commit": 303}
+EAXC_IDS = (0x1100, 0x1101, 0x2100, 0x2101)
+ADVANCE = 8294
+PACKET_GAP = 4
+WINDOW_MARGIN = 500
+COMMIT_MARGIN = 2000
+L15_CHECK = (0, DEFAULT_L15, 1000, 2000)
+SATURATION_FREE = ("transform", "rotation", "nco", "combiner")
+
+
+def air_time(part, symbol):
+    return part_instant(part, symbol) + EGRESS_DELAY
+
+
+def random_prbs(rng, count, exponents=(4, 5)):
+    prbs = []
+    for _ in range(count):
+        mantissas = [int(value) for value in rng.integers(-256, 256, 24)]
+        prbs.append(Prb(int(rng.choice(exponents)), mantissas, int(rng.integers(0, 16))))
+    return prbs
+
+
+def split_sections(rng, part, first, count, pieces):
+    """Sections covering PRBs first to first + count - 1 in about equal pieces, with random cuts."""
+    cuts = sorted(int(value) for value in rng.choice(np.arange(1, count), pieces - 1, replace=False))
+    bounds = [0] + cuts + [count]
+    sections = []
+    for index in range(pieces):
+        size = bounds[index + 1] - bounds[index]
+        sections.append(Section(first + bounds[index], random_prbs(rng, size), section_id=index + 1))
+    return sections
+
+
+class Schedule:
+    """Packets laid out on the ingress port in request order."""
+
+    def __init__(self):
+        self.beats = []
+        self.packets = []
+        self.next_free = 3
+
+    def add(self, message, cycle, part, filler=0, edit=None):
+        start = max(cycle, self.next_free)
+        beats = to_beats(message, start, filler)
+        if edit is not None:
+            edit(beats)
+        self.beats.extend(beats)
+        self.packets.append((part, start, beats[-1].cycle))
+        self.next_free = beats[-1].cycle + 1 + PACKET_GAP
+        return start
+
+
+# configuration
+
+def base_config(rng, scale30, scale15, nco_shift, enables=(1, 1, 1, 1)):
+    config = {}
+    for entry, identifier in enumerate(EAXC_IDS):
+        config[0x010 + 4 * entry] = identifier | (enables[entry] << 16)
+    config[0x020] = scale30
+    config[0x024] = scale15
+    config[0x030] = nco_shift[0] & 0x7FF
+    config[0x034] = nco_shift[1] & 0x7FF
+    for rotation in range(4):
+        for offset in (0x0, 0x4, 0x8):
+            config[0x080 + 16 * rotation + offset] = int(rng.integers(1, 1 << 16))
+    return config
+
+
+def pre_frame_ops(config):
+    ops = []
+    for part, base in ((1024, ADDRESS_TWIDDLE30), (512, ADDRESS_TWIDDLE15)):
+        for k, word in enumerate(dsp.twiddle_table(part)):
+            ops.append(ApbOp(PRE_FRAME, OP_WRITE, base + 4 * k, word))
+    for address in (0x000, ADDRESS_TWIDDLE30, ADDRESS_TWIDDLE30 + 4 * 128, ADDRESS_TWIDDLE15 + 4 * 255):
+        ops.append(ApbOp(PRE_FRAME, OP_READ, address, None))
+    for address, value in sorted(config.items()):
+        ops.append(ApbOp(PRE_FRAME, OP_WRITE, address, value))
+    ops.append(ApbOp(PRE_FRAME, OP_READ, 0x020, None))
+    ops.append(ApbOp(PRE_FRAME, OP_WRITE, ADDRESS_CONTROL, 1))
+    return ops
+
+
+def full_packets(rng, part, symbols, pieces):
+    for symbol in symbols:
+        for antenna in range(2):
+            sections = split_sections(rng, part, 0, PRBS[part], pieces)
+            entry = antenna + (0 if part == PART_30 else 2)
+            message = build_packet(EAXC_IDS[entry], part, symbol, sections, sequence=symbol, frame=0)
+            yield air_time(part, symbol) - ADVANCE, part, message
+
+
+def schedule_full_load(rng, schedule, symbols30, symbols15):
+    requests = list(full_packets(rng, PART_30, symbols30, 3))
+    requests += list(full_packets(rng, PART_15, symbols15, 2))
+    requests.sort(key=lambda request: request[0])
+    for cycle, part, message in requests:
+        schedule.add(message, cycle, part, filler=int(rng.integers(0, 1 << 63)))
+
+
+# cases
+
+def case_workload(rng):
+    config = base_config(rng, 0x155, 0x155, (604, -604))
+    ops = pre_frame_ops(config)
+    schedule = Schedule()
+    schedule_full_load(rng, schedule, (1, 2, 3), (1, 2))
+    for cycle, address in ((1500, ADDRESS_TWIDDLE30 + 4 * 37), (8000, ADDRESS_TWIDDLE15 + 4 * 200),
+                           (18000, ADDRESS_TWIDDLE30 + 4 * 255), (30000, ADDRESS_TWIDDLE15 + 4 * 1),
+                           (30100, 0x030)):
+        ops.append(ApbOp(cycle, OP_READ, address, None))
+    return schedule, ops, symbol_word(4)
+
+
+def case_commit(rng):
+    config = base_config(rng, 0x155, 0x155, (604, -604))
+    ops = pre_frame_ops(config)
+    schedule = Schedule()
+    schedule_full_load(rng, schedule, (1, 2, 3, 4), (1, 2))
+
+    commit_cycle = part_instant(PART_30, 2) + 4000
+    update = {0x020: 0x2AB, 0x024: 0x1D5, 0x030: 517 & 0x7FF, 0x034: -700 & 0x7FF}
+    for rotation in range(4):
+        for offset in (0x0, 0x4, 0x8):
+            update[0x080 + 16 * rotation + offset] = int(rng.integers(1, 1 << 16))
+    cycle = commit_cycle - 800
+    for address, value in sorted(update.items()):
+        ops.append(ApbOp(cycle, OP_WRITE, address, value))
+        cycle += 20
+    ops.append(ApbOp(commit_cycle, OP_WRITE, ADDRESS_CONTROL, 1))
+    ops.append(ApbOp(commit_cycle + 2000, OP_READ, ADDRESS_CONTROL, None))
+    ops.append(ApbOp(commit_cycle + 2100, OP_READ, 0x034, None))
+    return schedule, ops, symbol_word(5)
+
+
+def case_errors(rng):
+    config = base_config(rng, 0x3FF, 0x1FF, (310, -455), enables=(1, 1, 1, 0))
+    ops = pre_frame_ops(config)
+    schedule = Schedule()
+    a30, b30, a15, b15 = EAXC_IDS
+
+    def packet(eaxc, part, symbol, sections, cycle, **options):
+        edit = options.pop("edit", None)
+        message = build_packet(eaxc, part, symbol, sections, sequence=int(rng.integers(0, 1 << 16)), **options)
+        schedule.add(message, cycle, part, filler=int(rng.integers(0, 1 << 63)), edit=edit)
+
+    def prbs(count, exponents=(4, 5)):
+        return random_prbs(rng, count, exponents)
+
+    def keep_at(index, keep):
+        def edit(beats):
+            beats[index].keep = keep
+        return edit
+
+    def cut_after(index):
+        def edit(beats):
+            del beats[index + 1:]
+            beats[index].last = True
+        return edit
+
+    # 30 kHz symbol 1 and 15 kHz symbol 1 while both parts have symbols 1 and 2 open
+    t = 1500
+    packet(a30, PART_30, 1, [Section(0, prbs(10), 1), Section(10, prbs(10), 2), Section(15, prbs(10), 3)], t)
+    packet(b30, PART_30, 1, [Section(0, prbs(38), 1, num_field=0)], t)
+    packet(a30, PART_30, 1, [Section(24, prbs(4), 4)], t)
+    packet(a30, PART_30, 1, [Section(30, prbs(6), 5)], t, header_override={0: 0x11})
+    packet(b30, PART_30, 1, [Section(30, prbs(6), 5)], t, header_override={1: 0x02})
+    packet(a30, PART_30, 1, [Section(30, prbs(6), 5)], t, header_override={8: 0x10})
+    packet(a30, PART_30, 1, [Section(30, prbs(2), 6)], t, trailer=bytes(8))
+    packet(a30, PART_30, 1, [Section(34, prbs(4), 7)], t, edit=cut_after(10))
+    packet(b30, PART_30, 2, [Section(6, prbs(4), 8)], t, edit=keep_at(9, 0x7F))
+    packet(b30, PART_30, 2, [Section(12, prbs(1), 9)], t, edit=keep_at(5, 0x0B))
+    packet(b30, PART_30, 2, [Section(14, prbs(1), 10)], t, edit=keep_at(5, 0x00))
+    packet(a30, PART_30, 2, [Section(2, prbs(2), 11), Section(30, prbs(10), 12)], t)
+    packet(a30, PART_30, 2, [Section(5, prbs(2), 13), Section(7, prbs(1), 14, rb=1)], t)
+    packet(b30, PART_30, 2, [Section(20, prbs(1), 15, sym_inc=1)], t)
+    packet(b30, PART_30, 2, [Section(20, prbs(3), 16)], t)
+    packet(a15, PART_15, 1, [Section(0, prbs(25), 1)], t)
+    packet(a15, PART_15, 1, [Section(4, prbs(2), 2), Section(20, prbs(6), 3)], t)
+    packet(a15, PART_15, 1, [Section(10, prbs(3), 4)], t, header_override={8: 0x98})
+    packet(0x3333, PART_15, 1, [Section(0, prbs(3), 1)], t)
+    packet(b15, PART_15, 1, [Section(0, prbs(3), 1)], t)
+
+    # early and late sections while both parts have symbols 1 and 2 open
+    t = 4000
+    packet(a30, PART_30, 3, [Section(0, prbs(2), 1), Section(2, prbs(2), 2)], t)
+    packet(b30, PART_30, 142, [Section(0, prbs(1), 1)], t)
+    packet(b30, PART_30, 143, [Section(0, prbs(1), 1)], t)
+    packet(a30, PART_30, 0, [Section(0, prbs(1), 1)], t)
+    packet(a30, PART_30, 279, [Section(0, prbs(2), 1), Section(2, prbs(1), 2, rb=1)], t)
+    packet(a15, PART_15, 3, [Section(0, prbs(1), 1)], t)
+    packet(a15, PART_15, 72, [Section(0, prbs(1), 1)], t)
+    packet(a15, PART_15, 73, [Section(0, prbs(1), 1)], t)
+    packet(a15, PART_15, 0, [Section(0, prbs(1), 1)], t)
+
+    # 30 kHz symbol 1 is closed and symbol 2 is the only one open
+    t = 8200
+    packet(a30, PART_30, 1, [Section(0, prbs(2), 1)], t)
+    packet(b30, PART_30, 4, [Section(0, prbs(2), 1)], t)
+    packet(b30, PART_30, 2, [Section(22, prbs(5), 1)], t)
+    packet(a15, PART_15, 2, [Section(0, prbs(12), 1), Section(12, prbs(13), 2)], t)
+
+    # 30 kHz symbols 2 and 3 open
+    t = 11500
+    packet(a30, PART_30, 2, [Section(10, prbs(12), 1)], t)
+    packet(a30, PART_30, 3, [Section(0, prbs(19), 1), Section(19, prbs(19), 2)], t)
+    packet(b30, PART_30, 3, [Section(3, prbs(30), 1), Section(8, [Prb(8, [255, -256] + [3] * 22)], 2)], t)
+    packet(a15, PART_15, 1, [Section(5, prbs(20), 1)], t)
+    packet(a15, PART_15, 2, [Section(30, prbs(1), 1)], t)
+    packet(a15, PART_15, 2, [Section(19, prbs(6), 1)], t)
+    packet(a15, PART_15, 2, [Section(20, prbs(5), 2)], t)
+
+    ops.append(ApbOp(20000, OP_READ, ADDRESS_TWIDDLE30 + 4 * 99, None))
+    return schedule, ops, symbol_word(4)
+
+
+BUILDERS = {"workload": case_workload, "errors": case_errors, "commit": case_commit}
+
+
+def check_timing(name, schedule, ops):
+    """Keep the vectors free of the 15 kHz latency and of the crossing latencies."""
+    worst = None
+    for part, first, last in schedule.packets:
+        margin = window_margin(part, first, last + 300, L15_CHECK)
+        worst = margin if worst is None else min(worst, margin)
+        if margin < WINDOW_MARGIN:
+            raise RuntimeError(f"{name}: packet at {first} to {last} is {margin} cycles from a window edge")
+    for op in ops:
+        if op.cycle is PRE_FRAME or op.address != ADDRESS_CONTROL or op.op != OP_WRITE:
+            continue
+        for part, symbol, l15 in itertools.product((PART_30, PART_15), range(1, 8), L15_CHECK):
+            distance = abs(transform_start(part, symbol, l15) - op.cycle)
+            if distance < COMMIT_MARGIN:
+                raise RuntimeError(f"{name}: commit at {op.cycle} is {distance} cycles from a transform")
+    return worst
+
+
+def generate(name, hb1_taps, output_root):
+    rng = np.random.default_rng(SEEDS[name])
+    schedule, ops, word_count = BUILDERS[name](rng)
+    model = SliceModel(hb1_taps=hb1_taps)
+    margin = check_timing(name, schedule, ops)
+    result = model.run(schedule.beats, ops, word_count)
+    if name != "errors":
+        for key in SATURATION_FREE:
+            if result.stats.get(key, 0):
+                raise RuntimeError(f"{name}: {result.stats[key]} saturations in {key}")
+    last_runtime = max([op.cycle for op in ops if op.cycle is not PRE_FRAME] + [0])
+    last_cycle = max(word_cycle(word_count - 1) + 2 * 9, schedule.beats[-1].cycle + 1000, last_runtime + 3000)
+    write_case(os.path.join(output_root, name), schedule.beats, ops, result.words, result.counters,
+               hb1_taps, last_cycle)
+    return {"beats": len(schedule.beats), "apb": len(ops), "words": word_count, "last_cycle": last_cycle,
+            "counters": result.counters, "margin": margin, "stats": result.stats}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--hb1-taps", type=int, default=DEFAULT_HB1_TAPS)
+    parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    for name in args.cases:
+        summary = generate(name, args.hb1_taps, args.output)
+        print(name, summary)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
