@@ -214,6 +214,8 @@ def parse_packet(beats, times, lookup, classify):
         else:
             symbol = subframe * 14 + symbol_id
 
+        if expected == HEADER_BYTES:
+            raise Fault("malformed", HEADER_BYTES)
         while state["position"] < expected:
             header_position = state["position"]
             header = int.from_bytes(take(4), "big")

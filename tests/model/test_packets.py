@@ -116,6 +116,10 @@ def test_bad_section_after_good(section, written):
     assert [len(w.prbs) for w in result.writes] == [2]
 
 
+def test_packet_without_sections():
+    assert parse(build_packet(0x1100, PART_30, 5, [])).outcome == "malformed"
+
+
 def test_symbol_fields():
     message = bytearray(build_packet(0x1100, PART_30, 5, two_prbs()))
     message[11] = (message[11] & 0xC0) | 14
