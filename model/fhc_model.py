@@ -21,13 +21,17 @@ DEFAULT_HB1_TAPS = 31
 HB2_TAPS = 11
 
 POINTS = {PART_30: 1024, PART_15: 512}
-SUBCARRIERS = {PART_30: 456, PART_15: 300}
 CENTRE = {PART_30: 228, PART_15: 150}
 
 ID_VALUE = 0x46484331
 ADDRESS_CONTROL = 0x004
 ADDRESS_TWIDDLE30 = 0x400
 ADDRESS_TWIDDLE15 = 0x800
+
+
+def fast_edge(m):
+    """Fast edge of Q_m counted from E0, the edge that samples the frame strobe."""
+    return 4 + 4 * m
 
 
 def symbol_instant(k):

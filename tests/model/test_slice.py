@@ -1,6 +1,7 @@
 import numpy as np
 
-from fhc_model import (PART_15, PART_30, SliceModel, cyclic_prefix, part_word, symbol_word, word_cycle)
+from fhc_model import (PART_15, PART_30, SliceModel, cyclic_prefix, fast_edge, part_word, symbol_word,
+                       word_cycle)
 from fhc_packets import Prb, Section, build_packet, to_beats
 from gen_vectors import EAXC_IDS, pre_frame_ops
 
@@ -71,4 +72,5 @@ def test_tones_through_both_parts():
 def test_part_alignment_against_air_time():
     # the first 30 kHz sample of symbol 1 leaves at T_1 + 576
     assert word_cycle(symbol_word(1)) == 10008 + 576
+    assert fast_edge(word_cycle(0)) == 2308
     assert part_word(PART_15, 1) == symbol_word(2)
