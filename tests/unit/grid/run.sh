@@ -1,0 +1,26 @@
+#!/bin/sh
+# Builds and runs the grid unit tests with Verilator; any build or run failure fails the script.
+set -e
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+OUT=${OUT:-$ROOT/build/e3/unit_grid}
+mkdir -p "$OUT"
+TESTS=$ROOT/tests/unit/grid
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module timer_tb -Mdir "$OUT/timer" \
+  "$ROOT/rtl/fhc_pkg.sv" "$ROOT/rtl/symbol_timer.sv" "$TESTS/timer_tb.sv" > "$OUT/timer_build.log"
+timeout 120 "$OUT/timer/Vtimer_tb" | tee "$OUT/timer.log"
+grep -q "^PASS timer_tb" "$OUT/timer.log"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module timer_tb -Mdir "$OUT/timer_l447" \
+  -GL15=447 -GNCO_LEAD=11 \
+  "$ROOT/rtl/fhc_pkg.sv" "$ROOT/rtl/symbol_timer.sv" "$TESTS/timer_tb.sv" > "$OUT/timer_l447_build.log"
+timeout 120 "$OUT/timer_l447/Vtimer_tb" | tee "$OUT/timer_l447.log"
+grep -q "^PASS timer_tb" "$OUT/timer_l447.log"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module bank_tb -Mdir "$OUT/bank" \
+  "$ROOT/rtl/fhc_pkg.sv" "$ROOT/rtl/symbol_timer.sv" "$ROOT/rtl/grid_bank.sv" "$ROOT/rtl/drain.sv" \
+  "$ROOT/rtl/sram_256x256.sv" "$ROOT/rtl/sram_256x128.sv" "$ROOT/rtl/clock_gate.sv" \
+  "$ROOT/tb/models/sram_models.sv" "$ROOT/tb/models/asap7_cells.sv" \
+  "$TESTS/grid_test_pkg.sv" "$TESTS/fill_model.sv" "$TESTS/engine_model.sv" "$TESTS/bank_tb.sv" > "$OUT/bank_build.log"
+timeout 300 "$OUT/bank/Vbank_tb" | tee "$OUT/bank.log"
+grep -q "^PASS bank_tb" "$OUT/bank.log"
