@@ -97,18 +97,18 @@ def pre_frame_ops(config):
     return ops
 
 
-def full_packets(rng, part, symbols, pieces):
+def full_packets(rng, part, symbols, most_sections):
     for symbol in symbols:
         for antenna in range(2):
-            sections = split_sections(rng, part, 0, PRBS[part], pieces)
+            sections = split_sections(rng, part, 0, PRBS[part], int(rng.integers(2, most_sections + 1)))
             entry = antenna + (0 if part == PART_30 else 2)
             message = build_packet(EAXC_IDS[entry], part, symbol, sections, sequence=symbol, frame=0)
             yield air_time(part, symbol) - ADVANCE, part, message
 
 
 def schedule_full_load(rng, schedule, symbols30, symbols15):
-    requests = list(full_packets(rng, PART_30, symbols30, 3))
-    requests += list(full_packets(rng, PART_15, symbols15, 2))
+    requests = list(full_packets(rng, PART_30, symbols30, 4))
+    requests += list(full_packets(rng, PART_15, symbols15, 3))
     requests.sort(key=lambda request: request[0])
     for cycle, part, message in requests:
         schedule.add(message, cycle, part, filler=int(rng.integers(0, 1 << 63)))
@@ -122,8 +122,8 @@ def case_workload(rng):
     schedule = Schedule()
     schedule_full_load(rng, schedule, (1, 2, 3), (1, 2))
     for cycle, address in ((1500, ADDRESS_TWIDDLE30 + 4 * 37), (8000, ADDRESS_TWIDDLE15 + 4 * 200),
-                           (18000, ADDRESS_TWIDDLE30 + 4 * 255), (30000, ADDRESS_TWIDDLE15 + 4 * 1),
-                           (30100, 0x030)):
+                           (17200, ADDRESS_TWIDDLE15 + 4 * 64), (18000, ADDRESS_TWIDDLE30 + 4 * 255),
+                           (30000, ADDRESS_TWIDDLE15 + 4 * 1), (30100, 0x030)):
         ops.append(ApbOp(cycle, OP_READ, address, None))
     return schedule, ops, symbol_word(4)
 
