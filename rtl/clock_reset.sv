@@ -1,0 +1,175 @@
+// Clock divider, frame alignment and domain resets
+//
+// Two flip-flops on clk_fast divide it by two and four and drive the bypass multiplexers directly. The
+// first frame strobe sampled at least 8 fast cycles after rst_n rises (edge E0) holds both divided clocks
+// low for up to three fast cycles, so that quarter-rate rising edges fall at E0 + 4 + 4m, and releases the
+// half and quarter resets so that their registers first leave reset at E0 + 12. A frame counter started
+// at E0 then compares every later strobe with E0 + 11,059,200 j.
+module clock_reset (
+  input  logic clk_fast,
+  input  logic rst_n,
+  input  logic frame_strobe,
+  input  logic scan_mode,
+  output logic clk_half,
+  output logic clk_quarter,
+  output logic rst_fast,
+  output logic rst_half,
+  output logic rst_quarter,
+  output logic frame_err
+);
+
+  import fhc_pkg::*;
+
+  // 11,059,200 = 675 x 2^14, so the low part of the frame counter wraps by itself
+  localparam int FRAME_LOW_BITS = 14;
+  localparam int FRAME_HIGH_COUNT = FAST_PER_FRAME >> FRAME_LOW_BITS;
+
+  // fast reset
+  reset_sync u_reset_sync (
+    .clk      (clk_fast),
+    .rst_n_in (rst_n),
+    .rst      (rst_fast)
+  );
+
+  logic rst_fast_last;
+
+  always_ff @(posedge clk_fast) begin
+    rst_fast_last <= rst_fast;
+  end
+
+  // settling time after release
+  logic [2:0] settle_count;
+  logic       armed;
+
+  assign armed = &settle_count;
+
+  always_ff @(posedge clk_fast) begin
+    if (rst_fast)
+      settle_count <= '0;
+    else if (!armed)
+      settle_count <= settle_count + 3'd1;
+  end
+
+  // frame strobe sample
+  logic strobe_sampled;
+
+  always_ff @(posedge clk_fast) begin
+    strobe_sampled <= frame_strobe;
+  end
+
+  // divider state
+  logic half_phase;
+  logic quarter_phase;
+  logic quarter_edge_next;
+
+  assign quarter_edge_next = ~half_phase & ~quarter_phase;
+
+  // alignment
+  logic       accept;
+  logic       aligned;
+  logic [3:0] align_step;
+  logic       divided_release;
+
+  assign accept = strobe_sampled & armed & ~aligned;
+
+  always_ff @(posedge clk_fast) begin
+    if (rst_fast) begin
+      aligned <= 1'b0;
+      align_step <= '0;
+    end else begin
+      if (accept)
+        aligned <= 1'b1;
+      align_step <= {align_step[2:0], accept};
+    end
+  end
+
+  // The quarter reset register samples this flag, so it changes only between quarter edges. A fast
+  // register that changes at a quarter edge is sampled new by zero-delay simulation, because the divided
+  // clock rises a delta after the divider register, and old by the hardware.
+  always_ff @(posedge clk_fast) begin
+    if (!quarter_edge_next) begin
+      if (rst_fast)
+        divided_release <= 1'b0;
+      else if (align_step[3])
+        divided_release <= 1'b1;
+    end
+  end
+
+  // divider
+  logic divider_clear;
+  logic divider_hold;
+
+  // The divider has no reset and runs through rst_n. We load it once at the release of rst_fast: that is
+  // the first reset edge a four-state simulation can see when rst_n is low from the start, and the half
+  // and quarter registers are still held in reset there, so a shortened divided cycle does no harm.
+  assign divider_clear = rst_fast_last & ~rst_fast;
+
+  // The hold stretches the low phase of both clocks, and the state after it is the quarter rising edge.
+  assign divider_hold = (accept | align_step[0] | align_step[1]) & quarter_edge_next;
+
+  always_ff @(posedge clk_fast) begin
+    if (divider_clear | divider_hold) begin
+      half_phase <= 1'b0;
+      quarter_phase <= 1'b0;
+    end else begin
+      half_phase <= ~half_phase;
+      quarter_phase <= quarter_phase ^ ~half_phase;
+    end
+  end
+
+  // scan bypass
+  clock_mux u_half_mux (
+    .clk0    (half_phase),
+    .clk1    (clk_fast),
+    .select  (scan_mode),
+    .clk_out (clk_half)
+  );
+
+  clock_mux u_quarter_mux (
+    .clk0    (quarter_phase),
+    .clk1    (clk_fast),
+    .select  (scan_mode),
+    .clk_out (clk_quarter)
+  );
+
+  // divided domain resets
+  always_ff @(posedge clk_quarter) begin
+    rst_quarter <= ~divided_release;
+  end
+
+  // One half cycle behind the quarter reset, so that both domains first leave reset at Q_2.
+  always_ff @(posedge clk_half) begin
+    rst_half <= rst_quarter;
+  end
+
+  // frame counter
+  logic [FRAME_LOW_BITS-1:0] frame_low;
+  logic [9:0]                frame_high;
+  logic                      frame_start;
+
+  always_ff @(posedge clk_fast) begin
+    if (accept) begin
+      frame_low <= FRAME_LOW_BITS'(1);
+      frame_high <= '0;
+    end else begin
+      frame_low <= frame_low + FRAME_LOW_BITS'(1);
+      if (&frame_low) begin
+        if (frame_high == 10'(FRAME_HIGH_COUNT - 1))
+          frame_high <= '0;
+        else
+          frame_high <= frame_high + 10'd1;
+      end
+    end
+  end
+
+  assign frame_start = (frame_low == '0) & (frame_high == '0);
+
+  // strobe check
+  always_ff @(posedge clk_fast) begin
+    if (rst_fast)
+      frame_err <= 1'b0;
+    else if (aligned & (strobe_sampled != frame_start))
+      frame_err <= 1'b1;
+  end
+
+endmodule
