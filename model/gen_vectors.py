@@ -8,7 +8,7 @@ import sys
 import numpy as np
 
 import fhc_dsp as dsp
-from case_files import write_case
+from case_files import read_case, write_case
 from fhc_model import (ADDRESS_CONTROL, ADDRESS_TWIDDLE15, ADDRESS_TWIDDLE30, DEFAULT_HB1_TAPS, DEFAULT_L15,
                        EGRESS_DELAY, OP_READ, OP_WRITE, PRE_FRAME, ApbOp, SliceModel, part_instant,
                        symbol_word, transform_start, window_margin, word_cycle)
@@ -17,6 +17,7 @@ from fhc_packets import PART_15, PART_30, PRBS, Prb, Section, build_packet, to_b
 CASES = ("workload", "errors", "commit")
 SEEDS = {"workload": 101, "errors": 202, "commit": 303}
 EAXC_IDS = (0x1100, 0x1101, 0x2100, 0x2101)
+# 30 us before air time, in quarter cycles
 ADVANCE = 8294
 PACKET_GAP = 4
 WINDOW_MARGIN = 500
@@ -38,7 +39,7 @@ def random_prbs(rng, count, exponents=(4, 5)):
 
 
 def split_sections(rng, part, first, count, pieces):
-    """Sections covering PRBs first to first + count - 1 in about equal pieces, with random cuts."""
+    """Sections covering PRBs first to first + count - 1, cut at random places."""
     cuts = sorted(int(value) for value in rng.choice(np.arange(1, count), pieces - 1, replace=False))
     bounds = [0] + cuts + [count]
     sections = []
@@ -269,12 +270,41 @@ def generate(name, hb1_taps, output_root):
             "counters": result.counters, "margin": margin, "stats": result.stats}
 
 
+def decode(word):
+    fields = []
+    for antenna in range(2):
+        for lane in range(2):
+            fields.append(dsp.signed(word >> (30 * antenna + 15 * lane), 15))
+    return f"marks {word >> 60:x} AC0 ({fields[0]}, {fields[1]}) AC1 ({fields[2]}, {fields[3]})"
+
+
+def check(name, folder):
+    """Run the model on the inputs of a case folder and compare with its expected words."""
+    meta, beats, ops, words = read_case(os.path.join(folder, name))
+    result = SliceModel(hb1_taps=meta["hb1_taps"]).run(beats, ops, meta["words"])
+    failures = 0
+    for key in ("malformed", "eaxc", "early", "late"):
+        if result.counters[key] != meta[key]:
+            print(f"{name}: counter {key} is {meta[key]} in the file, {result.counters[key]} in the model")
+            failures += 1
+    for j, (expected, modelled) in enumerate(zip(words, result.words)):
+        if expected != modelled:
+            if failures < 10:
+                print(f"{name}: word {j} at cycle {word_cycle(j)}: file {decode(expected)}, model {decode(modelled)}")
+            failures += 1
+    print(f"{name}: {'FAIL' if failures else 'PASS'}, {failures} differences over {len(words)} words")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--hb1-taps", type=int, default=DEFAULT_HB1_TAPS)
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--check", action="store_true", help="compare existing case files with the model")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
+    if args.check:
+        return 1 if sum(check(name, args.output) for name in args.cases) else 0
     for name in args.cases:
         summary = generate(name, args.hb1_taps, args.output)
         print(name, summary)
