@@ -296,13 +296,31 @@ def check(name, folder):
     return failures
 
 
+def list_packets(name, folder):
+    """Print what the model makes of every packet of a case."""
+    meta, beats, ops, _ = read_case(os.path.join(folder, name))
+    result = SliceModel(hb1_taps=meta["hb1_taps"]).run(beats, ops, 0)
+    starts = [beats[0].cycle] + [beats[i + 1].cycle for i, beat in enumerate(beats[:-1]) if beat.last]
+    for start, packet in zip(starts, result.packets):
+        writes = ", ".join(f"{30 if w.part == PART_30 else 15} kHz symbol {w.symbol} AC{w.antenna} "
+                           f"PRB {w.start}+{len(w.prbs)}" for w in packet.writes)
+        fault = "" if packet.fault_position is None else f" at byte {packet.fault_position}"
+        print(f"{name}: cycle {start}: {packet.outcome}{fault}, early {packet.early}, late {packet.late}, "
+              f"writes [{writes}]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--hb1-taps", type=int, default=DEFAULT_HB1_TAPS)
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--check", action="store_true", help="compare existing case files with the model")
+    parser.add_argument("--list", action="store_true", help="print the outcome of every packet of a case")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
+    if args.list:
+        for name in args.cases:
+            list_packets(name, args.output)
+        return 0
     if args.check:
         return 1 if sum(check(name, args.output) for name in args.cases) else 0
     for name in args.cases:
