@@ -270,8 +270,9 @@ S-2, is cleared, and takes sections for S until the transform start of S. The dr
 symbol k is T\ :sub:`k` + 572 and its transform start is T\ :sub:`k` + 572 - 3000. The drain start of a 15
 kHz symbol m is T\ :sub:`2m` + 576 - L15 and its transform start 3000 quarter cycles earlier, where L15 is
 the 15 kHz pipeline latency given in the plan. A section is written if a buffer of its part is open for its
-symbol. Otherwise it is dropped and counted as early when its symbol lies 1 to half a frame after the
-newest open symbol (modulo the symbols of a frame), and as late otherwise. Relative to a symbol's first
+symbol. Otherwise it is dropped and counted as early when its symbol lies 1 to half a frame (140 or 70 symbols)
+after the newest open symbol, modulo the symbols of a frame, and as late otherwise. A section is judged
+when its header is accepted. Relative to a symbol's first
 sample at the egress port, the window is about 71 to 11 us for the 30 kHz part and about 142 to 12 us for
 the 15 kHz part, so one timing advance of 20 to 60 us before air time serves both.
 
@@ -285,8 +286,21 @@ Flow control and errors
 cycles) or while shared words are merged. An early or late section never stops the port. A packet with a
 header that breaks the table above, an unknown or disabled eAxC, a bad tkeep pattern, a section out of the
 part's range (startPrbu + numPrbu over 38 or 25, or rb or symInc set), or a length that disagrees with the
-payload size is dropped from the point where the fault is seen to its tlast, and counted once. Sections of
-the packet that were written before that point stay in the grid.
+payload size is dropped from the point where the fault is seen to its tlast, and counted once. The first
+fault in byte order decides the counter. PRBs whose 28 bytes all arrived before the fault stay in the grid,
+and a PRB cut by the fault is not written.
+
+The fault is seen at these points:
+
+- a header field: at its byte. A symbol field out of range (30 kHz slotId over 1, 15 kHz slotId not 0,
+  symbolId over 13, subframeId over 9) is a header fault.
+- a beat with a bad ``tkeep`` pattern: at the first byte of that beat, so nothing of the beat is used.
+- a section that runs past the payload size: at the end of the payload, so its PRBs that fit are written.
+- a packet longer than its payload size: at byte payload size + 4.
+- a packet that ends before its payload size, or holds no section: at its tlast.
+- numPrbu 0 with a startPrbu other than 0: at the section header.
+
+When two enabled ``EAXC`` entries hold the same identifier, the lower entry is used.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +360,8 @@ Phase rotation
 Each part and antenna-carrier rotates a whole symbol by one phasor (TS 38.211, clause 5.4). The phase is
 16 bits (65536 is a full turn). For the first symbol of each subframe (30 kHz k mod 28 = 0, 15 kHz m mod 14
 = 0) it is ``START``. Each later symbol adds ``INC_LONG`` if it is long and ``INC_NORMAL`` otherwise,
-modulo 65536.
+modulo 65536. Each symbol takes ``START`` and its increment from its own configuration, so after a commit
+the phase continues from the previous symbol's phase.
 
 The cosine and sine come from a CORDIC that is defined exactly as follows. With φ the phase, the quadrant
 is q = φ >> 14 and the angle z\ :sub:`0` = (φ mod 16384) x 4, in units of 2π / 2\ :sup:`18`. From
