@@ -39,4 +39,14 @@ package fhc_pkg;
   localparam int POINTS30 = 1024;
   localparam int POINTS15 = 512;
 
+  // 15 kHz drain lead L15, quarter cycles
+  function automatic int drain15_lead(input int hb1_taps);
+    return 9 * hb1_taps + 60;
+  endfunction
+
+  // NCO lead NCO_LEAD, quarter cycles
+  function automatic int nco_lead(input int hb1_taps);
+    return 14;
+  endfunction
+
 endpackage

@@ -1,0 +1,97 @@
+// Serial complex multiplier for two antenna-carriers on one 16x16 multiplier
+//
+// A start pulse runs eight multiply-accumulate steps, I and Q of AC0 and then of AC1, each
+// output being a c - b s or a s + b c of its sample (a, b) and phasor (c, s). Each sum is rounded
+// by 2^14, shifted by 15 and saturated to 16 bits, so results land two cycles apart. Samples and
+// phasors must stay stable for the eight steps after the start edge.
+module complex_mac (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [63:0] sample,
+  input  logic [63:0] phasor,
+  output logic [63:0] result,
+  output logic        done
+);
+
+  logic       busy;
+  logic [2:0] step;
+  logic       write;
+  logic [1:0] write_lane;
+
+  // step sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      step <= 3'd0;
+      write <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        step <= 3'd0;
+      end else if (busy) begin
+        step <= step + 3'd1;
+        if (step == 3'd7)
+          busy <= 1'b0;
+      end
+      write <= busy && step[0];
+      done <= write && (write_lane == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_lane <= step[2:1];
+  end
+
+  // operand selection
+  logic signed [15:0] operand_sample;
+  logic signed [15:0] operand_phasor;
+  logic               accumulate;
+  logic               subtract;
+
+  always_comb begin
+    operand_sample = sample[32 * step[2] + 16 * step[0] +: 16];
+    operand_phasor = phasor[32 * step[2] + 16 * (step[0] ^ step[1]) +: 16];
+    accumulate = step[0];
+    subtract = step[0] && !step[1];
+  end
+
+  // multiply and accumulate
+  logic signed [32:0] product;
+  logic signed [32:0] sum;
+
+  assign product = operand_sample * operand_phasor;
+
+  always_ff @(posedge clk) begin
+    if (!accumulate)
+      sum <= product;
+    else if (subtract)
+      sum <= sum - product;
+    else
+      sum <= sum + product;
+  end
+
+  // rounding and saturation
+  logic signed [32:0] rounded;
+  logic signed [17:0] shifted;
+  logic [15:0]        saturated;
+
+  assign rounded = sum + 33'sd16384;
+  assign shifted = rounded[32:15];
+
+  always_comb begin
+    if (shifted > 18'sd32767)
+      saturated = 16'h7FFF;
+    else if (shifted < -18'sd32768)
+      saturated = 16'h8000;
+    else
+      saturated = shifted[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write)
+      result[16 * write_lane +: 16] <= saturated;
+  end
+
+endmodule
