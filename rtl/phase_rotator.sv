@@ -69,10 +69,16 @@ module phase_rotator #(
     end
   end
 
+  // Symbol 0 after the alignment has no transform start, so we take its phase from START at its
+  // first drained sample, after the datapath has reloaded the committed configuration.
+  logic symbol_switch;
+
+  assign symbol_switch = d_valid && d_first;
+
   always_ff @(posedge clk) begin
     if (rst)
       phase_known <= 1'b0;
-    else if (xform_rise)
+    else if (xform_rise || symbol_switch)
       phase_known <= 1'b1;
   end
 
@@ -84,6 +90,8 @@ module phase_rotator #(
         else
           phase[16 * ac +: 16] <= phase_base[16 * ac +: 16] + phase_step[16 * ac +: 16];
       end
+    end else if (symbol_switch && !phase_known) begin
+      phase <= cfg_start;
     end
   end
 
@@ -115,10 +123,7 @@ module phase_rotator #(
   end
 
   // phasor in use
-  logic        symbol_switch;
   logic [63:0] active;
-
-  assign symbol_switch = d_valid && d_first;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -235,10 +235,11 @@ def config_line(cycle, config):
     return text
 
 
-def symbol_phases(count, subframe, half, xform_cycle, schedule, offset):
-    """Phase of every symbol of a part for its two rotation sets (offset 0 for 30 kHz, 2 for 15 kHz)."""
-    phases = [[0, 0]]
-    known = False
+def symbol_phases(count, subframe, half, xform_cycle, first_drain, schedule, offset):
+    """Phase of every symbol of a part for its two rotation sets (offset 0 for 30 kHz, 2 for 15 kHz).
+
+    Symbol 0 has no transform start and takes START of the setting at its first drained sample."""
+    phases = [[schedule.at(first_drain)["start"][offset + ac] for ac in range(2)]]
     for index in range(1, count):
         config = schedule.at(xform_cycle(index))
         long_symbol = index % half == 0
@@ -249,10 +250,8 @@ def symbol_phases(count, subframe, half, xform_cycle, schedule, offset):
             if index % subframe == 0:
                 current.append(start)
             else:
-                base = phases[-1][ac] if known else start
-                current.append((base + step) % 65536)
+                current.append((phases[-1][ac] + step) % 65536)
         phases.append(current)
-        known = True
     return phases
 
 
@@ -272,7 +271,7 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
 
     # configuration: one set before reset, then changes next to transform starts
     changes = [(0, random_config(rng))]
-    for cycle in (xform30(3) + 1, xform15(2) - 1, xform30(9), xform15(5) + 1, xform30(15) - 1,
+    for cycle in (60, xform30(3) + 1, xform15(2) - 1, xform30(9), xform15(5) + 1, xform30(15) - 1,
                   xform15(8), xform30(22) + 2, xform15(11) - 2, xform30(28) - 1):
         changes.append((cycle, random_config(rng)))
     changes.sort(key=lambda change: change[0])
@@ -310,8 +309,8 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
             samples15.append([random_sample(rng) for _ in range(4)])
 
     # phasors
-    phases30 = symbol_phases(symbols30 + 2, 28, 14, xform30, schedule, 0)
-    phases15 = symbol_phases(symbols15 + 1, 14, 7, xform15, schedule, 2)
+    phases30 = symbol_phases(symbols30 + 2, 28, 14, xform30, 572, schedule, 0)
+    phases15 = symbol_phases(symbols15 + 1, 14, 7, xform15, EGRESS_DELAY - l15, schedule, 2)
     phasors30 = [[cordic(p) for p in pair] for pair in phases30]
     phasors15 = [[cordic(p) for p in pair] for pair in phases15]
     phasors30[0] = [(0, 0), (0, 0)]
@@ -350,7 +349,7 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
         m = max(m for start, m in starts15_words if start <= j)
         u = j - instants[2 * m] // 9
         p = 160 if m % 7 == 0 else 144
-        shift_cycle = xform15(m) if m > 0 else 0
+        shift_cycle = xform15(m) if m > 0 else EGRESS_DELAY - lead
         shifts = schedule.at(shift_cycle)["nco_shift"]
         mixed = []
         for ac in range(2):
