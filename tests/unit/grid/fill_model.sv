@@ -33,13 +33,8 @@ module fill_model #(
 
   localparam int LANES = POINTS / 128;
 
-  typedef struct {
-    bit is_open;
-    int buffer;
-    int symbol;
-  } event_t;
-
-  event_t events [$];
+  // queued events: bit 16 open, bits 13:12 buffer, bits 8:0 symbol
+  int     events [$];
   int     buffer_symbol [3];
   int     last_closed = 0;
 
@@ -66,7 +61,7 @@ module fill_model #(
           $display("FAIL part %0d: open %0d buffer %0d symbol %0d in cycle %0d, expected symbol %0d in cycle %0d",
                    PART, opens, open_buffer, open_symbol, quarter, opens + 1, expected_cycle);
         end
-        events.push_back('{1'b1, int'(open_buffer), int'(open_symbol)});
+        events.push_back((1 << 16) | (int'(open_buffer) << 12) | int'(open_symbol));
         opens++;
       end
       if (close) begin
@@ -77,7 +72,7 @@ module fill_model #(
           $display("FAIL part %0d: close buffer %0d (symbol %0d) in cycle %0d, expected symbol %0d in cycle %0d",
                    PART, close_buffer, buffer_symbol[close_buffer], quarter, closes + 1, expected_cycle);
         end
-        events.push_back('{1'b0, int'(close_buffer), 0});
+        events.push_back(int'(close_buffer) << 12);
         closes++;
       end
     end
@@ -146,17 +141,21 @@ module fill_model #(
     forever begin
       next_edge();
       if (events.size() > 0) begin
-        event_t current;
+        int current;
+        int buffer;
+        int symbol;
         current = events.pop_front();
-        if (current.is_open) begin
-          buffer_symbol[current.buffer] = current.symbol;
+        buffer = (current >> 12) & 3;
+        symbol = current & 511;
+        if (current & (1 << 16)) begin
+          buffer_symbol[buffer] = symbol;
           blocked_writes(last_closed);
-          fill_buffer_with(current.buffer, current.symbol);
-          read_back(current.buffer, current.symbol);
+          fill_buffer_with(buffer, symbol);
+          read_back(buffer, symbol);
         end else begin
-          last_closed = current.buffer;
-          buffer_symbol[current.buffer] = -1;
-          blocked_writes(current.buffer);
+          last_closed = buffer;
+          buffer_symbol[buffer] = -1;
+          blocked_writes(buffer);
         end
       end
     end

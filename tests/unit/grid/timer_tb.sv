@@ -228,7 +228,7 @@ module timer_tb;
     run_case("first_compare", symbol_time[3], -100, 2, 3);
 
     if (errors == 0 && checked_events > 0)
-      $display("PASS timer_tb: %0d events checked", checked_events);
+      $display("PASS timer_tb: %0d events checked with L15 %0d and NCO_LEAD %0d", checked_events, L15, NCO_LEAD);
     else
       $fatal(1, "timer_tb: %0d errors", errors);
     $finish;
