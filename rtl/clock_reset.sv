@@ -83,24 +83,21 @@ module clock_reset (
     end
   end
 
-  // The quarter reset register samples this flag, so it changes only between quarter edges. A fast
-  // register that changes at a quarter edge is sampled new by zero-delay simulation, because the divided
-  // clock rises a delta after the divider register, and old by the hardware.
+  // The quarter reset register samples this flag, so the flag changes only between quarter edges.
+  // Zero-delay simulation would take a change at a quarter edge one fast cycle early, because the divided
+  // clock rises a delta after the divider register. The flag is cleared through aligned rather than
+  // rst_fast, so that it is known even after a reset that started before the divider was.
   always_ff @(posedge clk_fast) begin
-    if (!quarter_edge_next) begin
-      if (rst_fast)
-        divided_release <= 1'b0;
-      else if (align_step[3])
-        divided_release <= 1'b1;
-    end
+    if (!quarter_edge_next)
+      divided_release <= aligned & (divided_release | align_step[3]);
   end
 
   // divider
   logic divider_clear;
   logic divider_hold;
 
-  // The divider has no reset and runs through rst_n. We load it once at the release of rst_fast: that is
-  // the first reset edge a four-state simulation can see when rst_n is low from the start, and the half
+  // The divider has no reset and runs through rst_n. We load it once at the release of rst_fast, which is
+  // the first reset edge that a four-state simulation can see when rst_n is low from the start. The half
   // and quarter registers are still held in reset there, so a shortened divided cycle does no harm.
   assign divider_clear = rst_fast_last & ~rst_fast;
 
