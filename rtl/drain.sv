@@ -31,6 +31,7 @@ module drain #(
   localparam int BITS = (POINTS == 1024) ? 10 : 9;
   localparam int LANE_BITS = BITS - 7;
   localparam int PERIOD = (POINTS == 1024) ? 18 : 72;
+  localparam int PHASE_BITS = (POINTS == 1024) ? 5 : 7;
   localparam int CP_NORMAL = (POINTS == 1024) ? fhc_pkg::CP30_NORMAL : fhc_pkg::CP15_NORMAL;
   localparam int CP_LONG = (POINTS == 1024) ? fhc_pkg::CP30_LONG : fhc_pkg::CP15_LONG;
 
@@ -51,22 +52,20 @@ module drain #(
 
   // sample sequence
   logic            active;
-  logic [6:0]      phase;
+  logic [PHASE_BITS-1:0] phase;
   logic            next_sample;
   logic [BITS-1:0] time_index;
   logic [BITS-1:0] next_time;
-  logic [BITS-1:0] next_bin;
   logic            first;
 
-  assign next_sample = start_now | (active & (phase == 7'(PERIOD - 1)));
+  assign next_sample = start_now | (active & (phase == PHASE_BITS'(PERIOD - 1)));
   assign next_time = start_now ? (long_symbol ? BITS'(POINTS - CP_LONG) : BITS'(POINTS - CP_NORMAL)) : time_index + 1'b1;
-  assign next_bin = bit_reverse(next_time);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_delayed <= 1'b0;
       active        <= 1'b0;
-      phase         <= 7'd0;
+      phase         <= '0;
       read_ce       <= 1'b0;
       read_request  <= 1'b0;
       sample_valid  <= 1'b0;
@@ -76,42 +75,44 @@ module drain #(
       if (start_now)
         active <= 1'b1;
       if (next_sample)
-        phase <= 7'd0;
+        phase <= '0;
       else if (active)
-        phase <= phase + 7'd1;
-      read_ce      <= next_sample | (active & (phase == 7'd0));
-      read_request <= start_first | next_sample | (active & (phase == 7'(PERIOD - 2)));
-      sample_valid <= active & (phase == 7'd2);
-      sample_first <= active & (phase == 7'd2) & first;
+        phase <= phase + 1'b1;
+      read_ce      <= next_sample | (active & (phase == '0));
+      read_request <= start_first | next_sample | (active & (phase == PHASE_BITS'(PERIOD - 2)));
+      sample_valid <= active & (phase == PHASE_BITS'(2));
+      sample_first <= active & (phase == PHASE_BITS'(2)) & first;
     end
   end
 
   // AC0 word first, then the same word of AC1
+  logic            read_ac1;
+  logic [BITS-1:0] bin;
+
   always_ff @(posedge clk) begin
-    if (next_sample)
+    if (next_sample) begin
       time_index <= next_time;
-    if (next_sample)
-      first <= start_now;
-    read_addr <= next_sample ? {1'b0, next_bin[BITS-1 -: 7]} : {1'b1, read_addr[6:0]};
+      first      <= start_now;
+    end
+    read_ac1 <= ~next_sample;
   end
 
-  // lane select
-  logic [BITS-1:0] bin;
-  logic [31:0]     lane_word;
-  logic [31:0]     ac0_word;
-
   assign bin = bit_reverse(time_index);
+  assign read_addr = {read_ac1, bin[BITS-1 -: 7]};
+
+  // lane select
+  logic [31:0] lane_word;
+
   assign lane_word = buffer_valid ? read_data[32*bin[LANE_BITS-1:0] +: 32] : 32'd0;
 
-  // The capture holds AC0 in the half cycle after the first read and AC1 in the next one.
+  // The capture holds AC0 in the half cycle after the first read and AC1 in the next one. The AC1
+  // register takes every lane and passes it on to the AC0 register, so both hold the sample only in
+  // the cycle where sample_valid is 1.
   always_ff @(posedge clk) begin
-    ac0_word <= lane_word;
-    if (active & (phase == 7'd2)) begin
-      ac0_i <= ac0_word[15:0];
-      ac0_q <= ac0_word[31:16];
-      ac1_i <= lane_word[15:0];
-      ac1_q <= lane_word[31:16];
-    end
+    ac1_i <= lane_word[15:0];
+    ac1_q <= lane_word[31:16];
+    ac0_i <= ac1_i;
+    ac0_q <= ac1_q;
   end
 
 endmodule

@@ -5,10 +5,7 @@
 // Every event is a register loaded from a compare one position ahead. The symbol strobe is only compared
 // with the count, and a mismatch sets the sticky error.
 module symbol_timer #(
-  parameter int HB1_TAPS = 31,
-  // 15 kHz pipeline lead and NCO lead in quarter cycles
-  parameter int L15 = 9 * (HB1_TAPS + 4) + 24,
-  parameter int NCO_LEAD = 6
+  parameter int HB1_TAPS = 31
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -33,6 +30,9 @@ module symbol_timer #(
 );
 
   import fhc_pkg::*;
+
+  localparam int L15 = drain15_lead(HB1_TAPS);
+  localparam int NCO_LEAD = nco_lead(HB1_TAPS);
 
   // compare positions, one before each pulse
   localparam int DRAIN30_AT = EGRESS_DELAY - DRAIN30_LEAD - 2;

@@ -4,7 +4,9 @@ module bank_tb;
 
   import grid_test_pkg::*;
 
-  parameter int L15 = 339;
+  parameter int HB1_TAPS = 31;
+
+  localparam int L15 = fhc_pkg::drain15_lead(HB1_TAPS);
 
   localparam longint ALIGN_FAST = 40;
   localparam int LAST_SYMBOL30 = 16;
@@ -64,7 +66,7 @@ module bank_tb;
   logic [3:0] word_marks;
 
   symbol_timer #(
-    .L15 (L15)
+    .HB1_TAPS (HB1_TAPS)
   ) u_timer (
     .clk            (clk_quarter),
     .rst            (rst_quarter),

@@ -1,8 +1,10 @@
 // Symbol timer test: event cycles over a frame and the symbol strobe check
 module timer_tb;
 
-  parameter int L15 = 339;
-  parameter int NCO_LEAD = 6;
+  parameter int HB1_TAPS = 31;
+
+  localparam int L15 = fhc_pkg::drain15_lead(HB1_TAPS);
+  localparam int NCO_LEAD = fhc_pkg::nco_lead(HB1_TAPS);
 
   localparam int SYMBOLS = 600;
 
@@ -26,8 +28,7 @@ module timer_tb;
   logic [3:0] word_marks;
 
   symbol_timer #(
-    .L15      (L15),
-    .NCO_LEAD (NCO_LEAD)
+    .HB1_TAPS (HB1_TAPS)
   ) u_dut (
     .clk            (clk),
     .rst            (rst),
