@@ -131,7 +131,7 @@ module ifft_engine #(
   logic [LANE_BITS-1:0]  top_lane;
   logic [STAGES-1:0]     top_bin;
   logic [STAGES-1:0]     span_mask;
-  logic [STAGES-1:0]     twiddle_index;
+  logic [STAGES-2:0]     twiddle_index;
 
   if (LANES == 8) begin : g_every_cycle
     assign butterfly_valid = in_transform;
@@ -152,7 +152,7 @@ module ifft_engine #(
   assign top_lane = word_level ? index : inner_top;
   assign top_bin = {top_word, top_lane};
   assign span_mask = STAGES'((POINTS >> (stage + 1)) - 1);
-  assign twiddle_index = (top_bin & span_mask) << stage;
+  assign twiddle_index = (STAGES-1)'((top_bin & span_mask) << stage);
 
   // control delay line, entry d is valid d cycles after the step
   typedef struct packed {
@@ -173,7 +173,7 @@ module ifft_engine #(
   assign step_tag.valid = butterfly_valid;
   assign step_tag.top_select = top_select;
   assign step_tag.bottom_select = bottom_select;
-  assign step_tag.rotate = (POINTS == 1024) ? twiddle_index[8] : 1'b0;
+  assign step_tag.rotate = (POINTS == 1024) ? twiddle_index[STAGES-2] : 1'b0;
   assign step_tag.scale = scale_run[stage];
 
   always_ff @(posedge gclk) begin

@@ -6,9 +6,6 @@ import os
 
 import numpy as np
 
-WRONG_ROUNDING = os.environ.get("IFFT_GOLDEN_WRONG_ROUNDING") == "1"
-
-
 def saturate(value):
     return max(-32768, min(32767, value))
 
@@ -35,8 +32,6 @@ def transform(bins, table, scale):
         span = points >> (stage + 1)
         shift = (scale >> stage) & 1
         rounding = 1 << (14 + shift)
-        if WRONG_ROUNDING and stage == stages - 1:
-            rounding += 1
         for i in range(points):
             if i % (2 * span) >= span:
                 continue

@@ -35,7 +35,7 @@ for points in 1024 512; do
       && grep -q "^PASS POINTS=$points" "$build/run$points.log"; then
     grep -E '^(case|PASS)' "$build/run$points.log"
   else
-    grep -E 'ERROR|FAIL|case' "$build/run$points.log" | head -20
+    grep -E 'ERROR|FAIL|case' "$build/run$points.log" | head -20 || true
     echo "FAIL POINTS=$points"
     status=1
   fi
