@@ -1,10 +1,14 @@
-// Radix-2 butterfly with per-stage scaling, one butterfly per cycle, four register stages.
+// Radix-2 butterfly with per-stage scaling, four register stages.
 // The twiddle word is Booth-encoded as it is captured. S1 forms the sums and differences and picks the
 // multiplier digits, S2 rounds the sum and reduces the partial products, S3 adds, rounds and saturates
 // the product. For W(k) = j W(k - 256) we swap cos and sin and negate digits, which stays exact even
-// for a table word of -32768.
-module butterfly (
+// for a table word of -32768. With SHARED set (a butterfly every second cycle) S1 holds its inputs for
+// two cycles, and the product comes one cycle later with I and Q from one shared multiplier tree.
+module butterfly #(
+  parameter bit SHARED = 1'b0
+) (
   input  logic        clk,
+  input  logic        valid,
   input  logic [31:0] top,
   input  logic [31:0] bottom,
   input  logic [31:0] twiddle,
@@ -86,23 +90,52 @@ module butterfly (
   );
 
   // I = dI c - dQ s and Q = dI s + dQ c; rotated: I = -dI s - dQ c and Q = dI c - dQ s
-  logic [16:0]      sum_i_s1;
-  logic [16:0]      sum_q_s1;
-  logic [16:0]      diff_i_s1;
-  logic [16:0]      diff_q_s1;
-  logic [3:0][23:0] digits_s1;
-  logic             scale_s1;
+  logic [23:0] digits_i_by_i;
+  logic [23:0] digits_q_by_i;
+  logic [23:0] digits_i_by_q;
+  logic [23:0] digits_q_by_q;
+
+  assign digits_i_by_i = rotate ? sin_digits ^ NEGATE : cos_digits;
+  assign digits_q_by_i = rotate ? cos_digits ^ NEGATE : sin_digits ^ NEGATE;
+  assign digits_i_by_q = rotate ? cos_digits : sin_digits;
+  assign digits_q_by_q = rotate ? sin_digits ^ NEGATE : cos_digits;
+
+  logic [16:0] sum_i_s1;
+  logic [16:0] sum_q_s1;
+  logic [16:0] diff_i_s1;
+  logic [16:0] diff_q_s1;
+  logic        scale_s1;
 
   always_ff @(posedge clk) begin
-    sum_i_s1 <= sum_i;
-    sum_q_s1 <= sum_q;
-    diff_i_s1 <= diff_i;
-    diff_q_s1 <= diff_q;
-    digits_s1[0] <= rotate ? sin_digits ^ NEGATE : cos_digits;
-    digits_s1[1] <= rotate ? cos_digits ^ NEGATE : sin_digits ^ NEGATE;
-    digits_s1[2] <= rotate ? cos_digits : sin_digits;
-    digits_s1[3] <= rotate ? sin_digits ^ NEGATE : cos_digits;
-    scale_s1 <= scale;
+    if (valid || !SHARED) begin
+      sum_i_s1 <= sum_i;
+      sum_q_s1 <= sum_q;
+      diff_i_s1 <= diff_i;
+      diff_q_s1 <= diff_q;
+      scale_s1 <= scale;
+    end
+  end
+
+  logic [(SHARED ? 1 : 3):0][23:0] digits_s1;
+
+  if (SHARED) begin : g_shared_digits
+    logic [23:0] digits_i_by_q_next;
+    logic [23:0] digits_q_by_q_next;
+
+    // the Q pair follows the I pair one cycle later
+    always_ff @(posedge clk) begin
+      digits_i_by_q_next <= digits_i_by_q;
+      digits_q_by_q_next <= digits_q_by_q;
+      digits_s1[0] <= valid ? digits_i_by_i : digits_i_by_q_next;
+      digits_s1[1] <= valid ? digits_q_by_i : digits_q_by_q_next;
+    end
+  end else begin : g_parallel_digits
+    always_ff @(posedge clk) begin
+      digits_s1[0] <= digits_i_by_i;
+      digits_s1[1] <= digits_q_by_i;
+      digits_s1[2] <= digits_i_by_q;
+      digits_s1[3] <= digits_q_by_q;
+    end
   end
 
   // S2 sum path
@@ -110,7 +143,9 @@ module butterfly (
     sum_out <= {round_sum(sum_q_s1, scale_s1), round_sum(sum_i_s1, scale_s1)};
 
   // S2 and S3 product path
-  complex_multiplier u_multiplier (
+  complex_multiplier #(
+    .SHARED (SHARED)
+  ) u_multiplier (
     .clk       (clk),
     .diff_i    (diff_i_s1),
     .diff_q    (diff_q_s1),

@@ -1,18 +1,23 @@
 // Rounded complex product of a butterfly difference and a Booth-encoded twiddle, two pipeline stages.
 // Each output is a sum of two 17x16 products and the rounding constant. We reduce its 16 partial
 // products with a carry-save tree in the first stage and add, shift and saturate in the second.
-module complex_multiplier (
-  input  logic             clk,
-  input  logic [16:0]      diff_i,
-  input  logic [16:0]      diff_q,
-  input  logic [3:0][23:0] digits,
-  input  logic             scale,
-  output logic [15:0]      product_i,
-  output logic [15:0]      product_q
+// With SHARED set, one tree serves I in one cycle and Q in the next, for an engine that starts a
+// butterfly every second cycle; the digits then carry the I pair and the Q pair in turn.
+module complex_multiplier #(
+  parameter bit SHARED = 1'b0
+) (
+  input  logic                          clk,
+  input  logic [16:0]                   diff_i,
+  input  logic [16:0]                   diff_q,
+  input  logic [(SHARED ? 1 : 3):0][23:0] digits,
+  input  logic                          scale,
+  output logic [15:0]                   product_i,
+  output logic [15:0]                   product_q
 );
 
   localparam int WIDTH = 33;
   localparam int ROWS = 18;
+  localparam int OUTPUTS = SHARED ? 1 : 2;
 
   function automatic int rows_after(input int levels);
     int count;
@@ -49,14 +54,14 @@ module complex_multiplier (
   localparam int LEVELS = tree_depth();
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
-  logic             scale_s2;
-  logic [1:0][15:0] product;
+  logic                   scale_s2;
+  logic [OUTPUTS-1:0][15:0] product;
 
   always_ff @(posedge clk)
     scale_s2 <= scale;
 
   // digits 2p and 2p+1 multiply diff_i and diff_q for output p (0 = I, 1 = Q)
-  for (genvar p = 0; p < 2; p++) begin : g_output
+  for (genvar p = 0; p < OUTPUTS; p++) begin : g_output
     logic [WIDTH-1:0] tree [0:LEVELS][0:ROWS-1];
     logic             last_negate_0;
     logic             last_negate_1;
@@ -138,7 +143,18 @@ module complex_multiplier (
       product[p] <= saturate(shifted);
   end
 
-  assign product_i = product[0];
-  assign product_q = product[1];
+  if (SHARED) begin : g_shared_output
+    logic [15:0] product_first;
+
+    // I leaves the tree one cycle ahead of Q
+    always_ff @(posedge clk)
+      product_first <= product[0];
+
+    assign product_i = product_first;
+    assign product_q = product[0];
+  end else begin : g_parallel_output
+    assign product_i = product[0];
+    assign product_q = product[1];
+  end
 
 endmodule

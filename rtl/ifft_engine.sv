@@ -30,6 +30,7 @@ module ifft_engine #(
   localparam int LANE_BITS = $clog2(LANES);
   localparam int WIDTH = 32 * LANES;
   localparam int WORD_STAGES = 7;
+  localparam int PRODUCT_DELAY = (LANES == 8) ? 7 : 8;
 
   // count = {stage, antenna-carrier, group, step}; the group after the last stage only writes
   localparam logic [13:0] FINISH = {4'(STAGES), 1'b0, 6'd1, 3'd0};
@@ -166,7 +167,7 @@ module ifft_engine #(
   } step_tag_t;
 
   step_tag_t step_tag;
-  step_tag_t tag [1:7];
+  step_tag_t tag [1:PRODUCT_DELAY];
 
   assign step_tag.read_a = read_a;
   assign step_tag.read_b = read_b;
@@ -178,7 +179,7 @@ module ifft_engine #(
 
   always_ff @(posedge gclk) begin
     tag[1] <= step_tag;
-    for (int d = 2; d <= 7; d++)
+    for (int d = 2; d <= PRODUCT_DELAY; d++)
       tag[d] <= tag[d-1];
   end
 
@@ -267,8 +268,11 @@ module ifft_engine #(
   logic [31:0] sum_out;
   logic [31:0] product_out;
 
-  butterfly u_butterfly (
+  butterfly #(
+    .SHARED (LANES == 4)
+  ) u_butterfly (
     .clk          (gclk),
+    .valid        (tag[4].valid),
     .top          (top_input),
     .bottom       (lane_word[tag[4].bottom_select]),
     .twiddle      (twiddle_word),
@@ -285,7 +289,7 @@ module ifft_engine #(
       always_ff @(posedge gclk) begin
         if (tag[6].valid && tag[6].top_select == (LANE_BITS + 1)'(w * LANES + l))
           result_word[w][32*l+31:32*l] <= sum_out;
-        else if (tag[7].valid && tag[7].bottom_select == (LANE_BITS + 1)'(w * LANES + l))
+        else if (tag[PRODUCT_DELAY].valid && tag[PRODUCT_DELAY].bottom_select == (LANE_BITS + 1)'(w * LANES + l))
           result_word[w][32*l+31:32*l] <= product_out;
       end
     end
