@@ -56,11 +56,13 @@ module halfband
 
   assign line_in = in_data[16 * lane +: 16];
 
+  // The gated line stores odd positions inverted. The kit's flip-flops have an inverting output,
+  // so a chain that inverts at every stage needs no inverter between its flip-flops.
   if (GATED_LINE) begin : g_gated_line
     always_ff @(posedge line_clk) begin
       line[0] <= line_in;
       for (int position = 1; position < LINE_LENGTH; position++)
-        line[position] <= line[position - 1];
+        line[position] <= ~line[position - 1];
     end
   end else begin : g_enabled_line
     always_ff @(posedge line_clk) begin
@@ -72,12 +74,16 @@ module halfband
     end
   end
 
+  function automatic logic [15:0] stored(input int position);
+    return (GATED_LINE && position % 2 == 1) ? ~line[position] : line[position];
+  endfunction
+
   // taps of the lane just inserted
   logic signed [15:0] tap [HISTORY];
 
   always_comb begin
     for (int t = 0; t < HISTORY; t++)
-      tap[t] = filled[t] ? line[4 * t] : 16'd0;
+      tap[t] = filled[t] ? stored(4 * t) : 16'd0;
   end
 
   // pipeline tags
@@ -114,21 +120,81 @@ module halfband
       pre[i] <= 17'(tap[i]) + 17'(tap[2 * K + 1 - i]);
   end
 
+  // Signed digit of a constant in canonical signed-digit form, so that each constant multiplier
+  // is the smallest sum of shifted pre-add values.
+  function automatic int signed_digit(input int value, input int position);
+    int rest;
+    int digit;
+    rest = value;
+    digit = 0;
+    for (int bit_index = 0; bit_index <= position; bit_index++) begin
+      if (rest[0]) begin
+        digit = (rest[1:0] == 2'b01) ? 1 : -1;
+        rest = rest - digit;
+      end else begin
+        digit = 0;
+      end
+      rest = rest >>> 1;
+    end
+    return digit;
+  endfunction
+
   // one constant multiplier per coefficient
-  logic signed [34:0] product [K + 1];
+  // Each pre-add value enters the sum offset by 2^16, so that every term is a 17-bit unsigned
+  // value and no sign extension reaches the adders. One constant added at the end takes the
+  // offsets out again.
+  localparam int DIGITS = 19;
+
+  function automatic longint offset_correction();
+    longint correction;
+    int digit;
+    correction = 0;
+    for (int i = 0; i <= K; i++) begin
+      for (int b = 0; b < DIGITS; b++) begin
+        digit = signed_digit(hb_coeff(TAPS, i), b);
+        if (digit > 0)
+          correction = correction - (longint'(1) << (16 + b));
+        else if (digit < 0)
+          correction = correction + (longint'(1) << b) - (longint'(1) << (17 + b)) + (longint'(1) << (16 + b));
+      end
+    end
+    return correction;
+  endfunction
+
+  localparam longint CORRECTION = offset_correction();
+
+  logic [16:0] pre_offset [K + 1];
+  logic [16:0] pre_inverted [K + 1];
+  logic [39:0] term [K + 1][DIGITS];
+
+  always_comb begin
+    for (int i = 0; i <= K; i++) begin
+      pre_offset[i] = {~pre[i][16], pre[i][15:0]};
+      pre_inverted[i] = {pre[i][16], ~pre[i][15:0]};
+    end
+  end
 
   for (genvar i = 0; i <= K; i++) begin : g_coefficient
-    localparam logic signed [17:0] COEFF = 18'(hb_coeff(TAPS, i));
-    assign product[i] = pre[i] * COEFF;
+    for (genvar b = 0; b < DIGITS; b++) begin : g_digit
+      localparam int DIGIT = signed_digit(hb_coeff(TAPS, i), b);
+      if (DIGIT > 0) begin : g_add
+        assign term[i][b] = 40'(pre_offset[i]) << b;
+      end else if (DIGIT < 0) begin : g_subtract
+        assign term[i][b] = 40'(pre_inverted[i]) << b;
+      end else begin : g_zero
+        assign term[i][b] = '0;
+      end
+    end
   end
 
   logic signed [39:0] total;
   logic signed [39:0] accumulated;
 
   always_comb begin
-    total = '0;
+    total = 40'(CORRECTION);
     for (int i = 0; i <= K; i++)
-      total = total + 40'(product[i]);
+      for (int b = 0; b < DIGITS; b++)
+        total = total + term[i][b];
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +252,7 @@ module halfband
       out_data[16 * lane_output +: 16] <= filtered;
     else if (odd_write) begin
       for (int l = 0; l < 4; l++)
-        out_data[16 * l +: 16] <= filled[K] ? line[4 * K + 3 - l] : 16'd0;
+        out_data[16 * l +: 16] <= filled[K] ? stored(4 * K + 3 - l) : 16'd0;
     end
   end
 
