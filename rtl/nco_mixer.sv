@@ -3,8 +3,9 @@
 // Every word tick from HB2 steps an 11-bit phase per antenna-carrier by its shift, or restarts it
 // at -shift x p when nco_start has armed a new symbol (p = 144 or 160, so the phase is zero where
 // the cyclic prefix ends). Four lookups of one quarter-wave table give cos and sin of both phases,
-// and a serial complex multiplier then mixes the word's four lanes. The shift is the one taken at
-// the symbol's transform start, or the live setting for a symbol that had none since reset.
+// and three cycles after the tick the shared serial multiplier mixes the word's four lanes with
+// them. The shift is the one taken at the symbol's transform start, or the live setting for a
+// symbol that had none since reset.
 module nco_mixer (
   input  logic        clk,
   input  logic        rst,
@@ -15,9 +16,9 @@ module nco_mixer (
   input  logic        nco_long,
 
   input  logic        tick,
-  input  logic [63:0] sample,
 
-  output logic [63:0] mix_data
+  output logic        mix_start,
+  output logic [63:0] mix_phasor
 );
 
   // transform start snapshot
@@ -135,7 +136,6 @@ module nco_mixer (
   logic [1:0]  table_slot;
   logic        table_negate;
   logic [14:0] table_value;
-  logic [63:0] phasor;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -152,12 +152,11 @@ module nco_mixer (
 
   always_ff @(posedge clk) begin
     if (table_valid)
-      phasor[16 * table_slot +: 16] <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
+      mix_phasor[16 * table_slot +: 16] <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
   end
 
   // mixing
   logic tick_delayed;
-  logic mix_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,15 +167,5 @@ module nco_mixer (
       mix_start <= tick_delayed;
     end
   end
-
-  complex_mac u_mac (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (mix_start),
-    .sample (sample),
-    .phasor (phasor),
-    .result (mix_data),
-    .done   ()
-  );
 
 endmodule

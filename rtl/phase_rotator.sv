@@ -4,8 +4,9 @@
 // phase (START at the first symbol of a subframe, INC_LONG or INC_NORMAL otherwise) and ask the
 // shared CORDIC for the two phasors, which wait as pending until the drain flags the symbol's first
 // sample. The 30 kHz part rotates on four multipliers shared by AC0 and AC1 in two back-to-back
-// cycles, to meet its four-cycle path to the port. The 15 kHz part has 72 cycles per sample and
-// uses one serial multiplier.
+// cycles, to meet its four-cycle path to the port. The 15 kHz part has 72 cycles per sample, so it
+// only captures the sample and hands it with its phasor to the serial multiplier it shares with
+// the NCO.
 module phase_rotator #(
   parameter int POINTS = 1024
 ) (
@@ -32,7 +33,8 @@ module phase_rotator #(
   input  logic [15:0] d_ac1_q,
 
   output logic        rot_valid,
-  output logic [((POINTS == 1024) ? 32 : 64) - 1:0] rot_data
+  output logic [((POINTS == 1024) ? 32 : 64) - 1:0] rot_data,
+  output logic [63:0] rot_phasor
 );
 
   localparam int SYMBOLS_PER_SUBFRAME = (POINTS == 1024) ? 28 : 14;
@@ -215,25 +217,18 @@ module phase_rotator #(
       rot_data <= {out_q, out_i};
     end
 
+    assign rot_phasor = 64'd0;
+
   end else begin : g_serial
 
-    // sample capture
-    logic [63:0] sample;
-
+    // The shared serial multiplier rotates the sample, starting at the edge that takes it here.
     always_ff @(posedge clk) begin
       if (d_valid)
-        sample <= {d_ac1_q, d_ac1_i, d_ac0_q, d_ac0_i};
+        rot_data <= {d_ac1_q, d_ac1_i, d_ac0_q, d_ac0_i};
     end
 
-    complex_mac u_mac (
-      .clk    (clk),
-      .rst    (rst),
-      .start  (d_valid),
-      .sample (sample),
-      .phasor (active),
-      .result (rot_data),
-      .done   (rot_valid)
-    );
+    assign rot_valid = d_valid;
+    assign rot_phasor = active;
 
   end
 

@@ -16,7 +16,7 @@ build() {
   shift 2
   rm -rf "$work/$name"
   mkdir -p "$work/$name"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
     -Mdir "$work/$name/obj" -o "$work/$name/sim" "$@" $common $units $here/$top.sv > "$work/$name/build.log" 2>&1 \
     || { cat "$work/$name/build.log"; echo "FAIL: build of $name"; exit 1; }
 }

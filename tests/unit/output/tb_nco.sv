@@ -16,6 +16,8 @@ module tb_nco;
   logic        tick = 1'b0;
   logic [63:0] sample = '0;
   logic [63:0] mix_data;
+  logic        mix_start;
+  logic [63:0] mix_phasor;
 
   nco_mixer dut (
     .clk           (clk),
@@ -25,8 +27,22 @@ module tb_nco;
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (tick),
-    .sample        (sample),
-    .mix_data      (mix_data)
+    .mix_start     (mix_start),
+    .mix_phasor    (mix_phasor)
+  );
+
+  complex_mac u_serial_mac (
+    .clk      (clk),
+    .rst      (rst),
+    .a_start  (1'b0),
+    .a_sample (64'd0),
+    .a_phasor (64'd0),
+    .a_result (),
+    .a_done   (),
+    .b_start  (mix_start),
+    .b_sample (sample),
+    .b_phasor (mix_phasor),
+    .b_result (mix_data)
   );
 
   logic [155:0] records [TICKS];

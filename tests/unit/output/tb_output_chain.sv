@@ -71,12 +71,17 @@ module tb_output_chain #(
   logic [31:0] rot30_data;
   logic        rot15_valid;
   logic [63:0] rot15_data;
+  logic [63:0] rot15_phasor;
+  logic        rot15_done;
+  logic [63:0] rot15_rotated;
   logic        hb1_line_enable;
   logic        clk_hb1_line;
   logic        hb1_valid;
   logic [63:0] hb1_data;
   logic        hb2_valid;
   logic [63:0] hb2_data;
+  logic        mix_start;
+  logic [63:0] mix_phasor;
   logic [63:0] mix_data;
 
   cordic u_cordic (
@@ -114,7 +119,8 @@ module tb_output_chain #(
     .d_ac1_i        (d30_ac1_i),
     .d_ac1_q        (d30_ac1_q),
     .rot_valid      (rot30_valid),
-    .rot_data       (rot30_data)
+    .rot_data       (rot30_data),
+    .rot_phasor     ()
   );
 
   phase_rotator #(
@@ -139,7 +145,22 @@ module tb_output_chain #(
     .d_ac1_i        (d15_ac1_i),
     .d_ac1_q        (d15_ac1_q),
     .rot_valid      (rot15_valid),
-    .rot_data       (rot15_data)
+    .rot_data       (rot15_data),
+    .rot_phasor     (rot15_phasor)
+  );
+
+  complex_mac u_serial_mac (
+    .clk      (clk_half),
+    .rst      (rst_half),
+    .a_start  (rot15_valid),
+    .a_sample (rot15_data),
+    .a_phasor (rot15_phasor),
+    .a_result (rot15_rotated),
+    .a_done   (rot15_done),
+    .b_start  (mix_start),
+    .b_sample (hb2_data),
+    .b_phasor (mix_phasor),
+    .b_result (mix_data)
   );
 
   clock_gate u_hb1_line_gate (
@@ -158,8 +179,8 @@ module tb_output_chain #(
     .rst         (rst_half),
     .line_clk    (clk_hb1_line),
     .line_enable (hb1_line_enable),
-    .start       (rot15_valid),
-    .in_data     (rot15_data),
+    .start       (rot15_done),
+    .in_data     (rot15_rotated),
     .out_valid   (hb1_valid),
     .out_data    (hb1_data)
   );
@@ -187,8 +208,8 @@ module tb_output_chain #(
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (hb2_valid),
-    .sample        (hb2_data),
-    .mix_data      (mix_data)
+    .mix_start     (mix_start),
+    .mix_phasor    (mix_phasor)
   );
 
   combiner u_combiner (
