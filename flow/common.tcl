@@ -1,0 +1,53 @@
+# Kit views and checks shared by the OpenROAD stages
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count 4
+
+proc read_views {} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  read_views
+  read_db $::flow_dir/$stage.odb
+}
+
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # Clock wires are estimated on M5, which the trunks will use, instead of the kit's thin-layer default.
+  set_wire_rc -clock -layer M5
+}
+
+# Reads one mode's SDC, the functional one by default, and stops on any object that it names but does not find.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FUNC)
+  }
+  tee -variable messages [list read_sdc $sdc]
+  set misses [regexp -all -inline -line {^.*(?:not found|matched no|no matching).*$} $messages]
+  if {[llength $misses]} {
+    error "the SDC names [llength $misses] objects that do not exist"
+  }
+}
+
+# Fails on endpoints without a clock or a check, and on clocks that reach nothing.
+proc check_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops > $report
+  set file [open $report r]
+  set text [string trim [read $file]]
+  close $file
+  if {$text ne ""} {
+    puts $text
+    error "check_setup is not clean, see $report"
+  }
+}
+
+proc save_stage {stage} {
+  write_db $::flow_dir/$stage.odb
+}

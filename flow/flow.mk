@@ -1,0 +1,92 @@
+# Synthesis to placement on ASAP7, one OpenROAD or Yosys script a stage
+
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+HB1_TAPS ?= 31
+CORE_UTILISATION ?= 0.54
+PLACE_DENSITY ?= 0.55
+FAST_PERIOD_PS := 904.224
+SDC_FUNC := constraints/fhc_slice_func.sdc
+SDC_SHIFT := constraints/fhc_slice_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/fhc_slice_electrical.sdc
+
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# kit views at the slow corner, LVT first
+FLOW_VTS := LVT SLVT
+FLOW_LIB_NAMES := $(foreach vt,$(FLOW_VTS),asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
+  asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
+MACRO_CELLS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
+SLOW_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(FLOW_LIB_NAMES))
+MACRO_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(MACRO_CELLS))
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(MACRO_CELLS))
+
+export DESIGN_TOP RTL_FILES HB1_TAPS CORE_UTILISATION PLACE_DENSITY FAST_PERIOD_PS FLOW_DIR PLATFORM_DIR
+export SDC_FUNC SDC_SHIFT SLOW_LIBS MACRO_LIBS MACRO_CELLS LEF_FILES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys
+
+.PHONY: synth floorplan scan pdn place check-shift check-floorplan flow-checks flow-clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+scan: $(FLOW_DIR)/scan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+
+# Run-time copies of the kit's Liberty, unpacked for both tools.
+$(FLOW_DIR)/lib/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz > $@; \
+	else cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; fi
+
+# A stage reruns when the content of its inputs changes, not their dates: each key file holds the inputs' digests
+# and the stage's settings, and is rewritten only when that text changes.
+define stage_key
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth.key: $(SLOW_LIBS) $(MACRO_LIBS) FORCE
+	$(call stage_key,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN_TOP) $(HB1_TAPS) $(FAST_PERIOD_PS))
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key
+	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+
+$(FLOW_DIR)/floorplan.key: $(FLOW_DIR)/synth.v FORCE
+	$(call stage_key,flow/floorplan.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/synth.v,$(CORE_UTILISATION) $(LEF_FILES))
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
+	$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
+
+$(FLOW_DIR)/scan.key: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stage_key,flow/scan_swap.tcl flow/common.tcl $(FLOW_DIR)/floorplan.odb,)
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.key
+	$(OPENROAD) -log $(FLOW_DIR)/scan.log flow/scan_swap.tcl
+
+$(FLOW_DIR)/pdn.key: $(FLOW_DIR)/scan.odb FORCE
+	$(call stage_key,flow/pdn.tcl flow/common.tcl $(FLOW_DIR)/scan.odb,)
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.key
+	$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl
+
+$(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stage_key,flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/pdn.odb,$(PLACE_DENSITY))
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
+	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
+
+check-shift: $(FLOW_DIR)/place.odb
+	$(OPENROAD) flow/check_shift.tcl
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb \
+	  $(FLOW_DIR)/place/route.guide
+
+flow-checks: check-shift check-floorplan
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,166 @@
+# Placement: global placement, scan stitch, repair, detailed placement and the placed-design checks
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage pdn
+read_constraints
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reports $flow_dir/place
+file mkdir $reports
+
+# global placement
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# repair and legalisation
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+save_stage place
+
+# constraints
+check_constraints $reports/check_setup.rpt
+
+# macros
+# Each macro is fixed inside the core, overlaps no other, and has its lower edge on a row and on the M4 pin tracks.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "macro $name is not fixed"
+    incr illegal
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "macro $name lies outside the core"
+    incr illegal
+  }
+  if {([$box yMin] - [$core yMin]) % 270 || [$box yMin] % 48 || ([$box xMin] - [$core xMin]) % 54} {
+    puts "macro $name is off the row, track or site grid"
+    incr illegal
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+        && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      puts "macro $name overlaps [$other getName]"
+      incr illegal
+    }
+  }
+}
+if {$illegal} {
+  error "$illegal macro placement faults"
+}
+
+# supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are unconnected"
+}
+
+# timing at the slow corner
+estimate_parasitics -placement
+set summary [open $reports/summary.rpt w]
+puts $summary [format "%-12s %12s %12s" clock "setup (ps)" "hold (ps)"]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -to $clock -group_path_count 1]
+    lappend slacks [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
+  }
+  puts $summary [format "%-12s %12s %12s" $name {*}$slacks]
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/hold.rpt
+report_tns > $reports/tns.rpt
+
+# cells and utilisation
+set cells 0
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  if {[$master isBlock]} {
+    incr macro_area $area
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    incr cells
+    incr cell_area $area
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts $summary [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilisation %.1f%%" \
+  $cells [expr {$cell_area / double($dbu * $dbu)}] [expr {$macro_area / double($dbu * $dbu)}] \
+  [expr {$core_area / ($dbu * $dbu)}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# cell density in the gaps of the macro row
+set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+set channels {}
+for {set i 0} {$i < [llength $ordered] - 1} {incr i} {
+  set left [[lindex $ordered $i] getBBox]
+  set right [[lindex $ordered [expr {$i + 1}]] getBBox]
+  if {[$right xMin] - [$left xMax] < 4 * $dbu} {
+    continue
+  }
+  set top [expr {min([$left yMax], [$right yMax])}]
+  lappend channels [list [[lindex $ordered $i] getName] [[lindex $ordered [expr {$i + 1}]] getName] \
+    [$left xMax] [$core yMin] [$right xMin] $top]
+}
+foreach channel $channels {
+  lassign $channel west east x0 y0 x1 y1
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      incr used [expr {[$master getWidth] * [$master getHeight]}]
+    }
+  }
+  puts $summary [format "channel %s | %s: %.1f um wide, cell density %.1f%%" $west $east \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# global route for congestion
+set route_log $reports/global_route.log
+log_begin $route_log
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+log_end
+set file [open $route_log r]
+set route_text [read $file]
+close $file
+foreach line [split $route_text "\n"] {
+  if {[regexp {^Total\s} $line]} {
+    puts $summary "global route: $line"
+  }
+}
+write_guides $reports/route.guide
+close $summary
+puts [exec cat $reports/summary.rpt]
