@@ -473,7 +473,6 @@ module fhc_slice_tb;
   realtime apb_free_at = -1.0;
   int apb_hang_limit = 4000;
   int apb_in_reset_limit = 2;
-  bit apb_hung = 1'b0;
 
   function automatic int addr_class(logic [11:0] addr);
     logic [11:0] word;
@@ -552,8 +551,7 @@ module fhc_slice_tb;
     err = (apb_pslverr === 1'b1);
     if (apb_pready !== 1'b1) begin
       fail($sformatf("apb_pready hang on %s of %h", write ? "write" : "read", addr));
-      apb_hung = 1'b1;
-      err = 1'b1;
+      finish_run();
     end
     @(negedge apb_pclk);
     apb_idle_bus();
