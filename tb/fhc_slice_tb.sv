@@ -432,8 +432,10 @@ module fhc_slice_tb;
           if (first_accept_q < 0)
             first_accept_q = m - 1;
           last_accept_q = m - 1;
-          if (gaps != 0 && !beat_queue[0].last && (beats_accepted % 5) < 2)
-            gap_left = 1 + int'(beats_accepted % 3);
+          // Gaps go inside packets only, and not while the beats run late, so that no section leaves its window
+          if (gaps != 0 && !beat_queue[0].last && (beats_accepted % 5) < 2 && beat_queue.size() > 1 &&
+              m - beat_queue[1].cycle < 64)
+            gap_left = 1 + int'(beats_accepted % 2);
           void'(beat_queue.pop_front());
         end
         if (gap_left > 0) begin
