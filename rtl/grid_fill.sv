@@ -50,7 +50,6 @@ module grid_fill #(
   // head classification
   logic [2:0] hit;
   logic       hit_any;
-  logic       hit_ready;
   logic [1:0] hit_buffer;
   logic       section_dropped;
   logic       continuing_drop;
@@ -58,14 +57,17 @@ module grid_fill #(
   logic [9:0] distance;
   logic       head_early;
 
+  // A closing buffer is left alone from the cycle of its close pulse on.
+  logic [2:0] open_now;
+
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      hit[b] = buffer_open[b] && buffer_symbol[b] == prb_symbol;
+      open_now[b] = buffer_open[b] && !(close_event && close_buffer == 2'(b));
+      hit[b] = open_now[b] && buffer_symbol[b] == prb_symbol;
     end
   end
 
   assign hit_any = |hit;
-  assign hit_ready = |(hit & buffer_cleared);
   assign hit_buffer = hit[2] ? 2'd2 : (hit[1] ? 2'd1 : 2'd0);
   assign continuing_drop = !prb_first && section_dropped;
   assign head_drop = continuing_drop || !hit_any;
@@ -82,7 +84,6 @@ module grid_fill #(
   // port arbitration
   logic [2:0] step;
   logic       busy;
-  logic       cut;
   logic       clearing;
   logic [1:0] clear_buffer;
   logic [7:0] clear_addr;
@@ -100,11 +101,12 @@ module grid_fill #(
   assign start_clear = !busy && !clearing && clear_wanted != '0;
   assign next_clear_buffer = clear_wanted[0] ? 2'd0 : (clear_wanted[1] ? 2'd1 : 2'd2);
   assign take_drop = prb_valid && !busy && head_drop;
-  assign start_sequence = prb_valid && !busy && !clearing && clear_wanted == '0 && !head_drop && hit_ready;
+  assign start_sequence = prb_valid && !busy && !clearing && clear_wanted == '0 && !head_drop;
   assign finish = busy && step == 3'(STEPS - 1);
-  assign access = start_sequence || (busy && hit_ready);
+  assign access = start_sequence || (busy && hit_any);
   assign prb_ready = take_drop || finish;
-  assign dropped_now = take_drop || (finish && (cut || !hit_ready));
+  // A buffer that closes during a sequence stays closed, so the PRB is found cut at its last step.
+  assign dropped_now = take_drop || (finish && !hit_any);
 
   // table and sequence state
   always_ff @(posedge clk) begin
@@ -113,13 +115,12 @@ module grid_fill #(
       buffer_cleared <= '0;
       newest_symbol <= '0;
       step <= '0;
-      cut <= 1'b0;
       clearing <= 1'b0;
       section_dropped <= 1'b0;
     end else begin
-      if (clearing && (clear_addr == 8'hff || !buffer_open[clear_buffer])) begin
+      if (clearing && (clear_addr == 8'hff || !open_now[clear_buffer])) begin
         clearing <= 1'b0;
-        buffer_cleared[clear_buffer] <= buffer_open[clear_buffer];
+        buffer_cleared[clear_buffer] <= open_now[clear_buffer];
       end else if (start_clear) begin
         clearing <= 1'b1;
       end
@@ -136,10 +137,8 @@ module grid_fill #(
 
       if (finish) begin
         step <= '0;
-        cut <= 1'b0;
       end else if (start_sequence || busy) begin
         step <= step + 3'd1;
-        cut <= cut || !access;
       end
 
       if (prb_valid && prb_ready) begin
@@ -239,7 +238,7 @@ module grid_fill #(
     if (rst) begin
       fill_ce <= 1'b0;
     end else begin
-      fill_ce <= clearing ? buffer_open[clear_buffer] : access;
+      fill_ce <= clearing ? open_now[clear_buffer] : access;
     end
   end
 

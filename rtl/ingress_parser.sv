@@ -233,6 +233,7 @@ module ingress_parser (
   logic         out_part;
   logic         out_taken;
   logic         out_free;
+  logic         emit;
 
   always_comb begin
     case (beat_keep)
@@ -246,7 +247,7 @@ module ingress_parser (
   assign result_a = parse_word(state, word_a, 1'b1);
   assign result_b = parse_word(result_a.state, word_b, beat_keep[7]);
 
-  assign live = pop && !dropping;
+  assign live = beat_count != '0 && !dropping;
   assign use_a = live && keep_legal && beat_keep[3];
   assign fault_a = use_a && (result_a.malformed || result_a.eaxc);
   assign use_b = use_a && !fault_a && (beat_keep[7] || (beat_keep[5] && result_a.state.role == HEADER1));
@@ -266,19 +267,21 @@ module ingress_parser (
                  && !partial_end;
   assign end_fault = live && beat_last && !fault_a && !fault_b && !complete;
 
-  assign malformed_pulse = (live && !keep_legal)
-                        || (fault_a && result_a.malformed)
-                        || (fault_b && result_b.malformed)
-                        || end_fault;
-  assign eaxc_pulse = (fault_a && result_a.eaxc && !result_a.malformed)
-                   || (fault_b && result_b.eaxc && !result_b.malformed);
+  assign malformed_pulse = pop && ((live && !keep_legal)
+                                || (fault_a && result_a.malformed)
+                                || (fault_b && result_b.malformed)
+                                || end_fault);
+  assign eaxc_pulse = pop && ((fault_a && result_a.eaxc && !result_a.malformed)
+                           || (fault_b && result_b.eaxc && !result_b.malformed));
 
   assign emit_a = use_a && result_a.emit && !result_a.malformed;
   assign emit_b = use_b && result_b.emit && !result_b.malformed;
 
   assign out_taken = out_valid && (out_part ? prb_ready15 : prb_ready30);
   assign out_free = !out_valid || out_taken;
-  assign pop = beat_count != '0 && out_free;
+  // A beat that completes no PRB moves on while the output register waits.
+  assign pop = beat_count != '0 && (out_free || !(emit_a || emit_b));
+  assign emit = pop && (emit_a || emit_b);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -324,8 +327,10 @@ module ingress_parser (
   assign last_word = emit_a ? word_a : word_b;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      assembly[k] <= gathered[k];
+    if (pop) begin
+      for (int k = 0; k < 6; k++) begin
+        assembly[k] <= gathered[k];
+      end
     end
   end
 
@@ -337,7 +342,7 @@ module ingress_parser (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (emit_a || emit_b) begin
+    end else if (emit) begin
       out_valid <= 1'b1;
     end else if (out_taken) begin
       out_valid <= 1'b0;
@@ -345,7 +350,7 @@ module ingress_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (emit_a || emit_b) begin
+    if (emit) begin
       out_part <= emit_state.part;
       prb_ac <= emit_state.ac;
       prb_symbol <= emit_state.symbol;

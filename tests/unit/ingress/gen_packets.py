@@ -196,15 +196,26 @@ class Script:
     def __init__(self, model):
         self.model = model
         self.lines = []
+        self.pending = []
 
     def send(self, beats):
         for word, keep, last, gap in beats:
             self.lines.append(f"B {word:016x} {keep:02x} {last} {gap}")
-        self.model.packet(beats)
+        if beats[-1][2]:
+            self.model.packet(self.pending + beats)
+            self.pending = []
+        else:
+            self.pending += beats
 
-    def good(self, entry, symbol, sections, gap=None):
+    def good(self, entry, symbol, sections, gap=None, event_after=None, event=None):
         part = entry >> 1
-        self.send(beats_of(packet_bytes(EAXC_IDS[entry], part, symbol, sections), gap=gap))
+        beats = beats_of(packet_bytes(EAXC_IDS[entry], part, symbol, sections), gap=gap)
+        if event is None:
+            self.send(beats)
+            return
+        self.send(beats[:event_after])
+        event()
+        self.send(beats[event_after:])
 
     def open(self, part, buffer, symbol):
         self.lines.append(f"O {part} {buffer} {symbol}")
@@ -265,10 +276,17 @@ def build(script):
     script.lines.append("N 2")
     script.check()
 
+    # A buffer opens while the other buffer of the part takes a long packet.
+    script.good(2, 2, sections_of([(0, 25)]), gap=0, event_after=40, event=lambda: script.open(1, 0, 3))
+    script.good(0, 2, sections_of([(0, 38)]), gap=0, event_after=60, event=lambda: script.open(0, 0, 3))
+    script.check()
+    script.close(0, 0)
+    script.close(1, 0)
+
     # early and late sections, boundaries of half a frame
-    for symbol in (3, 142, 143, 0, 279, 200):
+    for symbol in (4, 143, 144, 3, 279, 200):
         script.good(0, symbol, sections_of([(0, 2), (4, 1)]))
-    for symbol in (3, 72, 73, 0, 139):
+    for symbol in (4, 73, 74, 0, 139):
         script.good(3, symbol, sections_of([(5, 2)]))
     script.check()
 
@@ -291,6 +309,7 @@ def build(script):
     script.send(beats_of(packet_bytes(0x1001, 0, 2, sections_of([(1, 1)]), size_delta=28)))
     script.send(beats_of(packet_bytes(0x1002, 0, 2, sections_of([(2, 2)]), size_delta=-28)))
     script.send(beats_of(packet_bytes(0x1002, 0, 2, sections_of([(4, 1)]), size_delta=-1)))
+    script.send(beats_of(packet_bytes(0x1001, 0, 2, sections_of([(12, 2)]), size_delta=-1)))
     script.send(beats_of(packet_bytes(0x2002, 1, 1, sections_of([(3, 1)]), size_delta=2)))
     script.send(beats_of(packet_bytes(0x1001, 0, 2, [])))
     script.send(beats_of(packet_bytes(0x1001, 0, 2, sections_of([(6, 2)]))[:-5]))
@@ -321,8 +340,10 @@ def build(script):
     script.eaxc(EAXC_IDS, [1, 1, 1, 1])
     script.check()
 
+    # A buffer closes in the middle of a section, which is then counted late once.
+    script.good(0, 1, sections_of([(0, 38)]), gap=0, event_after=60, event=lambda: script.close(0, 1))
+
     # Dropped sections never stop the port, even while the part clears a buffer.
-    script.close(0, 1)
     script.open(0, 0, 3)
     script.lines.append("N 1")
     for symbol in (1, 7, 100, 0):
@@ -330,11 +351,13 @@ def build(script):
         script.good(1, symbol, sections_of([(4, 1), (5, 2)]), gap=0)
     script.lines.append("N 0")
     script.good(1, 3, sections_of([(8, 4)]))
-    script.close(1, 1)
+    script.good(2, 1, sections_of([(0, 25)]), gap=0, event_after=40, event=lambda: script.close(1, 1))
     script.open(1, 0, 3)
     script.good(2, 3, sections_of([(0, 25)]))
     script.good(3, 2, sections_of([(6, 2)]))
     script.good(2, 1, sections_of([(6, 2)]))
+    script.open(0, 1, 4)
+    script.open(1, 1, 4)
     script.check()
 
     # counters stop at 65535

@@ -239,9 +239,12 @@ module tb_ingress;
     s_axis_tlast = last;
     s_axis_tvalid = 1'b1;
     previous = accepted;
-    do begin
+    for (int cycles = 0; accepted == previous; cycles++) begin
+      if (cycles == 10000) begin
+        $fatal(1, "FAIL: beat not accepted within 10000 cycles");
+      end
       next_cycle();
-    end while (accepted == previous);
+    end
     s_axis_tvalid = 1'b0;
     s_axis_tdata = 'x;
     s_axis_tkeep = 'x;
@@ -271,6 +274,11 @@ module tb_ingress;
       errors++;
     end
   endtask
+
+  initial begin
+    #5ms;
+    $fatal(1, "FAIL: bench time-out");
+  end
 
   // command script from gen_packets.py
   initial begin
