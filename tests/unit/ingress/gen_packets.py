@@ -337,6 +337,9 @@ def build(script):
     script.send(beats_of(packet_bytes(0x1002, 0, 1, sections_of([(0, 1)]))))
     script.good(3, 1, sections_of([(24, 1)]))
     script.send(beats_of(packet_bytes(0x0BEE, 0, 1, sections_of([(21, 2)]))))
+    script.send(beats_of(packet_bytes(0x3333, 0, 1, [], size_delta=-6)))
+    script.send(beats_of(packet_bytes(0x1001, 0, 1, [], size_delta=-6)))
+    script.send(beats_of(packet_bytes(0x3333, 0, 1, [], size_delta=-7)))
     script.eaxc(EAXC_IDS, [1, 1, 1, 1])
     script.check()
 
