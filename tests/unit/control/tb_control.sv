@@ -151,7 +151,9 @@ module tb_control;
     .drop_late          (drop_late)
   );
 
-  twiddle_responder u_twiddle30 (
+  twiddle_responder #(
+    .ACK_HOLD (40)
+  ) u_twiddle30 (
     .clk   (clk_fast),
     .rst   (rst_fast),
     .busy  (tw30_busy),
@@ -213,14 +215,18 @@ module tb_control;
       check(1'b0, "counter select changed during a counter read");
   end
 
-  // APB master
-  bit apb_abort = 1'b0;
+  // APB master. A call that follows another at once starts its setup phase in the cycle after the
+  // previous transfer ended, with no idle cycle between them.
+  bit  apb_abort = 1'b0;
+  time apb_last_end = -1;
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output int wait_states,
                             output bit aborted);
-    @(posedge apb_pclk);
-    #1000;
+    if ($time != apb_last_end) begin
+      @(posedge apb_pclk);
+      #1000;
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -249,6 +255,7 @@ module tb_control;
     #1000;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_last_end = $time;
   endtask
 
   logic [31:0] read_data;
@@ -379,6 +386,7 @@ module tb_control;
   endtask
 
   int          accesses_before;
+  logic [15:0] drop_values [4];
   logic [11:0] unmapped [$] = '{12'h00C, 12'h028, 12'h02C, 12'h038, 12'h050, 12'h07C, 12'h08C, 12'h0BC,
                                 12'h0C0, 12'h3FC, 12'hC00, 12'hFFC};
 
@@ -443,6 +451,22 @@ module tb_control;
     $display("counter read: %0d wait states", read_waits);
     drop_early = 16'hBEEF;
     apb_read(12'h048, 32'hBEEF, 1'b0, -1);
+    drop_values = '{drop_malformed, drop_eaxc, drop_early, drop_late};
+
+    // back-to-back reads across the three handshakes, so that each request starts while the
+    // acknowledge of the one before may still be high
+    for (int i = 0; i < 4; i++) begin
+      apb_read(12'h040 + 12'(4 * i), {16'h0, drop_values[i]}, 1'b0, -1);
+      apb_read(12'h040 + 12'(4 * ((i + 1) % 4)), {16'h0, drop_values[(i + 1) % 4]}, 1'b0, -1);
+      apb_write(12'h400 + 12'(4 * (20 + i)), 32'hC0DE_0000 + 32'(i), 1'b0, -1);
+      apb_write(12'h800 + 12'(4 * (20 + i)), 32'hF00D_0000 + 32'(i), 1'b0, -1);
+      apb_read(12'h040 + 12'(4 * i), {16'h0, drop_values[i]}, 1'b0, -1);
+      apb_read(12'h400 + 12'(4 * (20 + i)), 32'hC0DE_0000 + 32'(i), 1'b0, -1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      check(u_twiddle30.memory[20 + i] == 32'hC0DE_0000 + 32'(i), "back-to-back twiddle30 write");
+      check(u_twiddle15.memory[20 + i] == 32'hF00D_0000 + 32'(i), "back-to-back twiddle15 write");
+    end
 
     // twiddle writes and reads on both engines
     apb_write(12'h400 + 12'(4 * 5), 32'hA5A5_0005, 1'b0, -1);
@@ -455,7 +479,7 @@ module tb_control;
     check(u_twiddle30.memory[5] == 32'hA5A5_0005 && u_twiddle30.memory[255] == 32'hA5A5_00FF,
           "twiddle30 memory contents");
     check(u_twiddle15.memory[7] == 32'h5A5A_0007, "twiddle15 memory contents");
-    check(u_twiddle15.accesses == 2, "twiddle15 saw another engine's access");
+    check(u_twiddle15.accesses == 6, "twiddle15 saw another engine's access");
 
     // a twiddle access waits while the engine runs
     tw30_busy = 1'b1;

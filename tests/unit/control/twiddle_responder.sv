@@ -1,5 +1,7 @@
 // Stand-in for the fast side of a twiddle handshake, with a payload stability check
-module twiddle_responder (
+module twiddle_responder #(
+  parameter int ACK_HOLD = 0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        busy,
@@ -23,18 +25,25 @@ module twiddle_responder (
     .q   (req_sync)
   );
 
+  // ACK_HOLD keeps ack high for that many extra cycles after req has fallen.
+  int hold_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ack <= 1'b0;
     end else if (req_sync & ~ack & ~busy) begin
       ack <= 1'b1;
+      hold_count <= ACK_HOLD;
       if (write)
         memory[addr] <= wdata;
       else
         rdata <= memory[addr];
       accesses <= accesses + 1;
     end else if (!req_sync) begin
-      ack <= 1'b0;
+      if (hold_count == 0)
+        ack <= 1'b0;
+      else
+        hold_count <= hold_count - 1;
     end
   end
 
