@@ -1,8 +1,8 @@
 // Grid fill of one part
 // We keep a table of the buffers that the bank has opened, clear each newly opened buffer with 256 zero
-// writes, and route every PRB to the buffer open for its symbol. A PRB covers one or two whole words and
-// two shared words, and each shared word is read, merged in its own lanes and written back. A section
-// with no open buffer is dropped at once and counted as early or late.
+// writes, and route every PRB to the buffer open for its symbol. A 30 kHz PRB covers one whole word and
+// one word shared with a neighbour, a 15 kHz PRB two of each, and each shared word is read, merged in its
+// own lanes and written back. A section with no open buffer is dropped at once and counted as early or late.
 module grid_fill #(
   parameter  int POINTS = 1024,
   localparam int WIDTH = POINTS / 4
