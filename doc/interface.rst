@@ -175,8 +175,10 @@ E0 + 11,059,200 j. A strobe at any other edge, or a missing one, sets ``STATUS.F
 nothing else.
 
 The half and quarter domains stay in reset until the alignment. Their registers first leave their reset
-values at Q\ :sub:`2`. ``s_axis_tready`` and ``egress_strobe`` are 0 at every quarter edge up to and
-including Q\ :sub:`2`, and ``s_axis_tready`` is 1 at Q\ :sub:`3`.
+values at Q\ :sub:`2`. ``s_axis_tready`` and ``egress_strobe`` are sampled 0 at every quarter edge up to
+and including Q\ :sub:`2`, and ``s_axis_tready`` is sampled 1 at Q\ :sub:`3`. In other words the first
+beat can be accepted at edge Q\ :sub:`3`, and ``s_axis_tready`` rises in the quarter cycle that starts at
+Q\ :sub:`2`.
 
 Symbol timing
 -------------
