@@ -361,11 +361,11 @@ module fhc_slice_tb;
       m = floor_div(rel, 4);
       step = floor_mod(rel, 4);
 
-      // Port opening at Q_3
-      if (m <= 2 && s_axis_tready !== 1'b0)
-        fail($sformatf("s_axis_tready high in quarter cycle Q_%0d", m));
-      if (m == 3 && s_axis_tready !== 1'b1)
-        fail("s_axis_tready low in quarter cycle Q_3");
+      // Port opening: tready sampled 0 up to edge Q_2 and 1 at edge Q_3
+      if (m <= 1 && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready sampled high at edge Q_%0d", m + 1));
+      if (m == 2 && s_axis_tready !== 1'b1)
+        fail("s_axis_tready sampled low at edge Q_3");
       if (step == 0)
         tready_quarter = s_axis_tready;
       else if (m >= 0 && s_axis_tready !== tready_quarter)
@@ -1013,7 +1013,7 @@ module fhc_slice_tb;
     end
   endtask
 
-  // One beat with a bad eCPRI revision, offered from Q_3
+  // One beat with a bad eCPRI revision, offered from Q_2 so that edge Q_3 can take it
   task automatic queue_junk_beat(longint cycle);
     beat_t beat;
     beat.cycle = cycle;
@@ -1028,7 +1028,7 @@ module fhc_slice_tb;
 
   // Counted traffic between Q_3 and Q_572, while symbol 1 alone is open at 30 kHz
   task automatic queue_counted_traffic();
-    queue_junk_beat(3);
+    queue_junk_beat(2);
     queue_packet(own_eaxc, 1, 0, 4, 1'b0, 4);
     queue_packet(own_eaxc, 2, 0, 4, 1'b0, 4);
     queue_packet(own_eaxc, 1, 4, 4, 1'b0, 4);
@@ -1040,12 +1040,12 @@ module fhc_slice_tb;
     queue_packet(own_eaxc, 1, 8, 4, 1'b0, 4);
   endtask
 
-  // After the alignment: the junk beat goes in the quarter cycle Q_3, then the counters are checked
+  // After the alignment the junk beat must be taken at edge Q_3, then the counters are checked
   task automatic counted_segment(bit configured);
     queue_counted_traffic();
     wait_quarter(EGRESS_DELAY - 96);
-    if (first_accept_q != 3)
-      fail($sformatf("beat offered at Q_3 accepted in quarter cycle Q_%0d", first_accept_q));
+    if (first_accept_q != 2)
+      fail($sformatf("first beat taken at edge Q_%0d, expected Q_3", first_accept_q + 1));
     if (beat_queue.size() != 0)
       fail($sformatf("%0d counted beats still waiting at Q_%0d", beat_queue.size(), quarter_now()));
     if (last_accept_q >= DRAIN30_START - 40)
