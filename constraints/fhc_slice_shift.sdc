@@ -22,6 +22,16 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift holds scan enable high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_enable]
 
+# clock gates
+# With scan enable high every clock gate is open, but the timer passes no edge through an ICG cell whose enable is held
+# at 1. Each gate output therefore gets a combinational copy of the test clock, so that the memories and registers
+# behind the gates stay timed in shift.
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  create_generated_clock -name clk_shift_[regsub -all {[^A-Za-z0-9]+} [get_full_name $gate] _] -combinational \
+    -source [get_ports clk_fast] -master_clock clk_shift $output
+}
+
 source [file join [file dirname [info script]] fhc_slice_electrical.sdc]
 
 # tester budgets from the mean clock arrival

@@ -18,9 +18,15 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # repair and legalisation
+# Case analysis holds scan_mode and scan_enable constant, so port buffering and repair would leave their nets, which
+# reach every scan flop, unbuffered. We lift it for repair, with a fanout limit, and set it again after.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_enable}]
+set_max_fanout 24 [current_design]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -149,18 +155,30 @@ foreach channel $channels {
 }
 
 # global route for congestion
-set route_log $reports/global_route.log
-log_begin $route_log
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
-log_end
-set file [open $route_log r]
-set route_text [read $file]
-close $file
-foreach line [split $route_text "\n"] {
-  if {[regexp {^Total\s} $line]} {
-    puts $summary "global route: $line"
-  }
-}
+# The router's overflow table is in the stage log. Here we count the overflowing gcells that its congestion report
+# places in each gap of the macro row, where the pin channels open.
+set congestion $reports/congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
 write_guides $reports/route.guide
+set markers {}
+if {[file exists $congestion]} {
+  set file [open $congestion r]
+  set markers [regexp -all -inline {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $file]]
+  close $file
+}
+puts $summary "global route: [expr {[llength $markers] / 5}] overflowing gcells in all"
+foreach channel $channels {
+  lassign $channel west east x0 y0 x1 y1
+  set inside 0
+  foreach {match mx0 my0 mx1 my1} $markers {
+    set cx [expr {($mx0 + $mx1) / 2.0 * $dbu}]
+    set cy [expr {($my0 + $my1) / 2.0 * $dbu}]
+    if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1 + 5 * $dbu} {
+      incr inside
+    }
+  }
+  puts $summary "global route: $inside overflowing gcells in the channel $west | $east"
+}
 close $summary
 puts [exec cat $reports/summary.rpt]

@@ -170,8 +170,31 @@ def check_pins(block):
                     fail(f"pin {name} is on {shape.getTechLayer().getName()}")
 
 
-def net_sinks(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+def is_repeater(inst):
+    name = inst.getMaster().getName()
+    return name.startswith(("BUF", "INV", "HB")) and not inst.getMaster().isBlock()
+
+
+def reached_pins(net):
+    """Input pins reached from a net through buffers and inverters, with the number of inversions on the way."""
+    found = []
+    pending = [(net, 0)]
+    while pending:
+        net, inversions = pending.pop()
+        for iterm in net.getITerms() if net else []:
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_repeater(inst):
+                output = next(term for term in inst.getITerms() if term.isOutputSignal())
+                step = 1 if inst.getMaster().getName().startswith("INV") else 0
+                pending.append((output.getNet(), inversions + step))
+            else:
+                found.append((iterm, inversions))
+        for bterm in net.getBTerms() if net else []:
+            if bterm.getIoType() == "OUTPUT":
+                found.append((bterm, inversions))
+    return found
 
 
 def check_chains(block):
@@ -186,26 +209,39 @@ def check_chains(block):
             continue
         net = scan_in.getNet()
         length = 0
+        inversions = 0
         last = None
         while True:
-            sinks = [iterm for iterm in net_sinks(net) if iterm.getMTerm().getName() == "SI"]
-            if len(sinks) != 1:
+            steps = [(iterm, count) for iterm, count in reached_pins(net)
+                     if isinstance(iterm, odb.dbITerm) and iterm.getMTerm().getName() == "SI"]
+            if len(steps) != 1:
                 break
-            last = sinks[0].getInst()
+            last = steps[0][0].getInst()
             if last.getName() in seen:
                 fail(f"chain {index} loops at {last.getName()}")
                 break
             seen.add(last.getName())
             length += 1
+            inversions += steps[0][1] + 1
             net = last.findITerm("QN").getNet()
-        end_net = scan_out.getNet()
-        gates = [iterm.getInst() for iterm in end_net.getITerms() if iterm.isOutputSignal()] if end_net else []
-        if length == 0 or len(gates) != 1 or not gates[0].getMaster().getName().startswith("AND2"):
-            fail(f"chain {index} does not reach scan_out[{index}] through an AND with scan_mode")
+        gates = []
+        for iterm, count in reached_pins(net):
+            if not isinstance(iterm, odb.dbITerm) or not iterm.getInst().getMaster().getName().startswith("AND2"):
+                continue
+            output = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal())
+            ends = [(pin, extra) for pin, extra in reached_pins(output.getNet()) if isinstance(pin, odb.dbBTerm)]
+            if [pin.getName() for pin, extra in ends] == [f"scan_out[{index}]"]:
+                gates.append((iterm, count + ends[0][1]))
+        if length == 0 or len(gates) != 1:
+            fail(f"chain {index} stops after {length} flops at {last.getName() if last else 'scan_in'}")
             continue
-        gate_inputs = {iterm.getNet().getName() for iterm in gates[0].getITerms() if iterm.isInputSignal() and iterm.getNet()}
-        if "scan_mode" not in gate_inputs:
+        gate = gates[0][0].getInst()
+        inversions += gates[0][1]
+        mode_pins = [pin for pin, count in reached_pins(block.findBTerm("scan_mode").getNet())]
+        if not any(pin != gates[0][0] and pin.getInst() == gate for pin in mode_pins if isinstance(pin, odb.dbITerm)):
             fail(f"scan_out[{index}] is not gated by scan_mode")
+        if inversions % 2:
+            fail(f"chain {index} inverts its data")
         if "sync_stage1" in last.getName():
             fail(f"chain {index} ends on the synchronizer stage {last.getName()}")
         found += 1
