@@ -1,0 +1,41 @@
+# fhc_slice: tests, flow and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+HB1_TAPS ?= 31
+SIGNOFF_CONFIG := signoff/fhc_slice.toml
+export TMPDIR := /tmp
+
+.PHONY: ci vectors check-vectors model-test unit bench early signoff lint
+
+include flow/flow.mk
+
+# generated sources
+rtl/hb_coeffs_pkg.sv: model/hb_coeffs.py
+	$(PYTHON) model/hb_coeffs.py --write-sv $@
+
+vectors:
+	$(PYTHON) model/gen_vectors.py --hb1-taps $(HB1_TAPS)
+
+check-vectors:
+	$(PYTHON) model/gen_vectors.py --check --hb1-taps $(HB1_TAPS)
+
+# tests
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+unit:
+	set -e; for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script; done
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
+
+# the whole sign-off run on the routed design
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# what CI runs on every landing
+ci: check-vectors model-test unit bench place flow-checks early

@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that
+covers it. Rows R1 to R7 come from the first round, rows C1 to C5 from a second reading of the plan and
+requirements, in which nothing was run. The status column says what has been run on the design as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the divider held by ``rst_n``, the divided registers saw no edge in reset. With traffic
+       running and ``rst_n`` low for 32 fast cycles, ``s_axis_tready`` stayed 1 and the neighbour completed
+       beats that nothing captured, and a stuck ``egress_strobe`` repeated a stale word.
+     - serious
+     - The divider counts through ``rst_n``. The port handshake registers take the domain reset at a
+       quarter edge (see C4).
+     - bench run ``resets``: ``rst_n`` mid-packet, no beat accepted and no strobe in reset, a beat at the
+       first cycle after reset, minimum length
+   * - R2
+     - Quarter-rate ports opened before the first frame strobe aligned the divider. At a release phase of 1
+       to 3 fast periods our quarter edge was off the neighbours', so inputs were sampled mid-change and the
+       alignment stretch lost a beat and repeated a word.
+     - serious
+     - Half and quarter domains stay in reset until Q\ :sub:`2` after the first frame strobe, and
+       ``interface.rst`` states when each port opens.
+     - bench runs ``reset_phase`` (three release phases, egress strobe at E0 + 2308, ports closed until
+       Q\ :sub:`3`)
+   * - R3
+     - A reset of one side alone broke the APB handshakes: an access waiting for a domain in reset hung
+       ``apb_pready``, a twiddle write waiting for its grant was later done with reset-value address and
+       data, and a pending commit copied defaults.
+     - moderate
+     - Reset states are synchronized across. Accesses that need the datapath complete with
+       ``apb_pslverr`` while it is in reset. Request payloads have no reset (see C5). The datapath
+       reloads the committed set after ``rst_n`` (see C2).
+     - bench run ``resets``; unit test ``tests/unit/control``
+   * - R4
+     - With every role changing at the drain start, a buffer filled for one symbol period. The 30 kHz and
+       15 kHz receive windows were disjoint, so no single timing advance served both parts.
+     - moderate
+     - Fill closes 3,000 quarter cycles before each buffer's own drain start, two buffers of a part fill at
+       once, sections are routed by symbol number, early and late sections are dropped and counted.
+     - bench run ``workload`` with one timing advance; bench run ``ingress`` with early and late sections
+   * - R5
+     - Rotations and the symbol index followed every symbol strobe, so a missing strobe dropped a symbol
+       and a misplaced one changed the word interval.
+     - moderate
+     - The timer counts from the frame strobe alone and only compares the symbol strobes.
+     - bench run ``strobes`` (missing and misplaced strobe, output unchanged, ``SYMBOL_ERR`` set)
+   * - R6
+     - The insertion caps left 10 ps of tree spread inside the 80 ps crossing skew, since the divider and
+       its bypass multiplexer take about 100 ps at the slow corner. Gate enables from divided registers saw
+       about 120 ps.
+     - serious
+     - The divider is clocked off the root, divided trees are built shorter (fast leaves 320 to 350 ps,
+       divided 350 to 400 ps), fast-clock gate enables come from fast registers.
+     - the project's skew and insertion script on the clock-tree and routed databases; crossing table
+   * - R7
+     - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
+       of drivers and capture registers, 70% of the channel before scan, tree and hold cells.
+     - moderate
+     - Only pin multiplexers and hold cells sit at the pins, one set of pin registers per role per part,
+       capture registers in the north band.
+     - placement and global route of the full design: channel density and overflow at the pin edges,
+       congestion picture in ``runs/``
+   * - C1
+     - A neighbour sends symbol 0's strobe together with the frame strobe, while the quarter domain is
+       still in reset. A timer started by the first strobe it sees would call symbol 1 symbol 0.
+     - serious
+     - The timer counts symbol 0 from the frame strobe (T\ :sub:`0` = Q\ :sub:`0`), and symbol strobes are
+       only compared, from Q\ :sub:`2` on.
+     - bench run ``strobes`` (strobe with the frame strobe, output on the expected words)
+   * - C2
+     - After ``rst_n`` the datapath asked for the configuration again, but the APB side held only the
+       working registers, so it loaded uncommitted values. A commit waiting for a symbol boundary could
+       also be torn by later writes.
+     - moderate
+     - A commit copies the working registers into a committed set on the APB side, a second commit is
+       refused until the acknowledgement, and the datapath loads only the committed set.
+     - unit test ``tests/unit/control`` (committed +100, working -200, ``rst_n`` pulse); bench run
+       ``resets``
+   * - C3
+     - A commit took effect at the next 30 kHz boundary, which is the middle of a 15 kHz symbol, and 576
+       quarter cycles before the old symbol had left the port.
+     - moderate
+     - Each part takes a new configuration only at a symbol's transform start, and the symbol carries it
+       through drain, rotation, interpolation and mixing.
+     - bench run ``apb`` with ``tests/cases/commit`` (each symbol with one configuration)
+   * - C4
+     - An asynchronously asserted reset forced ``s_axis_tready`` and ``egress_strobe`` low between edges,
+       inside the setup window of neighbours running on the same PLL.
+     - serious
+     - Reset assertion is synchronized like its release, so the ports close at a quarter edge.
+     - by construction in ``reset_sync``; bench run ``resets`` checks the ports close at a quarter edge
+   * - C5
+     - An APB reset cleared a pending twiddle request's address and data before the fast domain saw the
+       reset, so a grant in that gap wrote 0 to twiddle word 0.
+     - moderate
+     - Address, data and committed set have no reset, only the request bit does, and the payload stays
+       until the other side has dropped its acknowledgement.
+     - unit test ``tests/unit/control``; bench run ``resets`` (read back accepts only the old or new word)

@@ -1,0 +1,261 @@
+fhc_slice plan
+==============
+
+``fhc_slice`` converts O-RAN split-7.2 downlink U-plane traffic for two 20 MHz antenna-carriers into one
+30.72 Msps CPRI stream per carrier. Each carrier has a 30 kHz part of up to 38 resource blocks and a 15 kHz
+part of up to 25. Sections arrive on a 64-bit AXI4-Stream port, are expanded from 9-bit block floating
+point and written into frequency grids, transformed by two in-place inverse FFTs, given their cyclic
+prefix and phase rotation, and, for the 15 kHz part, interpolated by four and shifted to its place in the
+carrier. The combiner adds both parts and sends one 64-bit word every 9 quarter-rate cycles. The block is
+flat, with one sign-off level, eight SRAM macros and about 50,000 placed cells on ASAP7. What is seen at
+the ports and registers is specified in ``interface.rst``. This document describes how the block is built.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - ``clk_fast``
+     - 904.224 ps
+     - port, south edge
+     - both engines, all eight memories, frame strobe, divider
+   * - ``clk_half``
+     - 1808.448 ps
+     - divide-by-2
+     - drains, rotators, CORDIC, HB1, HB2, NCO, combiner sum
+   * - ``clk_quarter``
+     - 3616.896 ps
+     - divide-by-4
+     - parser, expansion, fill, timer, egress register, datapath copy of the configuration
+   * - ``clk_apb``
+     - 10 ns
+     - port ``apb_pclk``
+     - APB registers
+
+The divider is two flip-flops on ``clk_fast``, each followed by a clock multiplexer that selects
+``clk_fast`` in scan shift. The SDC defines ``clk_half`` and ``clk_quarter`` as generated clocks on the
+multiplexer outputs. Since every quarter-rate edge is also a half-rate and a fast edge, all crossings
+among the three are synchronous and are timed in one period of the faster clock, with no multicycle and no
+false path. A divided register that drives a memory pin repeats its access two or four times at the fast
+clock, which is harmless, and read data is captured at the divided edge that ends the access.
+
+The divider keeps counting while ``rst_n`` is low, because the divided registers take their synchronous
+reset at their own edges. The first frame strobe after reset aligns it by stretching one divided cycle by
+up to three fast periods, so that the quarter-rate phase is fixed relative to the strobe. The half and
+quarter domains stay in reset until the alignment and leave it at a fixed edge, which is what makes the
+egress strobe land on the same fast edge whatever the phase of the reset release.
+
+Both resets are taken synchronously, assertion included. An asynchronous assertion would change
+``s_axis_tready`` and ``egress_strobe`` between edges, inside the setup window of neighbours that keep
+running on the same PLL. With a synchronous assertion the ports close at a quarter edge and the reset
+reaches every register through timed paths.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ingress_parser``
+     - quarter
+     - eCPRI and O-RAN header checks, eAxC lookup, PRB realignment, drop counters
+   * - ``bfp_expand``
+     - quarter
+     - 9-bit mantissa and exponent to 16-bit I and Q
+   * - ``grid_fill`` (x2)
+     - quarter
+     - buffer clear, section routing by symbol, word merge by read-modify-write, early and late drops
+   * - ``grid_bank`` (x2)
+     - fast pins
+     - three grid memories, role rotation, pin multiplexers, read capture registers
+   * - ``ifft_engine`` (x2)
+     - fast
+     - in-place radix-2 DIF inverse FFT, 1024 or 512 points, twiddle memory and its APB port
+   * - ``drain`` (x2)
+     - half
+     - bit-reversed read with the cyclic prefix first, both antenna-carriers per sample
+   * - ``phase_rotator`` (x2), ``cordic``
+     - half
+     - per-symbol phasor from an accumulated phase, one shared iterative CORDIC
+   * - ``halfband`` HB1, HB2
+     - half
+     - 7.68 to 15.36 and 15.36 to 30.72 Msps, one constant multiplier per unique coefficient
+   * - ``nco_mixer``
+     - half
+     - shift by whole 15 kHz subcarriers, 11-bit phase, quarter-wave sine table
+   * - ``combiner``
+     - half, quarter
+     - sum, rounding to 15 bits, marks, egress word every 9 quarter cycles
+   * - ``symbol_timer``
+     - quarter
+     - symbol count from the frame strobe, all symbol events, strobe comparison
+   * - ``clock_reset``
+     - fast
+     - divider, alignment, bypass multiplexers, reset synchronizers, frame strobe check
+   * - ``apb_regs``, ``datapath_regs``
+     - APB, quarter
+     - registers, committed set, commit and counter handshakes, twiddle requests
+
+Symbol schedule
+~~~~~~~~~~~~~~~
+
+Each part rotates three grid buffers through fill, transform and drain. All events are counted by the
+symbol timer from the frame strobe, in quarter cycles from the symbol instant T\ :sub:`k`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - 30 kHz symbol k
+     - 15 kHz symbol m
+   * - buffer opens for the symbol (drain start of two symbols earlier)
+     - T\ :sub:`k-2` + 572
+     - T\ :sub:`2m-4` + 576 - L15
+   * - transform start, fill closes
+     - T\ :sub:`k` + 572 - 3000
+     - T\ :sub:`2m` + 576 - L15 - 3000
+   * - drain start, first memory read
+     - T\ :sub:`k` + 572
+     - T\ :sub:`2m` + 576 - L15
+   * - first sample at the port
+     - T\ :sub:`k` + 576
+     - T\ :sub:`2m` + 576
+
+The egress delay of 576 quarter cycles (64 words) is longer than the 15 kHz latency L15, so both drains
+start after their symbol instant and both parts' first samples leave on the same word. The 1024-point pair
+takes 10,240 fast cycles (2,560 quarter cycles), which leaves 440 quarter cycles before the drain start.
+The 512-point pair takes 9,216 fast cycles. A buffer fills for almost two symbol periods, so two buffers of
+a part can be open at once and the fill routes each section by its symbol number.
+
+Transform engines
+~~~~~~~~~~~~~~~~~
+
+Both engines run the same 8-cycle group: read word A, read word B, compute the butterflies, write A' and
+B'. The 1024-point engine does eight butterflies per group (one per cycle), the 512-point engine four (one
+every second cycle), so each memory is busy for half of the cycles. Stages alternate between the antenna
+carriers, which puts about 512 cycles between a stage's last write and the next stage's first read of the
+same words, and the pipeline never stalls. The twiddle memory holds exp(+j2πk/1024) for k = 0 to 255, and
+the engine gets k = 256 to 511 by multiplying with j.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``grid30_0`` to ``grid30_2``
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - AC0 bins 0 to 1023 in words 0 to 127, AC1 in 128 to 255, 8 bins of {Q, I}
+   * - ``grid15_0`` to ``grid15_2``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - the same with 512 bins and 4 bins a word
+   * - ``twiddle30``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - exp(+j2πk/1024), k = 0 to 255
+   * - ``twiddle15``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - exp(+j2πk/512), k = 0 to 255
+
+The macros have no write mask and drive X on ``rd_out`` in a cycle with ``ce_in`` low. Every memory is
+clocked by ``clk_fast`` through its own clock gate, enabled while its role has an access pending, with the
+enable launched from a fast register. The macros have a typical timing view only, so the constraints
+derate them by 10%.
+
+Floorplan
+---------
+
+The macro area is 3 x 2,793 + 3 x 1,404 + 2 x 351 = 13,295 um\ :sup:`2`. With about 6,500 um\ :sup:`2` of
+standard cells and 54% utilization the core needs 36,700 um\ :sup:`2`, which at a 2:1 aspect ratio is about
+271 x 136 um. The synthesis area measured at RTL freeze fixes the final figure.
+
+.. code-block:: text
+
+    north: APB pins (centre), frame_strobe and symbol_strobe above the clock channel
+   +--------+-----------------------------------+----+--------------------------------+--------+
+   |        |  fill15, ifft512, HB1, HB2, NCO   |APB |  fill30, ifft1024, drain30,    | comb-  |
+   | ingress|  drain15, rot15                   |    |  rot30                         | iner,  |
+   | (west  +--+----+--+--+----+--+----------+-+----+--+----+---+---+----+--+------+ egress |
+   |  pins) |15|ch  |15|15|ch  |tw|  clock   |30    |ch  |30    |30    |ch  |tw|    | (east  |
+   |        |_0|    |_1|_2|    |15|  channel |_0    |    |_1    |_2    |    |30|    |  pins) |
+   |        |MY|    |R0|MY|    |R0|  divider |MY    |    |R0    |MY    |    |R0|    |        |
+   +--------+--+----+--+--+----+--+----^-----+------+----+------+------+----+--+----+--------+
+    south:                     clk_fast, rst_n, scan
+
+All eight macros sit in one row on the south edge, because the fast clock enters there and both engines
+belong next to their memories. The fakeram pins are all on one side edge on M4, so the macros are paired
+with their pin edges facing a 12 um channel (the west one mirrored, MY, the east one R0), and back-to-back
+edges are 2 um apart. The row is 84.5 um for the 15 kHz group, 16 um for the clock channel and 134.1 um for
+the 30 kHz group, 234.6 um in all, which leaves about 18 um on each side for the ingress and combiner
+columns. The macros are 84 um tall, so the north band is 52 um deep and holds the engines, drains,
+rotators, interpolators, the APB block and the ``rd_out`` capture registers.
+
+The 30 kHz group lies east, nearest the combiner, because its drain must reach the egress port in four
+quarter cycles. The 15 kHz group lies west, and its longer path through the interpolators runs east along
+the north band with no latency limit. The clock channel carries ``clk_fast`` from its south pin to the
+divider at the channel's top, near the centre of the fast and divided sinks. Only pin multiplexers and
+hold cells sit in the pin channels. Buses to the engines route over the macros on M5 to M7, since the
+macros block only M1 to M4. If the pin channels need more room, the core grows, not the macro row's share
+of it.
+
+Clock trees and budgets
+-----------------------
+
+The limits are fast insertion at most 350 ps, half and quarter at most 420 ps through the divider, and at
+most 80 ps of skew within each domain and between the launch and capture registers of every crossing
+among the three. The divider and its bypass multiplexer add about 100 ps at the slow corner, so the
+divider's clock pin is taken straight off the root buffer and the divided trees below the multiplexers are
+built shorter than the fast tree: fast leaves at 320 to 350 ps and divided leaves at 350 to 400 ps, each
+tree spread under 25 ps, which keeps every crossing pair within about 60 ps. The SRAM clock pins hang on
+the register tree.
+
+With 3% uncertainty (27.1 ps) and 5% derate a fast stage has about 700 ps of slow-corner logic. A
+divided-to-fast path into a memory pin loses the tree offset (up to about 100 ps with derates) and 55 ps of
+derated macro setup, which leaves about 600 ps for the multiplexer and the wire. Fast-to-divided paths need
+hold padding of at least the derated offset plus 8 ps, which the 218 ps clock-to-output of the memory
+covers on the ``rd_out`` paths. The fakeram inputs need about 50 ps of hold at every corner, so each
+engine-driven pin gets hold cells after its multiplexer.
+
+The 30 kHz latency bound of 4 quarter cycles (8 half cycles) is split as 3 half cycles from the first
+memory read to the drain's output register, and 5 for rotation, combination and the egress register.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, M5 and M6 the straps over the rows, M7 straps across them, and an M8
+and M9 mesh carries the block's supply pins on M9. The macros join the grid from their M4 rails to the M5
+straps. The static drop budget is 3% of the supply per rail, with 6 mW for each 256x256 macro, 3.5 mW for
+each 256x128 and 1.5 mW for each 256x32, 31.5 mW for the macros in all.
+
+Scan
+----
+
+Every functional register uses its reset synchronously, so all of them become SDFH scan flops after the
+floorplan. Eight chains are stitched by location after global placement: seven over the fast, half and
+quarter registers, each kept within one clock tree or joined through a lockup latch, and one over the APB
+registers. No chain ends on a synchronizer's first stage. In shift mode ``scan_mode`` and ``scan_enable``
+are 1, the bypass multiplexers give every register ``clk_fast``, and each clock gate's test enable holds it
+open. In functional mode ``scan_out`` is held at 0 by ``scan_mode``.
+
+Flow
+----
+
+The flow is our own Yosys and OpenROAD Tcl, one script per stage, each saving a database, driven by make:
+synthesis at the slow corner, floorplan, power grid, scan swap, placement with scan stitching, clock tree,
+global route, detailed route, finishing and ECO. LVT is the primary threshold voltage and SLVT is used only
+where timing needs it (at most 28% of cells).
