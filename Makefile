@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-HB1_TAPS ?= 31
+HB1_TAPS ?= 23
 SIGNOFF_CONFIG := signoff/fhc_slice.toml
 export TMPDIR := /tmp
 

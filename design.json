@@ -73,10 +73,12 @@
       "+test=workload",
       "+test=reset_phase +phase=0",
       "+test=reset_phase +phase=1",
+      "+test=reset_phase +phase=2",
       "+test=reset_phase +phase=3",
       "+test=resets",
-      "+test=strobes",
-      "+test=ingress",
+      "+test=strobes +fault=missing",
+      "+test=strobes +fault=early",
+      "+test=ingress +gaps=1",
       "+test=apb"
     ]
   },

@@ -3,7 +3,7 @@
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-HB1_TAPS ?= 31
+HB1_TAPS ?= 23
 CORE_UTILISATION ?= 0.54
 PLACE_DENSITY ?= 0.55
 FAST_PERIOD_PS := 904.224

@@ -1,6 +1,6 @@
 // Split-7.2 to CPRI numerology converter slice, two antenna-carriers
 module fhc_slice #(
-  parameter int HB1_TAPS = 31
+  parameter int HB1_TAPS = 23
 ) (
   input  logic        clk_fast,
   input  logic        rst_n,
@@ -192,6 +192,57 @@ module fhc_slice #(
     .word_marks     (word_marks)
   );
 
+  // grid bank, engine and drain nets
+  logic [255:0] fill30_rdata;
+  logic         open30;
+  logic [1:0]   open30_buffer;
+  logic [8:0]   open30_symbol;
+  logic         close30;
+  logic [1:0]   close30_buffer;
+  logic         eng30_start;
+  logic [255:0] eng30_rdata;
+  logic         eng30_ce;
+  logic         eng30_we;
+  logic [7:0]   eng30_addr;
+  logic [255:0] eng30_wdata;
+  logic         eng30_busy;
+  logic         drain30_read_ce;
+  logic [7:0]   drain30_read_addr;
+  logic         drain30_read_request;
+  logic [255:0] drain30_read_data;
+  logic         drain30_buffer_valid;
+  logic         d30_valid;
+  logic         d30_first;
+  logic [15:0]  d30_ac0_i;
+  logic [15:0]  d30_ac0_q;
+  logic [15:0]  d30_ac1_i;
+  logic [15:0]  d30_ac1_q;
+
+  logic [127:0] fill15_rdata;
+  logic         open15;
+  logic [1:0]   open15_buffer;
+  logic [8:0]   open15_symbol;
+  logic         close15;
+  logic [1:0]   close15_buffer;
+  logic         eng15_start;
+  logic [127:0] eng15_rdata;
+  logic         eng15_ce;
+  logic         eng15_we;
+  logic [7:0]   eng15_addr;
+  logic [127:0] eng15_wdata;
+  logic         eng15_busy;
+  logic         drain15_read_ce;
+  logic [7:0]   drain15_read_addr;
+  logic         drain15_read_request;
+  logic [127:0] drain15_read_data;
+  logic         drain15_buffer_valid;
+  logic         d15_valid;
+  logic         d15_first;
+  logic [15:0]  d15_ac0_i;
+  logic [15:0]  d15_ac0_q;
+  logic [15:0]  d15_ac1_i;
+  logic [15:0]  d15_ac1_q;
+
   // ingress, expansion and grid fill
   logic         prb_valid30;
   logic         prb_valid15;
@@ -310,56 +361,6 @@ module fhc_slice #(
   );
 
   // grid banks, transforms and drains
-  logic [255:0] fill30_rdata;
-  logic         open30;
-  logic [1:0]   open30_buffer;
-  logic [8:0]   open30_symbol;
-  logic         close30;
-  logic [1:0]   close30_buffer;
-  logic         eng30_start;
-  logic [255:0] eng30_rdata;
-  logic         eng30_ce;
-  logic         eng30_we;
-  logic [7:0]   eng30_addr;
-  logic [255:0] eng30_wdata;
-  logic         eng30_busy;
-  logic         drain30_read_ce;
-  logic [7:0]   drain30_read_addr;
-  logic         drain30_read_request;
-  logic [255:0] drain30_read_data;
-  logic         drain30_buffer_valid;
-  logic         d30_valid;
-  logic         d30_first;
-  logic [15:0]  d30_ac0_i;
-  logic [15:0]  d30_ac0_q;
-  logic [15:0]  d30_ac1_i;
-  logic [15:0]  d30_ac1_q;
-
-  logic [127:0] fill15_rdata;
-  logic         open15;
-  logic [1:0]   open15_buffer;
-  logic [8:0]   open15_symbol;
-  logic         close15;
-  logic [1:0]   close15_buffer;
-  logic         eng15_start;
-  logic [127:0] eng15_rdata;
-  logic         eng15_ce;
-  logic         eng15_we;
-  logic [7:0]   eng15_addr;
-  logic [127:0] eng15_wdata;
-  logic         eng15_busy;
-  logic         drain15_read_ce;
-  logic [7:0]   drain15_read_addr;
-  logic         drain15_read_request;
-  logic [127:0] drain15_read_data;
-  logic         drain15_buffer_valid;
-  logic         d15_valid;
-  logic         d15_first;
-  logic [15:0]  d15_ac0_i;
-  logic [15:0]  d15_ac0_q;
-  logic [15:0]  d15_ac1_i;
-  logic [15:0]  d15_ac1_q;
-
   grid_bank #(
     .POINTS (1024)
   ) u_grid_bank30 (
