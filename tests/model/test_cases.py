@@ -22,7 +22,8 @@ def test_case_files_match_model(name):
 
 @pytest.mark.parametrize("name", gen_vectors.CASES)
 def test_generator_is_deterministic(name, tmp_path):
-    gen_vectors.generate(name, 31, str(tmp_path))
+    meta = read_case(os.path.join(CASES_DIR, name))[0]
+    gen_vectors.generate(name, meta["hb1_taps"], str(tmp_path))
     for file_name in ("meta.hex", "beats.hex", "apb.hex", "expect.hex"):
         assert filecmp.cmp(tmp_path / name / file_name, os.path.join(CASES_DIR, name, file_name), shallow=False)
 
