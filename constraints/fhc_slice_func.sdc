@@ -59,26 +59,29 @@ set_input_delay {*}$quarter -max 1450 [get_ports symbol_strobe]
 set_input_delay {*}$quarter -min 0 [get_ports symbol_strobe]
 
 # north: APB
-set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max 5500 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# south: reset
-# The reset comes from the fast clock's source, so it takes the frame strobe's budget.
-set_input_delay {*}$fast -max 400 [get_ports rst_n]
-set_input_delay {*}$fast -min 0 [get_ports rst_n]
+# resets
+# Both resets may change at any time and are synchronized in each domain, assertion and release. They get no input
+# budget, only a bound to the synchronizers' first stage of one period of the capturing clock, and no hold check.
+set_max_delay 904.224 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
 
 # south: scan inputs
-# The scan inputs are static in functional operation but still reach the chain heads. They keep the fast-clock
-# budget of the other south inputs, and chain 7, which holds the APB registers, the APB budget.
+# The scan inputs only reach scan-mux inputs that scan_enable = 0 deselects in functional operation, so they carry no
+# budget here. They are still bounded so that no chain head is left untimed, and hold is not checked.
 set fronthaul_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$fast -max 400 $fronthaul_scan
-set_input_delay {*}$fast -min 0 $fronthaul_scan
-set_input_delay {*}$apb -max 5500 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_max_delay 904.224 -ignore_clock_latency -from $fronthaul_scan
+set_false_path -hold -from $fronthaul_scan
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[7]}]
+set_false_path -hold -from [get_ports {scan_in[7]}]
 
 # Crossings among the fast, half and quarter clocks need no exception: the divider fixes their edges.
 

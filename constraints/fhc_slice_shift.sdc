@@ -28,8 +28,10 @@ set_case_analysis 1 [get_ports scan_enable]
 # behind the gates stay timed in shift.
 foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
   set output [get_pins -of_objects $gate -filter "direction == output"]
-  create_generated_clock -name clk_shift_[regsub -all {[^A-Za-z0-9]+} [get_full_name $gate] _] -combinational \
-    -source [get_ports clk_fast] -master_clock clk_shift $output
+  set gate_clock clk_shift_[regsub -all {[^A-Za-z0-9]+} [get_full_name $gate] _]
+  create_generated_clock -name $gate_clock -combinational -source [get_ports clk_fast] -master_clock clk_shift $output
+  set_clock_uncertainty -setup 300 [get_clocks $gate_clock]
+  set_clock_uncertainty -hold 8 [get_clocks $gate_clock]
 }
 
 source [file join [file dirname [info script]] fhc_slice_electrical.sdc]

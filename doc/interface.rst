@@ -58,8 +58,8 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - ``clk_fast``
-     - datapath reset, active low
+     -
+     - datapath reset, active low, asynchronous (synchronized inside)
    * - ``frame_strobe``
      - in
      - 1
@@ -113,8 +113,8 @@ Ports
    * - ``apb_presetn``
      - in
      - 1
-     - ``apb_pclk``
-     - APB reset, active low
+     -
+     - APB reset, active low, asynchronous (synchronized inside)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each

@@ -31,3 +31,15 @@ reason = "scan flops and chains are inserted after the floorplan; functional mod
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each taken by a two-stage reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs only reach scan-mux inputs that scan_enable = 0 deselects in functional operation"
