@@ -45,7 +45,9 @@ false path. A divided register that drives a memory pin repeats its access two o
 clock, which is harmless, and read data is captured at the divided edge that ends the access.
 
 The divider keeps counting while ``rst_n`` is low, because the divided registers take their synchronous
-reset at their own edges. The first frame strobe after reset aligns it by stretching one divided cycle by
+reset at their own edges. It is loaded once as the fast-domain reset is released, not as it asserts: with
+``rst_n`` low from power-up there is no assertion edge to load on, and a load at assertion could shorten a
+quarter cycle before the quarter registers are in reset. The first frame strobe after reset aligns it by stretching one divided cycle by
 up to three fast periods, so that the quarter-rate phase is fixed relative to the strobe. The half and
 quarter domains stay in reset until the alignment and leave it at a fixed edge, which is what makes the
 egress strobe land on the same fast edge whatever the phase of the reset release.
@@ -180,9 +182,11 @@ derate them by 10%.
 Floorplan
 ---------
 
-The macro area is 3 x 2,793 + 3 x 1,404 + 2 x 351 = 13,295 um\ :sup:`2`. With about 6,500 um\ :sup:`2` of
-standard cells and 54% utilization the core needs 36,700 um\ :sup:`2`, which at a 2:1 aspect ratio is about
-271 x 136 um. The synthesis area measured at RTL freeze fixes the final figure.
+The macro area is 3 x 2,793 + 3 x 1,404 + 2 x 351 = 13,295 um\ :sup:`2`. The first estimate of about
+6,500 um\ :sup:`2` of standard cells gave a core of 271 x 136 um. The first synthesis of the whole design
+measured 8,582 um\ :sup:`2` (``runs/01_size.rst``), so at 54% utilization the core needs 40,500
+um\ :sup:`2`, and the floorplan script makes it 285.1 x 142.6 um from the synthesis area. The figure is
+fixed at RTL freeze.
 
 .. code-block:: text
 
@@ -201,8 +205,8 @@ All eight macros sit in one row on the south edge, because the fast clock enters
 belong next to their memories. The fakeram pins are all on one side edge on M4, so the macros are paired
 with their pin edges facing a 12 um channel (the west one mirrored, MY, the east one R0), and back-to-back
 edges are 2 um apart. The row is 84.5 um for the 15 kHz group, 16 um for the clock channel and 134.1 um for
-the 30 kHz group, 234.6 um in all, which leaves about 18 um on each side for the ingress and combiner
-columns. The macros are 84 um tall, so the north band is 52 um deep and holds the engines, drains,
+the 30 kHz group, 234.6 um in all, which leaves about 25 um on each side of the 285 um core for the
+ingress and combiner columns. The macros are 84 um tall, so the north band is about 58 um deep and holds the engines, drains,
 rotators, interpolators, the APB block and the ``rd_out`` capture registers.
 
 The 30 kHz group lies east, nearest the combiner, because its drain must reach the egress port in four
