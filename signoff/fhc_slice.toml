@@ -43,3 +43,13 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs only reach scan-mux inputs that scan_enable = 0 deselects in functional operation"
+
+[[extra_bench]]
+top = "fhc_slice_corner_tb"
+files = ["tests/bench/fhc_slice_corner_tb.sv"]
+plusargs = ["+test=replay +case=saturation", "+test=replay +case=half_subframe", "+test=counters"]
+
+[[coverage.exclude]]
+module = "nco_sine_rom"
+text = ["default: value = 15'd0;"]
+reason = "nco_mixer forms the index as r or 512 - r with r below 512, so it never exceeds 512 and no input reaches the default item"
