@@ -6,7 +6,7 @@ HB1_TAPS ?= 23
 SIGNOFF_CONFIG := signoff/fhc_slice.toml
 export TMPDIR := /tmp
 
-.PHONY: ci vectors check-vectors model-test unit bench early signoff lint
+.PHONY: ci vectors check-vectors model-test unit bench coverage early signoff lint
 
 include flow/flow.mk
 
@@ -30,6 +30,9 @@ unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,coverage --out build/signoff/coverage
+
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
@@ -38,4 +41,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
 # what CI runs on every landing
-ci: check-vectors model-test unit bench place flow-checks early
+ci: check-vectors model-test unit bench coverage place flow-checks early
