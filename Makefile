@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 .PHONY: ci vectors check-vectors model-test unit bench coverage early signoff lint
 
 include flow/flow.mk
+include flow/checks.mk
 
 # generated sources
 rtl/hb_coeffs_pkg.sv: model/hb_coeffs.py
@@ -38,7 +39,7 @@ early: $(FLOW_DIR)/place.odb
 
 # the whole sign-off run on the routed design
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # what CI runs on every landing
 ci: check-vectors model-test unit bench coverage place flow-checks early
