@@ -79,7 +79,7 @@ def random_prbs(rng, count, exponents):
     return prbs
 
 
-def full_load(rng, symbols, exponents):
+def full_load(rng, symbols, exponents, sent=None):
     """Every PRB of the given symbols in two sections a packet, about 30 us before air time."""
     requests = []
     for part in (PART_30, PART_15):
@@ -88,6 +88,8 @@ def full_load(rng, symbols, exponents):
                 cut = int(rng.integers(5, PRBS[part] - 5))
                 sections = [Section(0, random_prbs(rng, cut, exponents[part]), 1),
                             Section(cut, random_prbs(rng, PRBS[part] - cut, exponents[part]), 2)]
+                if sent is not None:
+                    sent.extend(prb for section in sections for prb in section.prbs)
                 entry = antenna + (0 if part == PART_30 else 2)
                 message = build_packet(EAXC_IDS[entry], part, symbol, sections, sequence=symbol)
                 requests.append((air_time(part, symbol) - ADVANCE, part, message))
@@ -98,10 +100,16 @@ def full_load(rng, symbols, exponents):
     return schedule
 
 
-# Unscaled 15 kHz stages and full-scale samples clip every saturating stage, both ways.
+# Unscaled 15 kHz stages and full-scale samples clip every saturating stage, both ways, and exponent 8
+# clips the expansion of every mantissa position of a PRB.
 def case_saturation(rng):
     config = base_config(rng, 0x0F0, 0x000, (301, -419))
-    schedule = full_load(rng, {PART_30: (1, 2), PART_15: (1,)}, {PART_30: (4, 5), PART_15: (6, 7)})
+    prbs = []
+    schedule = full_load(rng, {PART_30: (1, 2), PART_15: (1,)}, {PART_30: (4, 5), PART_15: (6, 7, 8)}, prbs)
+    for position in range(24):
+        values = [prb.mantissas[position] << prb.exponent for prb in prbs]
+        if max(values) <= 32767 or min(values) >= -32768:
+            raise RuntimeError(f"saturation: mantissa {position} of a PRB never clips both ways")
     return schedule, pre_frame_ops(config), part_word(PART_15, 1) + 500
 
 
