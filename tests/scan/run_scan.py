@@ -49,7 +49,7 @@ def run(command, log, cwd=None):
 def cell_models(masters, library_dir, work):
     """Writes Verilog models of the standard cells from the kit's slow-corner Liberty."""
     wanted = sorted(m for m in masters if m.endswith(tuple("_ASAP7_75t_" + s for s in VT_SUFFIX))
-                    and not m.startswith(("ICG", "TAPCELL")))
+                    and not m.startswith("ICG"))
     vts = sorted({VT_SUFFIX[m.rsplit("_", 1)[1]] for m in wanted})
     libraries = []
     for vt in vts:
@@ -155,14 +155,16 @@ def main():
             handle.write(text)
 
     # models
+    # Tap, filler and decap cells are written without connections and get empty modules.
     masters = {cell for cell, _ in tracer.instances.values()}
-    sources = [cell_models(masters, arguments.liberty_dir, work)]
+    connected = {cell for cell, pins in tracer.instances.values() if pins}
+    sources = [cell_models(connected, arguments.liberty_dir, work)]
     extra = os.path.join(work, "extra_cells.v")
     with open(extra, "w") as handle:
         for master in sorted(masters):
             if master.startswith("ICG"):
                 handle.write(ICG_MODEL.format(name=master))
-            elif master.startswith("TAPCELL"):
+            elif master not in connected:
                 handle.write(f"module {master} ();\nendmodule\n")
     sources += [extra, os.path.join(ROOT, "tb", "models", "sram_models.sv")]
 
