@@ -226,7 +226,6 @@ module xcheck_tb;
     // both resets again in operation, checked throughout
     strobes_before = strobes;
     @(negedge clk_fast);
-    window_start = fast_edge;
     apply_resets();
     window_start = fast_edge;
     operate();
