@@ -110,14 +110,20 @@ module complex_mac (
       saturated = shifted[15:0];
   end
 
+  // Lane writes are decoded by constant lane, because Verilator misreads the signed shift that Yosys
+  // makes of a part-select written at a variable offset.
   always_ff @(posedge clk) begin
-    if (write && !write_b)
-      a_result[16 * write_lane +: 16] <= saturated;
+    for (int l = 0; l < 4; l++) begin
+      if (write && !write_b && write_lane == 2'(l))
+        a_result[16 * l +: 16] <= saturated;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (write && write_b)
-      b_result[16 * write_lane +: 16] <= saturated;
+    for (int l = 0; l < 4; l++) begin
+      if (write && write_b && write_lane == 2'(l))
+        b_result[16 * l +: 16] <= saturated;
+    end
   end
 
   // The schedule keeps the two ports apart; a start during a run would corrupt both.

@@ -248,9 +248,12 @@ module halfband
   end
 
   always_ff @(posedge clk) begin
-    if (stage_output)
-      out_data[16 * lane_output +: 16] <= filtered;
-    else if (odd_write) begin
+    if (stage_output) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_output == 2'(l))
+          out_data[16 * l +: 16] <= filtered;
+      end
+    end else if (odd_write) begin
       for (int l = 0; l < 4; l++)
         out_data[16 * l +: 16] <= filled[K] ? stored(4 * K + 3 - l) : 16'd0;
     end

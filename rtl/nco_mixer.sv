@@ -151,8 +151,10 @@ module nco_mixer (
   end
 
   always_ff @(posedge clk) begin
-    if (table_valid)
-      mix_phasor[16 * table_slot +: 16] <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
+    for (int s = 0; s < 4; s++) begin
+      if (table_valid && table_slot == 2'(s))
+        mix_phasor[16 * s +: 16] <= table_negate ? -{1'b0, table_value} : {1'b0, table_value};
+    end
   end
 
   // mixing

@@ -120,8 +120,10 @@ module phase_rotator #(
   always_ff @(posedge clk) begin
     if (rst)
       pending <= 64'd0;
+    else if (cordic_done && request_ac1)
+      pending[63:32] <= {cordic_sin, cordic_cos};
     else if (cordic_done)
-      pending[32 * request_ac1 +: 32] <= {cordic_sin, cordic_cos};
+      pending[31:0] <= {cordic_sin, cordic_cos};
   end
 
   // phasor in use
