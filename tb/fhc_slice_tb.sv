@@ -288,6 +288,11 @@ module fhc_slice_tb;
   bit held_valid = 1'b0;
   logic status_mask_errors = 1'b0;
 
+  // Egress samples kept for comparisons between symbols
+  localparam int RECORD_WORDS = 4400;
+  bit record_words = 1'b0;
+  logic [59:0] recorded [0:RECORD_WORDS-1];
+
   // Strobe spacing over the run
   longint strobe_count = 0;
   longint strobe_first_q = 0;
@@ -396,6 +401,8 @@ module fhc_slice_tb;
         words_seen++;
         held_word = egress_data;
         held_valid = 1'b1;
+        if (record_words && j < RECORD_WORDS)
+          recorded[j] = egress_data[59:0];
         if (egress_data[63:60] !== word_marks(j))
           fail($sformatf("word %0d marks %b, expected %b", j, egress_data[63:60], word_marks(j)));
         if (compare_case && j < compare_words) begin
@@ -965,14 +972,31 @@ module fhc_slice_tb;
   logic [15:0] other_eaxc = 16'h0;
   int own_sequence = 0;
 
-  task automatic queue_packet(logic [15:0] eaxc, int symbol, int start_prb, int prbs, bit bad_header,
-                              longint cycle);
-    byte unsigned bytes [$];
-    int total;
-    int symbol_id;
-    logic [31:0] section;
+  // Beats of one packet from its bytes, the last beat keeping only the bytes it holds
+  task automatic queue_bytes(byte unsigned bytes [$], longint cycle);
     int beats;
-    total = 16 + 28 * prbs;
+    beats = (bytes.size() + 7) / 8;
+    for (int b = 0; b < beats; b++) begin
+      beat_t beat;
+      beat.cycle = cycle;
+      beat.data = '0;
+      beat.keep = '0;
+      for (int i = 0; i < 8; i++)
+        if (8 * b + i < bytes.size()) begin
+          beat.data[8*i +: 8] = bytes[8 * b + i];
+          beat.keep[i] = 1'b1;
+        end
+      beat.last = (b == beats - 1);
+      beat.index = b;
+      beat.length = beats;
+      beat_queue.push_back(beat);
+    end
+  endtask
+
+  // eCPRI and O-RAN headers of a packet of the given total length
+  task automatic push_headers(ref byte unsigned bytes [$], input logic [15:0] eaxc, input int symbol,
+                              input int total, input bit bad_header);
+    int symbol_id;
     symbol_id = (symbol / 28) * 4096 + ((symbol % 28) / 14) * 64 + symbol % 14;
     bytes.push_back(bad_header ? 8'h00 : 8'h10);
     bytes.push_back(8'h00);
@@ -986,31 +1010,70 @@ module fhc_slice_tb;
     bytes.push_back(8'h00);
     bytes.push_back(8'(symbol_id >> 8));
     bytes.push_back(8'(symbol_id));
+    own_sequence++;
+  endtask
+
+  task automatic push_section(ref byte unsigned bytes [$], input int start_prb, input int prbs);
+    logic [31:0] section;
     section = {12'(own_sequence), 1'b0, 1'b0, 10'(start_prb), 8'(prbs)};
     for (int i = 3; i >= 0; i--)
       bytes.push_back(section[8*i +: 8]);
+  endtask
+
+  task automatic push_random_prbs(ref byte unsigned bytes [$], input int prbs);
     for (int p = 0; p < prbs; p++) begin
       bytes.push_back(8'($urandom_range(0, 7)));
       for (int i = 0; i < 27; i++)
         bytes.push_back(8'($urandom));
     end
-    own_sequence++;
-    beats = (total + 7) / 8;
-    for (int b = 0; b < beats; b++) begin
-      beat_t beat;
-      beat.cycle = cycle;
-      beat.data = '0;
-      beat.keep = '0;
-      for (int i = 0; i < 8; i++)
-        if (8 * b + i < total) begin
-          beat.data[8*i +: 8] = bytes[8 * b + i];
-          beat.keep[i] = 1'b1;
-        end
-      beat.last = (b == beats - 1);
-      beat.index = b;
-      beat.length = beats;
-      beat_queue.push_back(beat);
+  endtask
+
+  // One section of random PRBs. With present below prbs the payload ends inside the section.
+  task automatic queue_packet(logic [15:0] eaxc, int symbol, int start_prb, int prbs, bit bad_header,
+                              longint cycle, int present = -1);
+    byte unsigned bytes [$];
+    int held;
+    held = (present < 0) ? prbs : present;
+    push_headers(bytes, eaxc, symbol, 16 + 28 * held, bad_header);
+    push_section(bytes, start_prb, prbs);
+    push_random_prbs(bytes, held);
+    queue_bytes(bytes, cycle);
+  endtask
+
+  // One section whose 24 mantissas per PRB all hold one value
+  task automatic queue_constant_packet(logic [15:0] eaxc, int symbol, int start_prb, int prbs, int exponent,
+                                       int mantissa, longint cycle);
+    byte unsigned bytes [$];
+    logic [215:0] packed_values;
+    for (int n = 0; n < 24; n++)
+      packed_values[215 - 9 * n -: 9] = 9'(mantissa);
+    push_headers(bytes, eaxc, symbol, 16 + 28 * prbs, 1'b0);
+    push_section(bytes, start_prb, prbs);
+    for (int p = 0; p < prbs; p++) begin
+      bytes.push_back(8'(exponent));
+      for (int i = 0; i < 27; i++)
+        bytes.push_back(packed_values[215 - 8 * i -: 8]);
     end
+    queue_bytes(bytes, cycle);
+  endtask
+
+  // Many one-PRB sections for one symbol in one packet
+  task automatic queue_section_train(logic [15:0] eaxc, int symbol, int sections, longint cycle);
+    byte unsigned bytes [$];
+    push_headers(bytes, eaxc, symbol, 12 + 32 * sections, 1'b0);
+    for (int i = 0; i < sections; i++) begin
+      push_section(bytes, i % 38, 1);
+      push_random_prbs(bytes, 1);
+    end
+    queue_bytes(bytes, cycle);
+  endtask
+
+  // Both headers and nothing more: the payload size says so, but a packet must hold a section
+  task automatic queue_header_only(logic [15:0] eaxc, longint cycle);
+    byte unsigned bytes [$];
+    push_headers(bytes, eaxc, 0, 8, 1'b0);
+    repeat (4) void'(bytes.pop_back());
+    queue_bytes(bytes, cycle);
   endtask
 
   // One beat with a bad eCPRI revision, offered from Q_2 so that edge Q_3 can take it
@@ -1038,6 +1101,8 @@ module fhc_slice_tb;
     queue_packet(own_eaxc, 0, 8, 4, 1'b0, 4);
     queue_packet(own_eaxc, 1, 36, 4, 1'b0, 4);
     queue_packet(own_eaxc, 1, 8, 4, 1'b0, 4);
+    queue_header_only(own_eaxc, 4);
+    queue_packet(own_eaxc, 1, 12, 4, 1'b0, 4, 3);
   endtask
 
   // After the alignment the junk beat must be taken at edge Q_3, then the counters are checked
@@ -1051,9 +1116,9 @@ module fhc_slice_tb;
     if (last_accept_q >= DRAIN30_START - 40)
       fail($sformatf("counted traffic ended at Q_%0d, too late for exact counts", last_accept_q));
     if (configured)
-      expect_counters(16'd2, 16'd1, 16'd2, 16'd2);
+      expect_counters(16'd4, 16'd1, 16'd2, 16'd2);
     else
-      expect_counters(16'd1, 16'd9, 16'd0, 16'd0);
+      expect_counters(16'd1, 16'd11, 16'd0, 16'd0);
     expect_status_bit(STATUS_ALIGNED, 1'b1, "ALIGNED");
   endtask
 
@@ -1282,7 +1347,7 @@ module fhc_slice_tb;
     queue_packet(own_eaxc, 1, 0, 8, 1'b0, 0);
     queue_packet(own_eaxc, 1, 8, 8, 1'b0, 0);
     register_read_cut_by_apb_reset(ADDR_SCALE30);
-    expect_counters(16'd2, 16'd1, 16'd2, 16'd2);
+    expect_counters(16'd4, 16'd1, 16'd2, 16'd2);
     apb_expect(ADDR_EAXC0, 32'h0, 32'hFFFF_FFFF);
     apb_expect(ADDR_SCALE30, 32'h3FF, 32'hFFFF_FFFF);
     apb_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
@@ -1370,6 +1435,106 @@ module fhc_slice_tb;
     print_cadence();
   endtask
 
+  // Wait until every queued beat has been taken, then long enough for the counters to follow
+  task automatic drain_beats(string what);
+    longint limit;
+    limit = quarter_now() + 2 * longint'(beat_queue.size()) + 2000;
+    while (beat_queue.size() != 0 && quarter_now() < limit)
+      wait_fast(64);
+    if (beat_queue.size() != 0)
+      fail($sformatf("%0d beats of the %s still waiting at Q_%0d", beat_queue.size(), what, quarter_now()));
+    wait_fast(200);
+  endtask
+
+  task automatic wait_commit_done();
+    logic [31:0] control;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(ADDR_CONTROL, control);
+      tries++;
+    end while (control[0] !== 1'b0 && tries < 200);
+    if (control[0] !== 1'b0)
+      fail("COMMIT still pending after 200 reads");
+  endtask
+
+  // Saturating samples and counters on a fresh alignment with zero rotation: a PRB of -256 x 2^8 for
+  // symbol 2 must leave exactly as the same PRB given as -256 x 2^7 for symbol 3, and the counters
+  // count past 8191 and stop at 65535.
+  localparam int LATE_SYMBOL = 250;
+  localparam int LATE_SECTIONS = 9000;
+  localparam int SECTIONS_PER_TRAIN = 1000;
+
+  task automatic ingress_limits();
+    logic [31:0] entry;
+    longint symbol2_word;
+    longint symbol3_word;
+    int nonzero;
+    int mismatches;
+    entry = case_register(ADDR_EAXC0, 32'h0);
+    own_eaxc = entry[15:0];
+    reset_fast(RST_MIN_FAST);
+    wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
+    apb_write(ADDR_EAXC0, {15'h0, 1'b1, own_eaxc});
+    apb_write(ADDR_ROTATION, 32'h0);
+    apb_write(ADDR_ROTATION + 12'h004, 32'h0);
+    apb_write(ADDR_ROTATION + 12'h008, 32'h0);
+    watchdog_edges = fast_edge + 4 * (12000 + 4 * longint'(LATE_SECTIONS) + 65536 + 8000) + 200000;
+    for (int i = 0; i < RECORD_WORDS; i++)
+      recorded[i] = '1;
+    record_words = 1'b1;
+    align_after_reset();
+
+    // The datapath reloads the old commit as it leaves reset, and only then takes ours, well before the
+    // first packet and the transform of symbol 1.
+    wait_commit_done();
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_commit_done();
+    if (quarter_now() > 600)
+      fail($sformatf("commit loaded at Q_%0d, too late for the first packet", quarter_now()));
+
+    // same grid for symbols 2 and 3, saturated in one
+    queue_constant_packet(own_eaxc, 2, 5, 2, 8, -256, 700);
+    queue_constant_packet(own_eaxc, 3, 5, 2, 7, -256, 10700);
+    for (int t = 0; t < LATE_SECTIONS / SECTIONS_PER_TRAIN; t++)
+      queue_section_train(own_eaxc, LATE_SYMBOL, SECTIONS_PER_TRAIN, 11000);
+    for (int i = 0; i < 65534; i++)
+      queue_junk_beat(11000);
+    drain_beats("late sections and malformed beats");
+    expect_counters(16'd65534, 16'd0, 16'd0, 16'(LATE_SECTIONS));
+    for (int i = 0; i < 3; i++)
+      queue_junk_beat(0);
+    drain_beats("last malformed beats");
+    expect_counters(16'd65535, 16'd0, 16'd0, 16'(LATE_SECTIONS));
+
+    wait_quarter(EGRESS_DELAY + QUARTERS_PER_WORD * RECORD_WORDS + 2);
+    record_words = 1'b0;
+    symbol2_word = SAMPLES_LONG + SAMPLES_NORMAL;
+    symbol3_word = symbol2_word + SAMPLES_NORMAL;
+    nonzero = 0;
+    mismatches = 0;
+    for (longint j = SAMPLES_LONG; j < symbol2_word; j++)
+      if (recorded[j] !== 60'h0)
+        fail($sformatf("word %0d of symbol 1 is %h, expected zero samples", j, recorded[j]));
+    for (longint i = 0; i < SAMPLES_NORMAL; i++) begin
+      if (recorded[symbol2_word + i][59:30] !== 30'h0)
+        fail($sformatf("word %0d carries AC1 samples %h", symbol2_word + i, recorded[symbol2_word + i][59:30]));
+      if (recorded[symbol2_word + i] !== 60'h0)
+        nonzero++;
+      if (recorded[symbol2_word + i] !== recorded[symbol3_word + i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("sample %0d of symbol 2 is %h and of symbol 3 %h", i, recorded[symbol2_word + i],
+                         recorded[symbol3_word + i]));
+      end
+    end
+    if (nonzero < SAMPLES_NORMAL / 2)
+      fail($sformatf("only %0d nonzero samples in symbol 2", nonzero));
+    $display("saturated symbol: %0d of %0d samples nonzero, %0d differ from the exact one", nonzero,
+             SAMPLES_NORMAL, mismatches);
+  expect_status_clean();
+  endtask
+
   // Run 9: malformed, unknown, early and late traffic with tvalid gaps
   task automatic run_ingress();
     if (case_name == "")
@@ -1380,6 +1545,8 @@ module fhc_slice_tb;
     case_finish(word_limit == 0);
     expect_status_clean();
     print_cadence();
+    if (word_limit == 0)
+      ingress_limits();
   endtask
 
   // Run 10: register file, twiddle windows, commit handshake
