@@ -5,8 +5,8 @@ The plan was reviewed by working concrete cases through it: area and pin counts 
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that
 covers it. Rows R1 to R7 come from the first round, rows C1 to C5 from a second reading of the plan and
-requirements, in which nothing was run. The status column says what has been run on the design as it
-stands.
+requirements, in which nothing was run. The last column names the bench run, test or flow run that was run on
+the design as it stands and shows the case handled.
 
 .. list-table::
    :header-rows: 1

@@ -32,8 +32,9 @@ check-reset-x:
 check-latency:
 	bash tests/latency/run.sh $(CHECK_DIR)/latency
 
+# The plan's utilization is a placement figure: tree, hold and repair buffers come on top of it.
 check-utilisation:
-	$(OPENROAD_PYTHON) scripts/check_utilisation.py $(CHECK_ODB)
+	$(OPENROAD_PYTHON) scripts/check_utilisation.py $(FLOW_DIR)/place.odb
 
 check-slvt:
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(CHECK_ODB)

@@ -36,14 +36,38 @@ proc read_constraints {{sdc ""}} {
   }
 }
 
-# Fails on endpoints without a clock or a check, and on clocks that reach nothing.
+# Fails on endpoints without a clock or a check, and on clocks that reach nothing. An endpoint that the timer calls
+# unconstrained but that a set_max_delay bounds (a reset synchronizer or a chain head fed only from an unclocked
+# port) is checked against that bound instead, and listed as such.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops > $report
   set file [open $report r]
-  set text [string trim [read $file]]
+  set lines [split [string trim [read $file]] "\n"]
   close $file
-  if {$text ne ""} {
-    puts $text
+  set faults {}
+  set bounded {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 1 && [string match " *" $line]} {
+      set paths [find_timing_paths -to $pins -path_delay max]
+      if {[llength $paths] == 1 && [[lindex $paths 0] is_path_delay] && ![[lindex $paths 0] is_unconstrained]} {
+        lappend bounded $name
+        continue
+      }
+    }
+    lappend faults $line
+  }
+  set file [open $report a]
+  foreach name $bounded {
+    puts $file "bounded by set_max_delay: $name"
+  }
+  close $file
+  if {[llength $faults]} {
+    puts [join $faults "\n"]
     error "check_setup is not clean, see $report"
   }
 }

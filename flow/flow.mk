@@ -20,18 +20,19 @@ FLOW_LIB_NAMES := $(foreach vt,$(FLOW_VTS),asap7sc7p5t_AO_$(vt)_SS_nldm_211120 a
   asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
 MACRO_CELLS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
 SLOW_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(FLOW_LIB_NAMES))
+FAST_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(subst _SS_,_FF_,$(FLOW_LIB_NAMES)))
 MACRO_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(MACRO_CELLS))
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(MACRO_CELLS))
 
 export DESIGN_TOP RTL_FILES HB1_TAPS CORE_UTILISATION PLACE_DENSITY FAST_PERIOD_PS FLOW_DIR PLATFORM_DIR
-export SDC_FUNC SDC_SHIFT SLOW_LIBS MACRO_LIBS MACRO_CELLS LEF_FILES
+export SDC_FUNC SDC_SHIFT SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_CELLS LEF_FILES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: synth floorplan scan pdn place check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds check-shift check-floorplan flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -39,6 +40,11 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # Run-time copies of the kit's Liberty, unpacked for both tools.
 $(FLOW_DIR)/lib/%.lib:
@@ -78,6 +84,49 @@ $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
 	$(call stage_key,flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/pdn.odb,$(PLACE_DENSITY))
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
+
+# after placement: both corners
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb $(FAST_LIBS) FORCE
+	$(call stage_key,flow/cts.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb $(FAST_LIBS),)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
+	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.odb FORCE
+	$(call stage_key,flow/grt.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,)
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
+	$(OPENROAD) -log $(FLOW_DIR)/grt.log flow/grt.tcl
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.odb FORCE
+	$(call stage_key,flow/route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb,)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
+	$(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.odb FORCE
+	$(call stage_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/route.odb,)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
+
+# GDS: the kit's cells and the routed DEF, streamed by KLayout with a run-time technology file whose LEF paths
+# count from the DEF's folder. The fakeram macros have no layout in the kit and stay empty cells.
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(FLOW_DIR)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1
+
+# timing of a stage, one session for each mode and corner as sign-off reads it, for example make timing-cts
+TIMING_VIEWS := func_slow func_fast shift_slow shift_fast
+$(FLOW_DIR)/%.timing: $(FLOW_DIR)/%.odb
+	@mkdir -p $(FLOW_DIR)/$*
+	$(foreach view,$(TIMING_VIEWS),STAGE=$* MODE=$(word 1,$(subst _, ,$(view))) CORNER=$(word 2,$(subst _, ,$(view))) \
+	  $(OPENROAD) -log $(FLOW_DIR)/$*/timing_$(view).log flow/stage_timing.tcl > /dev/null &) wait
+	cat $(patsubst %,$(FLOW_DIR)/$*/timing_%.rpt,$(TIMING_VIEWS)) > $@
+.PRECIOUS: $(FLOW_DIR)/%.timing
+timing-%: $(FLOW_DIR)/%.timing
+	@cat $<
 
 check-shift: $(FLOW_DIR)/place.odb
 	$(OPENROAD) flow/check_shift.tcl

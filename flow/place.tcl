@@ -96,7 +96,7 @@ foreach clock [get_clocks *] {
   set name [get_name $clock]
   set slacks {}
   foreach delay {max min} {
-    set paths [find_timing_paths -path_delay $delay -to $clock -group_path_count 1]
+    set paths [find_timing_paths -path_delay $delay -to $clock -group_path_count 1 -sort_by_slack]
     lappend slacks [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
   }
   puts $summary [format "%-12s %12s %12s" $name {*}$slacks]

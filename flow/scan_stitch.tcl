@@ -139,7 +139,7 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
   if {[llength $chain] % 2} {
     set inverter [odb::dbInst_create $block $inv_master "scan_out_inv_$index"]
     [$inverter findITerm A] connect $net
-    set net [new_net $block "scan_out_inv_$index"]
+    set net [new_net $block "scan_out_inv_${index}_y"]
     [$inverter findITerm Y] connect $net
     place_near $inverter $x $y
   }
