@@ -1,10 +1,9 @@
 # Clock trees: the divider off the root, memories on the register tree, the fast tree delayed to the divided ones,
-# then timing repair at both corners
+# then setup repair at the slow corner
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] corners.tcl]
 set_thread_count 8
 
-load_stage_corners place
+load_stage place
 read_constraints
 set_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -13,13 +12,20 @@ set block [ord::get_db_block]
 set reports $flow_dir/cts
 file mkdir $reports
 
+# long wires
+# Each memory's read outputs reach the fill, drain and transform registers of their part, which sit up to 300 um
+# apart, and the memory model's fixed clock-to-output delay gives timing repair no reason to buffer them. After
+# global route such nets lost up to 600 ps in the wire, so every wire over 80 um is buffered before the tree.
+estimate_parasitics -placement
+repair_design -max_wire_length 80
+detailed_placement
+
 proc sta_pin {iterm} {
   return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
 }
 
 # Returns {count min mean max} of the rising-edge clock arrival in ps at the flip-flops of one clock, the divider
-# registers left out. With both corners loaded the late arrival is the slow corner's and the early one the fast
-# corner's, each with its derate.
+# registers left out, with the derates in.
 proc clock_arrivals {clock {side max}} {
   set times {}
   foreach pin [all_registers -clock_pins] {
@@ -256,12 +262,11 @@ report_worst_slack -max > $reports/before_repair.rpt
 report_worst_slack -min >> $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 
-# timing repair at both corners
+# setup repair
+# Hold is repaired in a session of its own at the fast corner. With both corners loaded, the timer gives the
+# divided clocks the slow corner's latency up to the divider at the fast corner too, which shows hold misses on
+# paths into the divided domains that do not exist and hides some out of them.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
-# Scan enable is left free for hold repair, so that the shift paths into the scan inputs are padded too.
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 10 -max_utilization 70
-set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -271,8 +276,7 @@ save_stage cts
 # reports
 estimate_parasitics -placement
 check_constraints $reports/check_setup.rpt
-report_slack_summary $reports/summary.rpt
 report_clock_arrivals $reports/arrival_final.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast > $reports/hold.rpt
-report_tns > $reports/tns.rpt
+report_worst_slack -max > $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt

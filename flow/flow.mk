@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: synth floorplan scan pdn place cts hold grt route final gds check-shift check-floorplan flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -41,6 +41,7 @@ scan: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
+hold: $(FLOW_DIR)/hold.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 final: $(FLOW_DIR)/final.odb
@@ -85,14 +86,19 @@ $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
 
-# after placement: both corners
-$(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/cts.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb $(FAST_LIBS),)
+# after placement: setup at the slow corner and hold at the fast corner, each alone in its session
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
+	$(call stage_key,flow/cts.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb,)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
 
-$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.odb FORCE
-	$(call stage_key,flow/grt.tcl flow/corners.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb,)
+$(FLOW_DIR)/hold.key: $(FLOW_DIR)/cts.odb $(FAST_LIBS) FORCE
+	$(call stage_key,flow/hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb $(FAST_LIBS),)
+$(FLOW_DIR)/hold.odb: $(FLOW_DIR)/hold.key
+	$(OPENROAD) -log $(FLOW_DIR)/hold.log flow/hold.tcl
+
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/hold.odb FORCE
+	$(call stage_key,flow/grt.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/hold.odb,)
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(OPENROAD) -log $(FLOW_DIR)/grt.log flow/grt.tcl
 
