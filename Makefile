@@ -37,9 +37,9 @@ coverage:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
-# the whole sign-off run on the routed design
-signoff:
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+# the whole sign-off run, from the RTL to the GDS
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.timing
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fhc_slice; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # what CI runs on every landing
 ci: check-vectors model-test unit bench coverage place flow-checks early
