@@ -7,6 +7,6 @@ set reports $flow_dir/route
 file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -or_seed 42 \
+detailed_route -or_seed 42 \
   -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1
 save_stage route
