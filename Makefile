@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/pictures.mk
 
 # generated sources
 rtl/hb_coeffs_pkg.sv: model/hb_coeffs.py
