@@ -39,10 +39,33 @@ modes = ["func"]
 reason = "asynchronous resets, each taken by a two-stage reset synchronizer in every domain that it clears"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs only reach scan-mux inputs that scan_enable = 0 deselects in functional operation"
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req", "u_apb_regs.cnt_req", "u_apb_regs.tw15_req", "u_apb_regs.tw30_req",
+  "u_clock_reset.frame_err", "u_clock_reset.rst_quarter", "u_datapath_regs.cfg_ack", "u_datapath_regs.cfg_want",
+  "u_datapath_regs.cnt_ack", "u_ifft15.u_twiddle_port.tw_ack", "u_ifft30.u_twiddle_port.tw_ack",
+  "u_symbol_timer.symbol_err"]
+reason = "request and acknowledge levels of the four APB handshakes, the sticky status bits read over APB, and the divided-domain reset level, each taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_reset_sync.sync_stage2"]
+reason = "the fast-domain reset, synchronized again in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.request_addr", "u_apb_regs.cfg_committed"]
+reason = "twiddle and counter request fields and the committed configuration, held unchanged from before the request is raised until its acknowledge has been seen, and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_datapath_regs.cnt_data", "u_ifft15.u_twiddle_port.tw_rdata", "u_ifft30.u_twiddle_port.tw_rdata"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "read data held from before the acknowledge is raised until the request falls, and loaded into apb_prdata on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits select nothing"
 
 [[extra_bench]]
 top = "fhc_slice_corner_tb"
