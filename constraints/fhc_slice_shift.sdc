@@ -60,3 +60,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_shift] -to [get_
 # Hold is not checked across the asynchronous boundary, since the capturing edge has no fixed relation to the launch.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_shift]
 set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_apb]
+
+# scan flop data inputs
+# Shift holds scan enable high, so every scan flop loads its scan input and never captures D. The paths into D are
+# not timed in this mode. The scan shift simulation of the final netlist (make check-scan-chains) shifts every chain
+# with scan enable high and checks each bit, which would fail if a flop took D.
+set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "direction == input && lib_pin_name == D"]
