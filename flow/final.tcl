@@ -1,4 +1,4 @@
-# Fill, supplies, the final database and its netlist and DEF, then timing on extracted parasitics at each corner
+# Fill, supplies, and the final database with its netlist, DEF and extracted parasitics
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set reports $flow_dir/final
 file mkdir $reports
 
-# Fill after routing takes filler cells only, because decap cells carry M1 shapes that can break spacing to the
-# routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill after routing takes filler cells of both flavours only, because decap cells carry M1 shapes that can break
+# spacing to the routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
