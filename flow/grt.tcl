@@ -22,11 +22,17 @@ report_tns >> $reports/before_repair.rpt
 puts [exec cat $reports/before_repair.rpt]
 
 # repair on global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+# The router is run again in full after each repair. Incremental routing around the repair stopped with GRT-0228,
+# an edge usage of 65535 on a gcell of the first route. A second round is needed because the new route detours
+# some repaired nets over the memory row, where M4 is blocked (a 600 um route for a 72 um span after the first).
+foreach round {1 2} {
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  detailed_placement
+  global_route -congestion_report_file $reports/congestion_repaired_$round.rpt -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+}
 global_connect
 check_placement -verbose
 save_stage grt
