@@ -64,15 +64,18 @@ the design as it stands and shows the case handled.
      - serious
      - The divider is clocked off the root, divided trees are built shorter (fast leaves 320 to 350 ps,
        divided 350 to 400 ps), fast-clock gate enables come from fast registers.
-     - the project's skew and insertion script on the clock-tree and routed databases; crossing table
+     - ``make check-clock-tree-slow`` and ``-fast`` on the routed design. Not met yet: after the tree the
+       fast leaves reached 424 to 543 ps and the divided ones 488 to 623 ps at the slow corner
+       (``runs/04_first_pass.rst``), and the check fails. Listed in ``signoff/pending``.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.
      - moderate
      - Only pin multiplexers and hold cells sit at the pins, one set of pin registers per role per part,
        capture registers in the north band.
-     - placement and global route of the full design: channel density and overflow at the pin edges,
-       congestion picture in ``runs/``
+     - placement and global route of the full design: channel density 30 to 34%, no overflow at the pin
+       edges, the busiest channel at 57% of its tracks after the tree (``runs/grt_congestion.png``), and
+       detailed routing with no violation (run 04)
    * - C1
      - A neighbour sends symbol 0's strobe together with the frame strobe, while the quarter domain is
        still in reset. A timer started by the first strobe it sees would call symbol 1 symbol 0.

@@ -30,3 +30,7 @@ orientations MY/R0 as planned, eight chains of 1,568, 1,568, 989, 990, 990, 1,05
 After this run the functional SDC was changed to treat both resets as asynchronous inputs, and
 ``signoff run --early`` on this database then passed lock, placement taps, constrained, sdc and
 exceptions. Not yet run: clock tree, routing, hold repair and any check that needs them.
+
+Correction: the setup figures above are wrong. The summary took the first path that the timer returned for
+each clock rather than the worst. Run 03 reports the worst path by slack, -231.6 ps on ``clk_fast`` for the
+same kind of placement, so the statement that every clock meets setup with ideal clocks does not hold.

@@ -32,10 +32,30 @@ includes a memory path is an estimate.
    * - `02 <02_place.rst>`_
      - 2657016
      - global placement and global route
-     - +20.6 (clk_half)
+     - not the worst path, see run 03
      - 0
      - +24.9 (clk_fast)
      - 0
      - not routed
      - 70,273
      - 9,386
+   * - `03 <03_place.rst>`_
+     - 14d9728
+     - global placement and global route
+     - -231.6 (clk_fast, ideal clocks)
+     - not recorded
+     - +27.4
+     - 0
+     - not routed
+     - 69,830
+     - 9,359
+   * - `04 <04_first_pass.rst>`_
+     - 14d9728 to 148f16c
+     - clock trees, hold repair, global and detailed route, GDS, whole sign-off
+     - -45.9 (SS, memory read into fill_rdata)
+     - -374 (SS)
+     - -56.4 (FF)
+     - 0
+     - 0 (router), DRC deck clean
+     - 77,199
+     - 10,105
