@@ -65,5 +65,15 @@ set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_apb]
 # Shift holds scan enable high, so every scan flop loads its scan input and never captures D. The paths into D are
 # not timed in this mode. The scan shift simulation of the final netlist (make check-scan-chains) shifts every chain
 # with scan enable high and checks each bit, which would fail if a flop took D.
-set scan_flops [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "direction == input && lib_pin_name == D"]
+# The APB registers keep their D paths, which carry the bounded APB crossings.
+set apb_flops {}
+foreach cell [all_registers -clock [get_clocks clk_apb] -cells] {
+  dict set apb_flops [get_full_name $cell] 1
+}
+set shift_data {}
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] {
+  if {![dict exists $apb_flops [get_full_name $cell]]} {
+    lappend shift_data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  }
+}
+set_false_path -from [get_clocks clk_shift] -to $shift_data
