@@ -1,7 +1,8 @@
 # LISBOA-FHC slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                  # planned about 50,000 placed cells; ceiling at twice that
+cells = 138000                  # planned size corrected to about 69,000 cells (the shortest first half-band
+                                # synthesizes 68,698); ceiling at twice that
 
 [limits]
 ir_drop_pct = 3                 # static drop per rail
@@ -105,3 +106,11 @@ load_ff = 10
 figure = "bench_quarter_cycles_per_word"
 min = 9.0
 max = 9.0
+
+# Outline: 54% starting utilization of the frozen netlist (8,582 um2 of cells and 13,295 um2 of
+# memories give a core of about 40,500 um2 and a die of about 42,400 um2, twice as wide as tall)
+
+[[goal]]
+figure = "die_area_um2"
+min = 41000
+max = 44000
