@@ -5,8 +5,9 @@ The plan was reviewed by working concrete cases through it: area and pin counts 
 timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that
 covers it. Rows R1 to R7 come from the first round, rows C1 to C5 from a second reading of the plan and
-requirements, in which nothing was run. The last column names the bench run, test or flow run that was run on
-the design as it stands and shows the case handled.
+requirements, in which nothing was run. Row C6 comes from the four-state reset check, which failed on the
+design of run 04. The last column names the bench run, test or flow run that was run on the design as it
+stands and shows the case handled.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,8 @@ the design as it stands and shows the case handled.
        running and ``rst_n`` low for 32 fast cycles, ``s_axis_tready`` stayed 1 and the neighbour completed
        beats that nothing captured, and a stuck ``egress_strobe`` repeated a stale word.
      - serious
-     - The divider counts through ``rst_n``. The port handshake registers take the domain reset at a
-       quarter edge (see C4).
+     - The divider counts through ``rst_n`` until the divided domains have taken their reset. The port
+       handshake registers take the domain reset at a quarter edge (see C4 and C6).
      - bench run ``resets``: ``rst_n`` mid-packet, no beat accepted and no strobe in reset, a beat at the
        first cycle after reset, minimum length
    * - R2
@@ -103,8 +104,11 @@ the design as it stands and shows the case handled.
      - An asynchronously asserted reset forced ``s_axis_tready`` and ``egress_strobe`` low between edges,
        inside the setup window of neighbours running on the same PLL.
      - serious
-     - Reset assertion is synchronized like its release, so the ports close at a quarter edge.
-     - by construction in ``reset_sync``; bench run ``resets`` checks the ports close at a quarter edge
+     - Reset assertion is synchronized like its release, so the ports close at a quarter edge. The divider
+       stop of C6 comes only after that edge.
+     - by construction in ``reset_sync``; bench run ``resets`` checks the ports close at a quarter edge;
+       unit test ``tests/unit/control`` (``tb_clock_reset``: both domains in reset by S + 15, no divided
+       edge after the stop at S + 18)
    * - C5
      - An APB reset cleared a pending twiddle request's address and data before the fast domain saw the
        reset, so a grant in that gap wrote 0 to twiddle word 0.
@@ -112,3 +116,14 @@ the design as it stands and shows the case handled.
      - Address, data and committed set have no reset, only the request bit does, and the payload stays
        until the other side has dropped its acknowledgement.
      - unit test ``tests/unit/control``; bench run ``resets`` (read back accepts only the old or new word)
+   * - C6
+     - With ``rst_n`` low from power-up the divider had no known state, and it was loaded only as the fast
+       reset was released. The quarter-domain port registers saw no known edge in reset, so
+       ``s_axis_tready`` and ``egress_strobe`` were unknown for 11 fast cycles after ``rst_n`` rose.
+     - moderate
+     - The divider stops with both clocks high 16 fast cycles after ``rst_n`` is sampled low (half) and
+       2 cycles later (quarter), after the ports have closed. A half-domain flag set at the stop keeps
+       ``rst_quarter`` asserted until the first half edge after the release, so the stop's quarter edge
+       closes the ports even from an unknown start. The divider is still loaded at the release.
+     - four-state reset check ``tests/xcheck/run.sh`` (power-up and a second reset in operation); bench
+       runs ``resets`` and ``reset_phase``; unit test ``tests/unit/control``

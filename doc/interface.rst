@@ -452,7 +452,7 @@ Resets
      - Minimum low time
    * - ``rst_n``
      - fast, half and quarter domains, counters, sticky bits, the datapath's copy of the configuration
-     - 128 ``clk_fast`` cycles
+     - 128 ``clk_fast`` cycles (115.7 ns)
    * - ``apb_presetn``
      - APB domain: working registers, pending requests, the commit flag
      - 4 ``apb_pclk`` cycles
@@ -463,6 +463,16 @@ for the next frame strobe. When ``rst_n`` falls, ``s_axis_tready`` and ``egress_
 edge within 16 fast cycles and stay 0 until Q\ :sub:`3` of the next alignment. A beat accepted before they
 fall is part of a packet that the reset discards. The twiddle memories keep their contents through both
 resets.
+
+The divider keeps running in reset until the divided domains have taken their reset, and then stops. If
+``rst_n`` is first sampled low at fast edge S, the half and quarter registers take their reset by S + 15,
+``clk_half`` stops high at S + 16 and ``clk_quarter`` at S + 18, and neither has another edge until the
+release. The stop never shortens a divided cycle, though it can lengthen the last quarter cycle to 5 fast
+cycles. The divider starts again with both clocks low at the fast edge where the fast domain leaves reset.
+A reset of the minimum length therefore closes the ports at a quarter edge and then leaves the divided
+clocks in a known state, from power-up too. With ``rst_n`` low from power-up, both ports are known from the
+first edge that samples ``rst_n`` high if it was low for at least 18 fast cycles (16.3 ns), which the
+minimum of 128 cycles covers.
 
 A reset of one side alone leaves the other side running on what it holds. While the datapath is in reset,
 an APB access that needs it completes in its next cycle with ``apb_pslverr`` set: twiddle accesses while

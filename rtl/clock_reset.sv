@@ -1,10 +1,12 @@
 // Clock divider, frame alignment and domain resets
 //
-// Two flip-flops on clk_fast divide it by two and four and drive the bypass multiplexers directly. The
-// first frame strobe sampled at least 8 fast cycles after rst_n rises (edge E0) holds both divided clocks
-// low for up to three fast cycles, so that quarter-rate rising edges fall at E0 + 4 + 4m, and releases the
-// half and quarter resets so that their registers first leave reset at E0 + 12. A frame counter started
-// at E0 then compares every later strobe with E0 + 11,059,200 j.
+// Two flip-flops on clk_fast divide it by two and four and drive only the bypass multiplexers, while
+// copies of them feed the logic that follows the divided edges. The first frame strobe sampled at least 8
+// fast cycles after rst_n rises (edge E0) holds both divided clocks low for up to three fast cycles, so
+// that quarter-rate rising edges fall at E0 + 4 + 4m, and releases the half and quarter resets so that
+// their registers first leave reset at E0 + 12. A frame counter started at E0 then compares every later
+// strobe with E0 + 11,059,200 j. In a reset of more than 16 fast cycles the divider stops with both clocks
+// high once the divided domains have taken their reset, and it starts again at the release.
 module clock_reset (
   input  logic clk_fast,
   input  logic rst_n,
@@ -15,6 +17,7 @@ module clock_reset (
   output logic rst_fast,
   output logic rst_half,
   output logic rst_quarter,
+  output logic quarter_in_reset,
   output logic frame_err
 );
 
@@ -23,6 +26,9 @@ module clock_reset (
   // 11,059,200 = 675 x 2^14, so the low part of the frame counter wraps by itself
   localparam int FRAME_LOW_BITS = 14;
   localparam int FRAME_HIGH_COUNT = FAST_PER_FRAME >> FRAME_LOW_BITS;
+
+  // fast cycles of rst_fast before the quarter divider stops
+  localparam int STOP_AGE = 16;
 
   // fast reset
   reset_sync u_reset_sync (
@@ -36,6 +42,21 @@ module clock_reset (
   always_ff @(posedge clk_fast) begin
     rst_fast_last <= rst_fast;
   end
+
+  // reset age
+  // The half divider stops two cycles before the quarter divider. The quarter clock then never gets a
+  // shortened cycle, and a four-state simulation from power-up sees a half edge that sets divider_stopped
+  // before the one quarter edge that closes the ports.
+  logic [STOP_AGE-1:0] reset_age;
+  logic                half_stop;
+  logic                quarter_stop;
+
+  always_ff @(posedge clk_fast) begin
+    reset_age <= {reset_age[STOP_AGE-2:0], rst_fast};
+  end
+
+  assign half_stop = &reset_age[STOP_AGE-3:0];
+  assign quarter_stop = &reset_age;
 
   // settling time after release
   logic [2:0] settle_count;
@@ -58,11 +79,17 @@ module clock_reset (
   end
 
   // divider state
+  // The copies are kept inverted, so that synthesis can't merge them with the registers that drive the
+  // clock multiplexers and each of those keeps a short net to its multiplexer.
   logic half_phase;
   logic quarter_phase;
+  logic half_low;
+  logic quarter_low;
+  logic half_next;
+  logic quarter_next;
   logic quarter_edge_next;
 
-  assign quarter_edge_next = ~half_phase & ~quarter_phase;
+  assign quarter_edge_next = half_low & quarter_low;
 
   // alignment
   logic       accept;
@@ -96,22 +123,34 @@ module clock_reset (
   logic divider_clear;
   logic divider_hold;
 
-  // The divider has no reset and runs through rst_n. We load it once at the release of rst_fast, which is
-  // the first reset edge that a four-state simulation can see when rst_n is low from the start. The half
-  // and quarter registers are still held in reset there, so a shortened divided cycle does no harm.
+  // We load the divider at the release of rst_fast, so that the divided clocks start from the same state
+  // in every reset. The half and quarter registers are still held in reset there, so a shortened divided
+  // cycle does no harm.
   assign divider_clear = rst_fast_last & ~rst_fast;
 
   // The hold stretches the low phase of both clocks, and the state after it is the quarter rising edge.
   assign divider_hold = (accept | align_step[0] | align_step[1]) & quarter_edge_next;
 
-  always_ff @(posedge clk_fast) begin
+  // The stop comes after both divided domains have taken their reset. It is also the only way in which a
+  // four-state simulation can give the divider a known state while rst_n is low from power-up.
+  always_comb begin
     if (divider_clear | divider_hold) begin
-      half_phase <= 1'b0;
-      quarter_phase <= 1'b0;
+      half_next = 1'b0;
+      quarter_next = 1'b0;
     end else begin
-      half_phase <= ~half_phase;
-      quarter_phase <= quarter_phase ^ ~half_phase;
+      half_next = half_stop | half_low;
+      quarter_next = quarter_stop | ~(quarter_low ^ half_low);
     end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    half_phase <= half_next;
+    quarter_phase <= quarter_next;
+  end
+
+  always_ff @(posedge clk_fast) begin
+    half_low <= ~half_next;
+    quarter_low <= ~quarter_next;
   end
 
   // scan bypass
@@ -130,13 +169,24 @@ module clock_reset (
   );
 
   // divided domain resets
+  logic divider_stopped;
+
   always_ff @(posedge clk_quarter) begin
-    rst_quarter <= ~divided_release;
+    quarter_in_reset <= ~divided_release;
   end
+
+  // Set at the half edge of the stop and cleared at the first half edge after the release, so it covers
+  // only quarter edges at which quarter_in_reset is already 1. It gives the port registers a known reset at
+  // the quarter edge of the stop when the divider was unknown before it.
+  always_ff @(posedge clk_half) begin
+    divider_stopped <= half_stop;
+  end
+
+  assign rst_quarter = quarter_in_reset | divider_stopped;
 
   // One half cycle behind the quarter reset, so that both domains first leave reset at Q_2.
   always_ff @(posedge clk_half) begin
-    rst_half <= rst_quarter;
+    rst_half <= quarter_in_reset;
   end
 
   // frame counter

@@ -39,19 +39,21 @@ module fhc_slice #(
   logic rst_fast;
   logic rst_half;
   logic rst_quarter;
+  logic quarter_in_reset;
   logic frame_err;
 
   clock_reset u_clock_reset (
-    .clk_fast     (clk_fast),
-    .rst_n        (rst_n),
-    .frame_strobe (frame_strobe),
-    .scan_mode    (scan_mode),
-    .clk_half     (clk_half),
-    .clk_quarter  (clk_quarter),
-    .rst_fast     (rst_fast),
-    .rst_half     (rst_half),
-    .rst_quarter  (rst_quarter),
-    .frame_err    (frame_err)
+    .clk_fast         (clk_fast),
+    .rst_n            (rst_n),
+    .frame_strobe     (frame_strobe),
+    .scan_mode        (scan_mode),
+    .clk_half         (clk_half),
+    .clk_quarter      (clk_quarter),
+    .rst_fast         (rst_fast),
+    .rst_half         (rst_half),
+    .rst_quarter      (rst_quarter),
+    .quarter_in_reset (quarter_in_reset),
+    .frame_err        (frame_err)
   );
 
   // APB crossings
@@ -89,7 +91,7 @@ module fhc_slice #(
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .fast_in_reset    (rst_fast),
-    .quarter_in_reset (rst_quarter),
+    .quarter_in_reset (quarter_in_reset),
     .frame_err        (frame_err),
     .symbol_err       (symbol_err),
     .cfg_req          (cfg_req),

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Four-state reset check of the top in Icarus, on a Yosys elaboration of the RTL
 # Usage: run.sh [work folder] [RTL folder]. A copy of rtl/ whose combiner drops the egress_strobe reset
-# fails it in both windows.
+# fails it after power-up.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "${1:-$root/build/xcheck}")

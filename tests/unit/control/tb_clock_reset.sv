@@ -18,19 +18,21 @@ module tb_clock_reset;
   logic rst_fast;
   logic rst_half;
   logic rst_quarter;
+  logic quarter_in_reset;
   logic frame_err;
 
   clock_reset dut (
-    .clk_fast     (clk_fast),
-    .rst_n        (rst_n),
-    .frame_strobe (frame_strobe),
-    .scan_mode    (scan_mode),
-    .clk_half     (clk_half),
-    .clk_quarter  (clk_quarter),
-    .rst_fast     (rst_fast),
-    .rst_half     (rst_half),
-    .rst_quarter  (rst_quarter),
-    .frame_err    (frame_err)
+    .clk_fast         (clk_fast),
+    .rst_n            (rst_n),
+    .frame_strobe     (frame_strobe),
+    .scan_mode        (scan_mode),
+    .clk_half         (clk_half),
+    .clk_quarter      (clk_quarter),
+    .rst_fast         (rst_fast),
+    .rst_half         (rst_half),
+    .rst_quarter      (rst_quarter),
+    .quarter_in_reset (quarter_in_reset),
+    .frame_err        (frame_err)
   );
 
   always #(PERIOD / 2) clk_fast = ~clk_fast;
@@ -268,6 +270,18 @@ module tb_clock_reset;
           $sformatf("half registers take reset at %0d, rst_n sampled low at %0d", first_reset, fall_edge));
     check(frame_err == 1'b0, "rst_n does not clear the frame error");
     check(stretched == 0, "divided clock stretched at rst_n assertion");
+
+    // divider stopped with both clocks high, after both domains have taken their reset
+    foreach (half_rise[i])
+      if (half_rise[i] > fall_edge + 16)
+        check(1'b0, $sformatf("half edge at %0d after the stop, rst_n sampled low at %0d", half_rise[i], fall_edge));
+    foreach (quarter_rise[i])
+      if (quarter_rise[i] > fall_edge + 18)
+        check(1'b0, $sformatf("quarter edge at %0d after the stop, rst_n sampled low at %0d", quarter_rise[i],
+                              fall_edge));
+    check(clk_half === 1'b1 && clk_quarter === 1'b1, "divided clocks not stopped high in reset");
+    check(rst_quarter === 1'b1 && rst_half === 1'b1 && quarter_in_reset === 1'b1,
+          "divided resets not held while the divider is stopped");
 
     // after release the domains wait for the next strobe
     release_edge = fall_edge + RESET_CYCLES;

@@ -32,6 +32,7 @@ module tb_four_state;
   logic         rst_fast;
   logic         rst_half;
   logic         rst_quarter;
+  logic         quarter_in_reset;
   logic         frame_err;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
@@ -66,16 +67,17 @@ module tb_four_state;
   logic [63:0]  cfg_rot_inc_long;
 
   clock_reset u_clock_reset (
-    .clk_fast     (clk_fast),
-    .rst_n        (rst_n),
-    .frame_strobe (frame_strobe),
-    .scan_mode    (1'b0),
-    .clk_half     (clk_half),
-    .clk_quarter  (clk_quarter),
-    .rst_fast     (rst_fast),
-    .rst_half     (rst_half),
-    .rst_quarter  (rst_quarter),
-    .frame_err    (frame_err)
+    .clk_fast         (clk_fast),
+    .rst_n            (rst_n),
+    .frame_strobe     (frame_strobe),
+    .scan_mode        (1'b0),
+    .clk_half         (clk_half),
+    .clk_quarter      (clk_quarter),
+    .rst_fast         (rst_fast),
+    .rst_half         (rst_half),
+    .rst_quarter      (rst_quarter),
+    .quarter_in_reset (quarter_in_reset),
+    .frame_err        (frame_err)
   );
 
   apb_regs u_apb_regs (
@@ -90,7 +92,7 @@ module tb_four_state;
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .fast_in_reset    (rst_fast),
-    .quarter_in_reset (rst_quarter),
+    .quarter_in_reset (quarter_in_reset),
     .frame_err        (frame_err),
     .symbol_err       (1'b0),
     .cfg_req          (cfg_req),
@@ -182,6 +184,7 @@ module tb_four_state;
     known(clk_quarter, {when, ": clk_quarter"});
     known(rst_half, {when, ": rst_half"});
     known(rst_quarter, {when, ": rst_quarter"});
+    known(quarter_in_reset, {when, ": quarter_in_reset"});
   endtask
 
   task automatic check_apb_side(input string when);
