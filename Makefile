@@ -11,6 +11,8 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/checks.mk
 include flow/pictures.mk
+include tests/long/long.mk
+include tests/reset_phase/reset_phase.mk
 
 # generated sources
 rtl/hb_coeffs_pkg.sv: model/hb_coeffs.py
