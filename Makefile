@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/handoff.mk
 include tests/long/long.mk
 include tests/reset_phase/reset_phase.mk
 

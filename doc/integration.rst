@@ -1,47 +1,280 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``fhc_slice`` sixteen times in the gateway. The port timing
-and behaviour are specified in ``interface.rst``.
+These notes are for the chip team that places ``fhc_slice`` sixteen times in the gateway. The block is
+flat, 289.44 um by 146.88 um, with eight memories in a row along the south edge. Signals route on M1 to
+M7, and M8 and M9 carry only the supply mesh. Port timing and behaviour are specified in
+``interface.rst``. The layout is routed but not signed off, and its open items are listed at the end.
+
+The figures below come from the final database of run 04 (``final.odb`` with sha256 ``465b65ad...``, the
+database that sign-off judged in that run). They are the output of ``make integration-figures``
+(``scripts/integration_figures.py``), which reads the hand-off views and the clock report that ``make
+handoff`` writes beside them, and they will be refreshed from the next run in the same way.
+
+Pins
+----
+
+Pins are placed by ``flow/floorplan.tcl``: the ingress stream on the west edge, the egress word on the east
+edge, the strobes and APB on the north edge, and clock, reset and scan on the south edge inside the clock
+channel between the 15 kHz and 30 kHz memory groups. Positions are measured along the edge from the south
+west corner, from the LEF abstract.
+
+===== ================= ====== ==== ===== ==============
+Side  Port              Dir    Bits Layer Position (um)
+===== ================= ====== ==== ===== ==============
+north ``frame_strobe``  input  1    M5    123.8
+north ``symbol_strobe`` input  1    M5    123.9
+north ``apb_pwdata``    input  32   M5    140.9 to 148.5
+north ``apb_prdata``    output 32   M5    141.0 to 147.5
+north ``apb_paddr``     input  12   M5    141.2 to 174.7
+north ``apb_pready``    output 1    M5    141.4
+north ``apb_pslverr``   output 1    M5    143.6
+north ``apb_pwrite``    input  1    M5    144.2
+north ``apb_penable``   input  1    M5    144.4
+north ``apb_psel``      input  1    M5    144.5
+north ``apb_pclk``      input  1    M5    145.4
+north ``apb_presetn``   input  1    M5    147.6
+south ``scan_in``       input  8    M5    113.0 to 113.6
+south ``clk_fast``      input  1    M5    125.8
+south ``scan_out``      output 8    M5    125.9 to 126.6
+south ``scan_mode``     input  1    M5    126.7
+south ``scan_enable``   input  1    M5    126.8
+south ``rst_n``         input  1    M5    126.9
+west  ``s_axis_tdata``  input  64   M4    69.9 to 76.8
+west  ``s_axis_tkeep``  input  8    M4    70.2 to 76.9
+west  ``s_axis_tready`` output 1    M4    71.7
+west  ``s_axis_tlast``  input  1    M4    75.3
+west  ``s_axis_tvalid`` input  1    M4    77.0
+east  ``egress_data``   output 64   M4    70.3 to 76.5
+east  ``egress_strobe`` output 1    M4    75.1
+===== ================= ====== ==== ===== ==============
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, and its pins are the straps of the M9 mesh.
+
+======= ====== ===== ====== ========== ========== ===============
+Pin     Use    Layer Straps Width (um) Pitch (um) First at x (um)
+======= ====== ===== ====== ========== ========== ===============
+``VDD`` power  M9    13     1.6        21.6       8.36
+``VSS`` ground M9    14     1.6        21.6       5.16
+======= ====== ===== ====== ========== ========== ===============
+
+Sign-off run 04 put 43.6 mW into the block at the typical corner over the workload bench, 35.0 mW of it in
+the memories, and found a static drop of 0.48% (3.4 mV) with the straps fed at the block pins. The memories
+have no power view, so sign-off adds a stated figure to each instance: 6.0 mW for a 256x256, 3.5 mW for a
+256x128 and 1.5 mW for a 256x32 (``[power] macro_mw`` in ``signoff/fhc_slice.limits.toml``). Every power
+figure that includes them is an estimate. The top's own drop adds to the block's, so the 3% limit per rail
+has to be shared between the two levels.
 
 Clocks
 ------
 
-``clk_fast`` comes from the fronthaul PLL on the south edge. The block makes its own half- and
-quarter-rate clocks, and the neighbours' quarter-rate clocks must come from the same PLL. Both sides find
-their quarter-rate phase from the frame strobe: our quarter edges fall at E0 + 4 + 4m fast cycles, where
-E0 is the edge that samples the first frame strobe after reset. The quarter-rate ports are timed against
-``clk_quarter`` with budgets from the mean clock arrival at the port registers, so the neighbours' clock
-must arrive within the same insertion delay (420 ps at the slow corner through our divider). ``apb_pclk``
-is asynchronous to all of them.
+``clk_fast`` comes from the fronthaul PLL on the south edge, and ``apb_pclk`` is asynchronous to it. The
+block divides ``clk_fast`` by 2 and by 4 itself. The first frame strobe after ``rst_n`` aligns the
+dividers once, by stretching a divided cycle by up to three fast cycles, so that the quarter-rate rising
+edges fall at Q\ :sub:`m` = E0 + 4 + 4m, where E0 is the fast edge that samples that strobe (Frame
+alignment in ``interface.rst``). A neighbour finds its own quarter-rate phase from the same strobe, and its
+quarter-rate clock must come from the same PLL.
+
+The port budgets in ``constraints/fhc_slice_func.sdc`` count from the mean clock arrival at the block's
+registers. For the quarter-rate interfaces to close, a neighbour's port registers must therefore see the
+same ``clk_fast`` edge as late as our quarter-rate registers do, that is the top's delay to our ``clk_fast``
+pin plus the mean below. The same holds for ``frame_strobe`` against ``clk_fast`` and for APB against
+``apb_pclk``. The table gives the arrival from the clock pin of the block to the registers of each clock
+(memories left out), one corner a session, with the extracted parasitics. The mean is taken over the early
+and late arrivals, so the 5% derates cancel. The lowest ``clk_fast`` figures are the two divider
+flip-flops, which are clocked off the root on purpose. Sign-off reported these means 43 to 46 ps later at
+SS and 17 to 18 ps later at FF in run 04, with the clock pins driven by the ``BUFx2`` cell that the block
+SDC sets on every input.
+
+=============== ========= ============ ============== ============ ==============
+Clock           Registers Mean SS (ps) Range SS (ps)  Mean FF (ps) Range FF (ps)
+=============== ========= ============ ============== ============ ==============
+``clk_fast``    3,138     382.1        50.8 to 513.9  279.1        40.2 to 401.1
+``clk_half``    2,969     413.2        393.6 to 490.6 259.5        241.3 to 328.2
+``clk_quarter`` 2,114     387.2        363.0 to 468.0 243.4        223.4 to 320.8
+``clk_apb``     702       116.2        107.6 to 140.4 82.8         75.5 to 101.5
+=============== ========= ============ ============== ============ ==============
+
+The trees miss the plan's insertion limits (350 ps for ``clk_fast`` and 420 ps for the divided clocks at
+the slow corner, see the open items), so the neighbours have to be balanced to the figures above until the
+trees are rebuilt.
 
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` are asynchronous inputs, synchronized inside in each domain that they clear,
-assertion and release. Hold ``rst_n`` low for at least 128 ``clk_fast`` cycles and ``apb_presetn`` for at
-least 4 ``apb_pclk`` cycles, with the clocks running. After ``rst_n`` the block waits for a frame strobe
-before its quarter-rate ports open. Send the symbol strobe of symbol 0 together with the frame strobe.
+``rst_n`` clears the fast, half and quarter domains and ``apb_presetn`` the APB domain. Both are
+asynchronous inputs that are synchronized inside in each domain they clear, at assertion and at release,
+so the clocks must run while they are low. Their minimum low times are given in the Resets section of
+``interface.rst``. The SDC gives them no input budget, only a bound of one period of the capturing clock to
+the first synchronizer stage.
+
+A reset of one side alone leaves the other side running on what it holds, so the two may be released in
+either order. The usual start is:
+
+#. Start ``clk_fast`` and ``apb_pclk``, and hold both resets low for at least their minimum times.
+#. Release ``apb_presetn`` and ``rst_n``.
+#. Wait until ``STATUS.FAST_RESET`` reads 0 before any twiddle access. Until then such an access completes
+   with ``apb_pslverr``.
+#. Configure the block over APB as below.
+#. Send the first frame strobe, and the symbol strobe of symbol 0 with it. The quarter-rate ports open at
+   Q\ :sub:`3`, and ``STATUS.ALIGNED`` shows the alignment.
 
 Configuration
 -------------
 
-Load the twiddle tables (``TWIDDLE30`` and ``TWIDDLE15``) and the working registers, then write
-``COMMIT``. A commit made while the datapath is in reset is loaded when it leaves reset. The twiddle
-memories keep their contents through both resets.
+Configuration goes over APB in this order. Register accesses take one wait state, and twiddle accesses
+wait for the handshake with the fast domain, up to 9.4 us while a transform runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers
+     - Note
+   * - 1
+     - ``TWIDDLE30`` (0x400 to 0x7FC), ``TWIDDLE15`` (0x800 to 0xBFC)
+     - needs the fast domain out of reset, and is kept through both resets
+   * - 2
+     - ``EAXC0`` to ``EAXC3``, ``SCALE30``, ``SCALE15``, ``NCO_SHIFT0``, ``NCO_SHIFT1``, ``START``,
+       ``INC_NORMAL`` and ``INC_LONG`` of each set
+     - working registers, with no effect until the commit
+   * - 3
+     - ``CONTROL.COMMIT`` written 1
+     - a commit made while the datapath is in reset is loaded when it leaves reset
+   * - 4
+     - ``CONTROL.COMMIT`` read until 0
+     - a second commit before that is refused with ``apb_pslverr``
+
+A later commit takes effect at the next transform start of each part, so reconfiguration in operation
+needs no reset.
 
 Test
 ----
 
-Scan shift runs at 100 MHz on ``clk_fast`` with ``scan_mode`` and ``scan_enable`` high. There are eight
-chains. Chains 0 to 6 shift on ``clk_fast`` through the bypass multiplexers, chain 7 holds the APB
-registers and shifts on ``apb_pclk``, so both clocks must run in shift. Tie ``scan_mode`` and
-``scan_enable`` low in functional operation, where ``scan_out`` is held at 0.
+Scan shift runs at 100 MHz with ``scan_mode`` and ``scan_enable`` high and both clocks running. Chains 0
+to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and chain 7 holds the APB
+registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
+``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
+check-scan-chains`` shifted every bit through the run 04 netlist after exactly its traced length. The eight
+chains hold 8,921 flops.
+
+===== ============== =============== ===== =======
+Chain Input          Output          Flops Inverts
+===== ============== =============== ===== =======
+0     ``scan_in[0]`` ``scan_out[0]`` 1,568 no
+1     ``scan_in[1]`` ``scan_out[1]`` 1,568 no
+2     ``scan_in[2]`` ``scan_out[2]`` 989   no
+3     ``scan_in[3]`` ``scan_out[3]`` 990   no
+4     ``scan_in[4]`` ``scan_out[4]`` 990   no
+5     ``scan_in[5]`` ``scan_out[5]`` 1,057 no
+6     ``scan_in[6]`` ``scan_out[6]`` 1,057 no
+7     ``scan_in[7]`` ``scan_out[7]`` 702   no
+===== ============== =============== ===== =======
 
 Hand-off views
 --------------
 
-The hand-off is the GDS, the final netlist, the SDC of both modes (``constraints/``), LEF, Liberty and
-SPEF. The SDC is in the repository. The make rules for the other views follow the routed database and are
-not written yet. The memories have a typical timing view only, and every figure that rests on them is an
-estimate.
+``make handoff`` writes the views into ``build/handoff`` (``HANDOFF_DIR``) from the committed constraints and
+the flow's final database, and lists each file with its size and sha256 in ``manifest.txt`` there and in
+``runs/handoff_manifest.txt``. On the run 04 database it took 3.5 to 3.7 minutes, most of it in the two
+model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database
+and are large, and the repository holds none of them, but a delivered set can be checked against the
+committed manifest. The SDC files are those of the current commit, which has narrowed the shift-mode false
+path since run 04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Size (run 04)
+   * - ``fhc_slice.gds``
+     - layout, with the memories as empty cells (the kit has no layout for them)
+     - 139 MB
+   * - ``fhc_slice.v``
+     - final netlist, with tap, filler and tree cells
+     - 31 MB
+   * - ``fhc_slice_func.sdc``, ``fhc_slice_shift.sdc``, ``fhc_slice_electrical.sdc``
+     - the block's constraints of both modes, as committed
+     - 10 kB
+   * - ``fhc_slice_SS.spef``, ``fhc_slice_TT.spef``, ``fhc_slice_FF.spef``
+     - extracted parasitics
+     - 142 MB each
+   * - ``fhc_slice.lef``
+     - abstract: pins, supply straps, and every layer closed over the whole outline elsewhere
+     - 41 kB
+   * - ``fhc_slice_SS.lib``, ``fhc_slice_FF.lib``
+     - timing models at the slow and the fast corner, functional mode
+     - 83 kB each
+
+ASAP7 ships one set of extraction rules and no RC corners, and sign-off times SS, TT and FF with one
+extraction, so the three SPEF files are the same extraction under the names that a corner setup expects.
+
+The constraints are those of the block. The functional and shift SDC read ``fhc_slice_electrical.sdc`` from
+their own folder and ``/opt/signoff/sdc.tcl`` from the sign-off installation, whose ``at_mean_arrival``
+places each port budget at the register nearest the mean clock arrival. They are meant for timing the
+block on its own or flat, with its netlist and SPEF.
+
+Each timing model is written by ``write_timing_model`` in a session that holds only its corner, from the
+functional SDC without its port driver and load. OpenROAD leaves out the derates while it writes a model,
+so the top applies its own 5% to the instance. The extra 5% that the block puts on the typical-only memory
+arcs is lost with them, and paths through a memory are estimates in any case. The models have arcs only for ports timed by a clock defined on a port, which is the table below.
+The OpenROAD installed here writes no arc for a path clocked by a clock generated inside the block, so the
+quarter-rate ports (``s_axis_*``, ``egress_*``, ``symbol_strobe``) have none. Those interfaces have to be
+timed flat, from the netlist and the SPEF.
+
+===== ============ ===========================================================================================================================================================
+Model Clock pin    Ports with arcs
+===== ============ ===========================================================================================================================================================
+SS    ``apb_pclk`` ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata``, ``apb_pwrite``, ``scan_in``
+SS    ``clk_fast`` ``frame_strobe``, ``rst_n``, ``scan_in``
+FF    ``apb_pclk`` ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata``, ``apb_pwrite``, ``scan_in``
+FF    ``clk_fast`` ``frame_strobe``, ``rst_n``, ``scan_in``
+===== ============ ===========================================================================================================================================================
+
+``make check-handoff-models`` compares each model with the full design at its corner: the setup and hold
+figure of every input and the clock-to-output delay of every output on ``clk_fast`` and ``apb_pclk``, with
+extracted parasitics, no derates and 10 fF on each output. On run 04 the 51 setup figures agree within
+0.9 ps at SS and 1.3 ps at FF, the four hold figures exactly, and the 34 latest clock-to-output delays
+within 0.7 ps. The earliest clock-to-output delays of ``apb_pready`` and ``apb_pslverr`` come out 11.6 ps
+(SS) and 5.8 ps (FF) later in the model than in the full design, which would hide hold at the top, so the
+check fails against its 2 ps limit. The full design's search finds no early path from the clock to the
+other APB outputs or into the APB address and write data, so 74 early figures of each model are not
+checked.
+
+Open items
+----------
+
+The first seven are the rows of ``signoff/pending`` for run 04. The last three belong to the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup at SS
+     - -46 ps on 25 endpoints, the read data of ``grid30_2`` into ``fill_rdata``
+   * - Hold at FF
+     - -56 ps on 272 endpoints in function mode and 992 in shift mode. The hold ECO is written, but its
+       detailed route did not finish.
+   * - Clock-pin slew
+     - 247.5 ps against 60 ps at TT on 20 clock pins behind one quarter-tree leaf buffer
+   * - Data slew
+     - 137 pins over 320 ps at SS, the worst 640 ps on the divider output net
+   * - Shift-mode bounds
+     - the narrowed false path on scan-flop data inputs has not been through a whole sign-off run
+   * - Unknown outputs after power-up
+     - ``s_axis_tready`` and ``egress_strobe`` unknown for 11 fast cycles after the first ``rst_n`` release
+       in the four-state simulation
+   * - Clock trees
+     - insertion 568 ps on ``clk_fast`` at SS against 350 ps, crossing skew up to 172.7 ps against 80 ps
+   * - Quarter-rate ports in the models
+     - no arcs, so these ports are timed flat
+   * - Early clock-to-output in the models
+     - ``apb_pready`` and ``apb_pslverr`` 11.6 ps (SS) and 5.8 ps (FF) later than the full design
+       (``make check-handoff-models``)
+   * - Memory views
+     - typical timing only and no power view, so figures that include the memories are estimates

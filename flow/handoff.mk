@@ -1,0 +1,79 @@
+# Hand-off views of the final database for chip integration
+
+HANDOFF_DIR ?= $(FLOW_DIR)/../handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR)_work
+HANDOFF_SPEF_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(DESIGN_TOP).gds $(DESIGN_TOP).v $(notdir $(SDC_FILES)) $(DESIGN_TOP).lef \
+  $(patsubst %,$(DESIGN_TOP)_%.spef,$(HANDOFF_SPEF_CORNERS)) $(DESIGN_TOP)_SS.lib $(DESIGN_TOP)_FF.lib
+VIEW_SDC := $(HANDOFF_WORK)/$(DESIGN_TOP)_view.sdc
+MODEL_CORNER_SS := slow
+MODEL_CORNER_FF := fast
+
+export HANDOFF_DIR HANDOFF_WORK VIEW_SDC
+
+.PHONY: handoff integration-figures
+
+handoff: $(HANDOFF_DIR)/manifest.txt runs/handoff_manifest.txt
+
+# layout, netlist and constraints as they are
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(patsubst %,$(HANDOFF_DIR)/%,$(notdir $(SDC_FILES))): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ASAP7 ships one set of extraction rules and no RC corners, and sign-off times SS, TT and FF with that one
+# extraction. Each corner's file is therefore the final stage's SPEF.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.spef $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl flow/common.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(OPENROAD) -log $(HANDOFF_WORK)/abstract.log flow/handoff_abstract.tcl
+
+# The models are written from the functional SDC with the electrical part inlined, less its port driver and load.
+# write_timing_model adds the clock port's driving cell to every arc, and an output's set_load stays in the
+# clock-to-output figure on top of the model's own load table.
+$(VIEW_SDC): $(SDC_FUNC) constraints/fhc_slice_electrical.sdc flow/handoff.mk
+	@mkdir -p $(@D)
+	{ echo '# $(SDC_FUNC) for the hand-off models, without set_driving_cell and set_load (made by flow/handoff.mk)'; \
+	  sed -e '\|^source .*fhc_slice_electrical\.sdc\]$$|{r constraints/fhc_slice_electrical.sdc' -e 'd}' $(SDC_FUNC) \
+	  | sed -E '/^[[:space:]]*(set_driving_cell|set_load)/d'; } > $@
+	grep -q '^set_timing_derate' $@
+
+# one corner a session
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_SDC) flow/handoff_model.tcl flow/common.tcl \
+  $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	CORNER=$(MODEL_CORNER_$*) $(OPENROAD) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model.tcl
+
+$(HANDOFF_DIR)/manifest.txt: $(patsubst %,$(HANDOFF_DIR)/%,$(HANDOFF_VIEWS))
+	{ echo '# make handoff FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) (flow/handoff.mk)'; \
+	  echo "# from final.odb $$(sha256sum < $(FLOW_DIR)/final.odb | cut -d' ' -f1)"; \
+	  echo '# file, bytes, sha256'; \
+	  cd $(@D) && find . -type f ! -name manifest.txt -printf '%P\n' | LC_ALL=C sort | \
+	  while read name; do echo "$$name $$(stat -c %s $$name) $$(sha256sum < $$name | cut -d' ' -f1)"; done; } \
+	  > $(HANDOFF_WORK)/manifest.txt
+	mv $(HANDOFF_WORK)/manifest.txt $@
+
+runs/handoff_manifest.txt: $(HANDOFF_DIR)/manifest.txt
+	cp $< $@
+
+integration-figures: $(HANDOFF_DIR)/manifest.txt
+	$(PYTHON) scripts/integration_figures.py $(HANDOFF_DIR) $(HANDOFF_WORK)
+
+# The models against the full design at their corners, one session a side
+HANDOFF_CHECKS := check-handoff-model-SS check-handoff-model-FF
+.PHONY: check-handoff-models $(HANDOFF_CHECKS)
+check-handoff-models: $(HANDOFF_CHECKS)
+$(HANDOFF_CHECKS): check-handoff-model-%: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	CORNER=$(MODEL_CORNER_$*) SIDE=flat $(OPENROAD) -log $(HANDOFF_WORK)/check_flat_$*.log flow/handoff_check.tcl > /dev/null
+	CORNER=$(MODEL_CORNER_$*) SIDE=model $(OPENROAD) -log $(HANDOFF_WORK)/check_model_$*.log flow/handoff_check.tcl \
+	  | grep -v '^\[\|^Warning'
