@@ -44,13 +44,17 @@ among the three are synchronous and are timed in one period of the faster clock,
 false path. A divided register that drives a memory pin repeats its access two or four times at the fast
 clock, which is harmless, and read data is captured at the divided edge that ends the access.
 
-The divider keeps counting while ``rst_n`` is low, because the divided registers take their synchronous
-reset at their own edges. It is loaded once as the fast-domain reset is released, not as it asserts: with
-``rst_n`` low from power-up there is no assertion edge to load on, and a load at assertion could shorten a
-quarter cycle before the quarter registers are in reset. The first frame strobe after reset aligns it by stretching one divided cycle by
-up to three fast periods, so that the quarter-rate phase is fixed relative to the strobe. The half and
-quarter domains stay in reset until the alignment and leave it at a fixed edge, which is what makes the
-egress strobe land on the same fast edge whatever the phase of the reset release.
+The divider keeps counting early in a reset, because the divided registers take their synchronous reset at
+their own edges. Once both divided domains have taken it (16 fast cycles of fast reset), the half and then
+the quarter divider stop high, and a half-domain flag holds the quarter reset until the release. A
+four-state simulation from power-up therefore sees the ports close at the quarter edge of the stop. The
+divider is loaded as the fast-domain reset is released, so the divided clocks start from the same state in
+every reset. Each divider register drives only its multiplexer, and inverted copies of its state feed the
+logic that follows the divided edges, so that the clock nets stay short. The first frame strobe after
+reset aligns it by stretching one divided cycle by up to three fast periods, so that the quarter-rate
+phase is fixed relative to the strobe. The half and quarter domains stay in reset until the alignment and
+leave it at a fixed edge, which is what makes the egress strobe land on the same fast edge whatever the
+phase of the reset release.
 
 Both resets are taken synchronously, assertion included. An asynchronous assertion would change
 ``s_axis_tready`` and ``egress_strobe`` between edges, inside the setup window of neighbours that keep
