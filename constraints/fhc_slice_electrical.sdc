@@ -14,3 +14,8 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_256x32} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
+
+# clock slew
+# Clock pins are held to 60 ps in every mode and at every corner, the sign-off limit at the typical corner, so that
+# the tree builder and the repairs aim at it.
+set_max_transition 60 -clock_path [all_clocks]

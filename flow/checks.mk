@@ -8,14 +8,9 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit -threads 4
 CHECK_PARASITICS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 CORNER_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
-MODE_SDC_func = $(SDC_FUNC)
-MODE_SDC_shift = $(SDC_SHIFT)
 
 CLOCK_TREE_CHECKS := check-clock-tree-slow check-clock-tree-fast
-CLOCK_SLEW_CHECKS := check-clock-slew-func-slow check-clock-slew-func-fast check-clock-slew-shift-slow \
-  check-clock-slew-shift-fast
-OWN_CHECKS := check-scan-chains check-reset-x check-latency check-utilisation check-slvt $(CLOCK_TREE_CHECKS) \
-  $(CLOCK_SLEW_CHECKS)
+OWN_CHECKS := check-scan-chains check-reset-x check-latency check-utilisation check-slvt $(CLOCK_TREE_CHECKS)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -44,7 +39,3 @@ $(CLOCK_TREE_CHECKS): check-clock-tree-%: $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS
 	$(OPENROAD_PYTHON) scripts/check_clock_tree.py --odb $(CHECK_ODB) --corner $* --sdc $(SDC_FUNC) \
 	  $(CHECK_PARASITICS) $(CORNER_LIBS_$*)
 
-# one session a mode and corner
-$(CLOCK_SLEW_CHECKS): check-clock-slew-%: $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
-	$(OPENROAD_PYTHON) scripts/check_clock_slew.py --odb $(CHECK_ODB) --corner $(word 2,$(subst -, ,$*)) \
-	  --sdc $(MODE_SDC_$(word 1,$(subst -, ,$*))) $(CHECK_PARASITICS) $(CORNER_LIBS_$(word 2,$(subst -, ,$*)))

@@ -12,6 +12,127 @@ set block [ord::get_db_block]
 set reports $flow_dir/cts
 file mkdir $reports
 
+# clock gate split
+# The engines' clock gates carried over a thousand registers each, and the tree builder delayed every other branch
+# to match their subtrees. A gate with more loads than a leaf cluster is cloned, one copy for each placement cluster
+# of its registers, placed among them, so that each copy sits where a leaf buffer would.
+set gate_cluster 24
+set split_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gate_index 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set points {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set count [expr {int(ceil([llength $sinks] / double($gate_cluster)))}]
+  if {$count < 2} {
+    $gate swapMaster $split_master
+    continue
+  }
+
+  # A memory on a split gate gets a copy of the gate of its own, beside its clock pin.
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set copy [odb::dbInst_create $block $split_master clkgate_memory_$gate_index]
+      foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set net [odb::dbNet_create $block clknet_gate_memory_$gate_index]
+      [$copy findITerm GCLK] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts "clock gate [$gate getName]: [[$iterm getInst] getName] on a gate of its own"
+    }
+  }
+
+  # k-means on the register locations, seeded along x
+  set order [lsort -integer -indices [lmap point $points {lindex $point 0}]]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $points [lindex $order [expr {int(($k + 0.5) * [llength $points] / $count)}]]]
+  }
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      set k 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set k 0
+    foreach group $members {
+      if {[llength $group]} {
+        set sum_x 0
+        set sum_y 0
+        foreach index $group {
+          lassign [lindex $points $index] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      }
+      incr k
+    }
+  }
+
+  # one gate for each cluster
+  set clock [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  set test [[$gate findITerm SE] getNet]
+  set k 0
+  set sizes {}
+  foreach group $members centre $centres {
+    if {![llength $group]} {
+      continue
+    }
+    if {$k == 0} {
+      set copy $gate
+      $copy swapMaster $split_master
+    } else {
+      set copy [odb::dbInst_create $block $split_master clkgate_split_${gate_index}_$k]
+      [$copy findITerm CLK] connect $clock
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test
+      set net [odb::dbNet_create $block clknet_gate_split_${gate_index}_$k]
+      [$copy findITerm GCLK] connect $net
+      foreach index $group {
+        set iterm [lindex $sinks $index]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    lappend sizes [llength $group]
+    incr k
+  }
+  puts "clock gate [$gate getName]: [llength $sinks] registers split into $k gates of [lsort -integer $sizes]"
+  incr gate_index
+}
+detailed_placement
+
 # long wires
 # Each memory's read outputs reach the fill, drain and transform registers of their part, which sit up to 300 um
 # apart, and the memory model's fixed clock-to-output delay gives timing repair no reason to buffer them. After
@@ -99,39 +220,52 @@ foreach iterm $divider_pins {
 }
 puts "divider: [lmap inst $divider_cells {$inst getName}]"
 
-# The divider outputs also feed the fast-domain logic that tracks the divided edges, whose hold repair would
-# otherwise put buffers between the divider and its mux and so into the divided clocks. Each mux gets an inverter
-# of its own on the divider output, and both nets are kept from repair.
+# Each divider register drives only its mux, through one inverter. Both nets are kept from repair, so that no hold
+# or slew buffer enters a divided clock ahead of its tree.
 foreach clock {clk_half clk_quarter} {
   set mux [sta::sta_to_db_inst [[lindex [get_property [get_clocks $clock] sources] 0] instance]]
-  set shared [[$mux findITerm B1] getNet]
-  set driver [[$shared getFirstOutput] getInst]
-  if {[[$driver getMaster] isSequential]} {
-    error "the $clock mux is driven by a register, not by an inverter after the divider"
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      set output [$iterm getMTerm]
+  set net [[$mux findITerm B1] getNet]
+  while {1} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      error "[$net getName] between the divider and the $clock mux has $loads loads"
+    }
+    set_dont_touch [get_nets [$net getName]]
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
     }
   }
-  set source [$input getNet]
-  set inverter [odb::dbInst_create $block [$driver getMaster] clkinv_$clock]
-  set net [odb::dbNet_create $block clknet_divider_$clock]
-  [$inverter findITerm [[$input getMTerm] getName]] connect $source
-  [$inverter findITerm [$output getName]] connect $net
-  [$mux findITerm B1] disconnect
-  [$mux findITerm B1] connect $net
-  lassign [$mux getLocation] x y
-  $inverter setLocation $x $y
-  $inverter setPlacementStatus PLACED
-  set divider_cells [lreplace $divider_cells [lsearch $divider_cells $driver] [lsearch $divider_cells $driver] $inverter]
-  set_dont_touch [get_nets [list [$source getName] [$net getName]]]
 }
 
+# The divided clocks start one register, one inverter and one mux after the root, so those cells are the
+# strongest of their kind, in SLVT.
+set db [ord::get_db]
+foreach inst $divider_cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFFHQN} $master]} {
+    $inst swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_SL]
+  } elseif {[regexp {^INV} $master]} {
+    $inst swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
+  } elseif {[regexp {^AO22} $master]} {
+    $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  }
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 # The tree builder would move the muxes to the middle of their sinks and stretch the divider's wires, so the
-# divider cells stay where placement put them. Their clock pins leave the tree here and join the root after it.
+# divider cells stay where the floorplan put them. Their clock pins leave the tree here and join the root after it.
 foreach inst $divider_cells {
   $inst setPlacementStatus FIRM
 }
@@ -176,35 +310,35 @@ foreach iterm $divider_pins {
   $iterm connect $root_out
 }
 
-# memories
-# A grid memory is the only load of its clock gate, so it goes back on the gate's output. A twiddle memory shares its
-# gate with the engine's registers and goes on the buffer of that gate's tree nearest to its clock pin.
-foreach entry $memories {
-  lassign $entry memory target
-  lassign [[$memory findITerm clk] getAvgXY] found pin_x pin_y
-  set nearest inf
-  set stack [list $target]
-  while {[llength $stack]} {
-    set stack [lassign $stack net]
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set out [[$inst findITerm Y] getNet]
-      # dummy loads of the tree builder drive nothing
-      if {$out eq "NULL"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set target $out
-      }
-      lappend stack $out
+# The tree builder puts the first buffer of each divided tree among its sinks, up to 50 um from the mux, so a strong
+# buffer beside each mux drives that wire.
+foreach clock {clk_half clk_quarter} {
+  set mux [sta::sta_to_db_inst [[lindex [get_property [get_clocks $clock] sources] 0] instance]]
+  set net [[$mux findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta_pin $iterm]
     }
   }
+  lassign [$mux getLocation] x y
+  insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_SL \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]] \
+    -buffer_name clkbuf_mux_$clock -net_name clknet_mux_$clock
+}
+
+# The constraints drive the clock port from a small buffer, so a strong one at the pin drives the trunk up the
+# channel to the root buffer.
+set pin_x [[[lindex [[$block findBTerm clk_fast] getBPins] 0] getBBox] xCenter]
+set core_y0 [[$block getCoreArea] yMin]
+insert_buffer -net [get_nets [$root_net getName]] -load_pins [get_pins clkbuf_root_clk_fast/A] \
+  -buffer_cell BUFx12_ASAP7_75t_SL -location [list [expr {$pin_x / double($dbu)}] [expr {$core_y0 / double($dbu) + 1.0}]] \
+  -buffer_name clkbuf_port_clk_fast -net_name clknet_trunk_clk_fast
+
+# memories
+# A memory is the only load of its clock gate, so it goes back on the gate's output.
+foreach entry $memories {
+  lassign $entry memory target
   [$memory findITerm clk] connect $target
   puts "memory [$memory getName] clocked from [$target getName]"
 }

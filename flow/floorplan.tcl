@@ -135,5 +135,62 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
+# divider
+# The divider registers, the bypass muxes and the inverters between them are fixed at the top of the clock channel,
+# where the clk_fast trunk ends, so that the divided clocks start from short nets near the centre of their sinks.
+set divider_cells {}
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset\\?/u_(half|quarter)_mux\\?/u_mux$} [$inst getName]]} {
+    lappend muxes $inst
+  }
+}
+if {[llength $muxes] != 2} {
+  error "expected the two bypass clock muxes, found [llength $muxes]"
+}
+foreach mux $muxes {
+  set mux_name [$mux getName]
+  set chain [list $mux]
+  set driver [[[$mux findITerm B1] getNet] getFirstOutput]
+  while {1} {
+    set inst [$driver getInst]
+    lappend chain $inst
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "[$inst getName] between a divider register and $mux_name has [llength $inputs] inputs"
+    }
+    set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+  }
+  lappend divider_cells {*}[lreverse $chain]
+  set select [[[$mux findITerm B2] getNet] getFirstOutput]
+  lappend divider_cells [$select getInst]
+}
+set row_y [expr {ceil(($core_y0 + 84.0 + $halo_y) / 0.27) * 0.27 + 0.27}]
+set row ""
+foreach found [$block getRows] {
+  if {abs([lindex [$found getOrigin] 1] - round($row_y * $dbu)) < 2} {
+    set row $found
+  }
+}
+if {$row eq ""} {
+  error [format "no row at %.3f um for the divider" $row_y]
+}
+set x [expr {ceil(($channel_x0 + 2.0) / $site_width) * $site_width}]
+foreach inst $divider_cells {
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {round($x * $dbu)}] [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  puts [format "divider cell %-40s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $x $row_y]
+  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $site_width}]
+}
+
 report_design_area
 save_stage floorplan

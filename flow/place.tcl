@@ -12,8 +12,100 @@ set dbu [$block getDefUnits]
 set reports $flow_dir/place
 file mkdir $reports
 
+# read capture fences
+# Each memory's read data reaches the fill, drain and engine capture registers of its group through a select of the
+# three macros. Unplaced, those registers spread up to 300 um apart and the read path missed setup, so they and their
+# selects are fenced in the band just north of their group's macros, where every memory output drives one short net.
+proc capture_fence {name pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      dict set members $inst 1
+    }
+  }
+  set flops [dict size $members]
+
+  # selects: combinational drivers whose every load is already in the fence
+  set frontier [dict keys $members]
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set candidate [$driver getInst]
+        set master [$candidate getMaster]
+        if {[dict exists $members $candidate] || [$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        set inside 1
+        foreach load [[$driver getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          dict set members $candidate 1
+          lappend next $candidate
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  # band over the group's macros
+  set x0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $::capture_macros($name) [$inst getName]]} {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  set row_height 270
+  set band_y0 [expr {(($y1 + 1080 + $row_height - 1) / $row_height) * $row_height}]
+  set band_y1 [expr {$band_y0 + 32 * $row_height}]
+  set region [odb::dbRegion_create $block capture_$name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $band_y0 $x1 $band_y1
+  set group [odb::dbGroup_create $region capture_$name]
+  set area 0
+  dict for {inst _} $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  puts [format "capture fence %s: %d registers, %d selects, %.0f um2 in %.1f x %.2f um (%.0f%%)" $name $flops \
+    [expr {[dict size $members] - $flops}] [expr {$area / double($dbu * $dbu)}] [expr {($x1 - $x0) / double($dbu)}] \
+    [expr {($band_y1 - $band_y0) / double($dbu)}] [expr {100.0 * $area / (($x1 - $x0) * double($band_y1 - $band_y0))}]]
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# The placer diverges with fence regions (GPL-0305), so the fenced cells are legalised into their bands after global
+# placement. The fences are then taken away, and later legalisation moves those cells only a little.
+set capture_macros(30) {^u_grid_bank30\\?/|twiddle30}
+set capture_macros(15) {^u_grid_bank15\\?/|twiddle15}
+capture_fence 30 {^u_grid_bank30\\?/(fill|drain)_rdata|^u_ifft30\\?/read_word}
+capture_fence 15 {^u_grid_bank15\\?/(fill|drain)_rdata|^u_ifft15\\?/read_word}
+detailed_placement -max_displacement {300 150}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
