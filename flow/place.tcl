@@ -12,61 +12,32 @@ set dbu [$block getDefUnits]
 set reports $flow_dir/place
 file mkdir $reports
 
-# read capture fences
+# read capture registers
 # Each memory's read data reaches the fill, drain and engine capture registers of its group through a select of the
-# three macros. Unplaced, those registers spread up to 300 um apart and the read path missed setup, so they and their
-# selects are fenced in the band just north of their group's macros, where every memory output drives one short net.
-proc capture_fence {name pattern} {
+# three macros. Left to the placer they spread up to 300 um apart, and the read path missed setup. They are placed
+# first, spread evenly over a band just north of their group's macros, and the placer puts the selects and the rest
+# around them. Packed into the band with their selects, they crowded the pin-channel mouths (5,078 gcells of
+# overflow after five rounds of global routing).
+proc place_capture {pattern macro_pattern rows} {
   set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set members {}
+  set registers {}
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      dict set members $inst 1
+    set name [$inst getName]
+    if {[regexp $pattern $name] && [[$inst getMaster] isSequential]} {
+      set indices [regexp -all -inline {\[(\d+)\\?\]} $name]
+      set bit [lindex $indices end]
+      set role [expr {[string match *fill* $name] ? 0 : [string match *drain* $name] ? 1 : 2 + [lindex $indices 1]}]
+      lappend registers [list $bit $role $inst]
     }
   }
-  set flops [dict size $members]
-
-  # selects: combinational drivers whose every load is already in the fence
-  set frontier [dict keys $members]
-  while {[llength $frontier]} {
-    set next {}
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-          continue
-        }
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-          continue
-        }
-        set candidate [$driver getInst]
-        set master [$candidate getMaster]
-        if {[dict exists $members $candidate] || [$master isBlock] || [$master isSequential]} {
-          continue
-        }
-        set inside 1
-        foreach load [[$driver getNet] getITerms] {
-          if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
-            set inside 0
-            break
-          }
-        }
-        if {$inside} {
-          dict set members $candidate 1
-          lappend next $candidate
-        }
-      }
-    }
-    set frontier $next
-  }
+  set registers [lsort -integer -index 0 [lsort -integer -index 1 $registers]]
 
   # band over the group's macros
   set x0 inf
   set x1 -inf
   set y1 -inf
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp $::capture_macros($name) [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [regexp $macro_pattern [$inst getName]]} {
       set box [$inst getBBox]
       set x0 [expr {min($x0, [$box xMin])}]
       set x1 [expr {max($x1, [$box xMax])}]
@@ -74,37 +45,52 @@ proc capture_fence {name pattern} {
     }
   }
   set row_height 270
+  set site 54
   set band_y0 [expr {(($y1 + 1080 + $row_height - 1) / $row_height) * $row_height}]
-  set band_y1 [expr {$band_y0 + 32 * $row_height}]
-  set region [odb::dbRegion_create $block capture_$name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $band_y0 $x1 $band_y1
-  set group [odb::dbGroup_create $region capture_$name]
-  set area 0
-  dict for {inst _} $members {
-    $group addInst $inst
-    set master [$inst getMaster]
-    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
   }
-  puts [format "capture fence %s: %d registers, %d selects, %.0f um2 in %.1f x %.2f um (%.0f%%)" $name $flops \
-    [expr {[dict size $members] - $flops}] [expr {$area / double($dbu * $dbu)}] [expr {($x1 - $x0) / double($dbu)}] \
-    [expr {($band_y1 - $band_y0) / double($dbu)}] [expr {100.0 * $area / (($x1 - $x0) * double($band_y1 - $band_y0))}]]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set columns [expr {int(ceil([llength $registers] / double($rows)))}]
+  set pitch [expr {(($x1 - $x0) / $columns / $site) * $site}]
+  set index 0
+  foreach entry $registers {
+    set inst [lindex $entry 2]
+    set x [expr {$x0 + ($index / $rows) * $pitch}]
+    set y [expr {$band_y0 + ($index % $rows) * $row_height}]
+    set width [[$inst getMaster] getWidth]
+    if {[dict exists $taps $y]} {
+      foreach span [dict get $taps $y] {
+        lassign $span tap_x0 tap_x1
+        if {$x < $tap_x1 && $tap_x0 < $x + $width} {
+          set x $tap_x1
+        }
+      }
+    }
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend ::capture_registers $inst
+    incr index
+  }
+  puts [format "capture registers %s: %d in %d rows from %.2f um, %d columns at %.2f um" $pattern \
+    [llength $registers] $rows [expr {$band_y0 / 1000.0}] $columns [expr {$pitch / 1000.0}]]
 }
+set capture_registers {}
+place_capture {^u_grid_bank30\\?/(fill|drain)_rdata|^u_ifft30\\?/read_word} {^u_grid_bank30\\?/|twiddle30} 40
+place_capture {^u_grid_bank15\\?/(fill|drain)_rdata|^u_ifft15\\?/read_word} {^u_grid_bank15\\?/|twiddle15} 40
 
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-
-# The placer diverges with fence regions (GPL-0305), so the fenced cells are legalised into their bands after global
-# placement. The fences are then taken away, and later legalisation moves those cells only a little.
-set capture_macros(30) {^u_grid_bank30\\?/|twiddle30}
-set capture_macros(15) {^u_grid_bank15\\?/|twiddle15}
-capture_fence 30 {^u_grid_bank30\\?/(fill|drain)_rdata|^u_ifft30\\?/read_word}
-capture_fence 15 {^u_grid_bank15\\?/(fill|drain)_rdata|^u_ifft15\\?/read_word}
-detailed_placement -max_displacement {300 150}
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
+foreach inst $capture_registers {
+  $inst setPlacementStatus PLACED
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
