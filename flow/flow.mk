@@ -32,7 +32,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: crossing-table synth floorplan scan pdn place cts hold grt route eco final gds check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: crossing-table synth floorplan scan pdn place cts hold grt grt-hold route eco final gds check-shift check-floorplan flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -43,6 +43,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 hold: $(FLOW_DIR)/hold.odb
 grt: $(FLOW_DIR)/grt.odb
+grt-hold: $(FLOW_DIR)/grt_hold.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
@@ -103,20 +104,40 @@ $(FLOW_DIR)/grt.key: $(FLOW_DIR)/hold.odb FORCE
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(OPENROAD) -log $(FLOW_DIR)/grt.log flow/grt.tcl
 
-$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.odb FORCE
-	$(call stage_key,flow/route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb,)
+# hold at the fast corner after the last setup repair, one session a mode
+$(FLOW_DIR)/grt_hold_func.key: $(FLOW_DIR)/grt.odb $(FAST_LIBS) FORCE
+	$(call stage_key,flow/grt_hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/grt.odb $(FAST_LIBS),func)
+$(FLOW_DIR)/grt_hold_func.odb: $(FLOW_DIR)/grt_hold_func.key
+	HOLD_MODE=func $(OPENROAD) -log $(FLOW_DIR)/grt_hold_func.log flow/grt_hold.tcl
+
+$(FLOW_DIR)/grt_hold.key: $(FLOW_DIR)/grt_hold_func.odb FORCE
+	$(call stage_key,flow/grt_hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/grt_hold_func.odb,shift)
+$(FLOW_DIR)/grt_hold.odb: $(FLOW_DIR)/grt_hold.key
+	HOLD_MODE=shift $(OPENROAD) -log $(FLOW_DIR)/grt_hold.log flow/grt_hold.tcl
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt_hold.odb FORCE
+	$(call stage_key,flow/route.tcl flow/common.tcl $(FLOW_DIR)/grt_hold.odb,)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	$(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl
 
-$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb $(FAST_LIBS),)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
-	$(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+# ECO on the routed database, one session a step; the last routes again if any changed a net
+$(FLOW_DIR)/eco_setup.key: $(FLOW_DIR)/route.odb FORCE
+	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/route.odb,setup)
+$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/eco_setup.key
+	ECO_MODE=setup $(OPENROAD) -log $(FLOW_DIR)/eco_setup.log flow/eco.tcl
 
-# The hold ECO is not yet in the chain: its detailed route had not finished after 40 minutes, so the final stage
-# takes the routed database.
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.odb FORCE
-	$(call stage_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/route.odb,)
+$(FLOW_DIR)/eco_func.key: $(FLOW_DIR)/eco_setup.odb $(FAST_LIBS) FORCE
+	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_setup.odb $(FAST_LIBS),func)
+$(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
+	ECO_MODE=func $(OPENROAD) -log $(FLOW_DIR)/eco_func.log flow/eco.tcl
+
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/eco_func.odb FORCE
+	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_func.odb,shift)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
+	ECO_MODE=shift $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.odb FORCE
+	$(call stage_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/eco.odb,)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
 

@@ -15,7 +15,12 @@ file mkdir $reports
 # M8 and M9 carry the power mesh only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# The pin channel between grid30_0 and grid30_1 holds about 3,000 cells beside both macros' M4 pins. With a quarter
+# of every layer held back, 483 gcells there still overflowed on M4 and M6 after 50 rounds (GRT-0116), so those two
+# layers keep 15% back, and any overflow left after 20 rounds goes to the detailed router.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
@@ -25,11 +30,15 @@ puts [exec cat $reports/before_repair.rpt]
 # The router is run again in full after each repair. Incremental routing around the repair stopped with GRT-0228,
 # an edge usage of 65535 on a gcell of the first route. A second round is needed because the new route detours
 # some repaired nets over the memory row, where M4 is blocked (a 600 um route for a 72 um span after the first).
+# Case analysis holds scan_mode and scan_enable, so repair would leave their nets alone, and scan_enable now also
+# reaches the test enable of every split clock gate. Repair sees both ports free.
 foreach round {1 2} {
+  unset_case_analysis [get_ports {scan_mode scan_enable}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_mode scan_enable}]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
   detailed_placement
-  global_route -congestion_report_file $reports/congestion_repaired_$round.rpt -verbose
+  global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion_repaired_$round.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max
 }
@@ -43,3 +52,4 @@ check_constraints $reports/check_setup.rpt
 report_worst_slack -max > $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

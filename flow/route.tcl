@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
-load_stage grt
+load_stage grt_hold
 set reports $flow_dir/route
 file mkdir $reports
 
