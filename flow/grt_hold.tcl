@@ -1,4 +1,4 @@
-# Hold repair at the fast corner on global-route parasitics, after the last setup repair, one mode a session
+# Hold repair at the fast corner after the last setup repair, one mode a session
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
@@ -27,25 +27,32 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_enable]
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion_before.rpt
-estimate_parasitics -global_routing
+# Repair on global-route parasitics updates the route after every buffer, and ran for over 25 minutes on one
+# thread without finishing, so the repair uses placement estimates with the margin of the tree stage.
+estimate_parasitics -placement
 report_worst_slack -min > $reports/before_repair.rpt
 report_tns -min >> $reports/before_repair.rpt
-
-# The margin covers the change from global-route estimates to extracted wires, so that the routed ECO has little left.
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt -verbose
 global_connect
+
+# The second session routes globally for the detailed router.
+if {$mode eq "shift"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M4 0.15
+  set_global_routing_layer_adjustment M6 0.15
+  global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt -verbose
+}
 save_stage $output
 
-estimate_parasitics -global_routing
+if {$mode eq "shift"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -min > $reports/summary.rpt
 report_tns -min >> $reports/summary.rpt
 report_worst_slack -max >> $reports/summary.rpt
