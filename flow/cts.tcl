@@ -331,9 +331,15 @@ foreach clock {clk_half clk_quarter} {
 # channel to the root buffer.
 set pin_x [[[lindex [[$block findBTerm clk_fast] getBPins] 0] getBBox] xCenter]
 set core_y0 [[$block getCoreArea] yMin]
-insert_buffer -net [get_nets [$root_net getName]] -load_pins [get_pins clkbuf_root_clk_fast/A] \
+set root_buffer [[$root_out getFirstOutput] getInst]
+insert_buffer -net [get_nets [$root_net getName]] -load_pins [sta_pin [$root_buffer findITerm A]] \
   -buffer_cell BUFx12_ASAP7_75t_SL -location [list [expr {$pin_x / double($dbu)}] [expr {$core_y0 / double($dbu) + 1.0}]] \
   -buffer_name clkbuf_port_clk_fast -net_name clknet_trunk_clk_fast
+if {[[[$block findBTerm clk_fast] getNet] getFirstOutput] ne "NULL"
+    || [llength [[[$block findBTerm clk_fast] getNet] getITerms]] != 1
+    || ![string match clkbuf_port* [[[lindex [[[$block findBTerm clk_fast] getNet] getITerms] 0] getInst] getName]]} {
+  error "the clock port does not drive the port buffer alone"
+}
 
 # memories
 # A memory is the only load of its clock gate, so it goes back on the gate's output.
