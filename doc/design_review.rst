@@ -65,9 +65,12 @@ stands and shows the case handled.
      - serious
      - The divider is clocked off the root, divided trees are built shorter (fast leaves 320 to 350 ps,
        divided 350 to 400 ps), fast-clock gate enables come from fast registers.
-     - ``make check-clock-tree-slow`` and ``-fast`` on the routed design. Not met yet: after the tree the
-       fast leaves reached 424 to 543 ps and the divided ones 488 to 623 ps at the slow corner
-       (``runs/04_first_pass.rst``), and the check fails. Listed in ``signoff/pending``.
+     - ``make check-clock-tree-slow`` and ``-fast``. Not met yet at the slow corner. Run 04 reached 568 ps
+       on the fast tree and 522 to 546 ps on the divided ones, with 163.8 ps across crossings. In run 05 the
+       divider sits at the top of the clock channel, the engine and half-band clock gates are split by
+       placement cluster, and the trees reach 370.5 ps (fast), 411.2 ps (half) and 388.8 ps (quarter) after
+       the tree stage, with 92.3 ps across the worst crossing (``runs/05_closure.rst``). The fast corner
+       passes. Listed in ``signoff/pending``.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

@@ -17,11 +17,13 @@ LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 PIN_CHANNEL_MAX = 14.0
 LABEL_NET_PINS = 32
 
-# The router settings of flow/place.tcl, so that capacities and usage match the flow's global route.
+# The router settings of flow/grt.tcl, so that capacities and usage match the flow's global route.
 ROUTE_SETUP = [
     "set_thread_count 4",
     "set_routing_layers -signal M2-M7 -clock M4-M7",
     "set_global_routing_layer_adjustment M2-M7 0.25",
+    "set_global_routing_layer_adjustment M4 0.15",
+    "set_global_routing_layer_adjustment M6 0.15",
 ]
 
 
@@ -271,7 +273,7 @@ def dump(odb_path, json_path):
     for command in ROUTE_SETUP:
         design.evalTclString(command)
     guide_path = os.path.splitext(json_path)[0] + ".guide"
-    design.evalTclString("global_route -allow_congestion -verbose")
+    design.evalTclString("global_route -allow_congestion -congestion_iterations 20 -verbose")
     design.evalTclString(f"write_guides {{{guide_path}}}")
     congestion = route_congestion(block, guide_path, channels)
 

@@ -8,16 +8,16 @@ quarter-rate cycles. It is built on ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) wit
 
 ![layout after global route, cells coloured by unit](runs/grt_layout.png)
 
-**Status: routed, not signed off.** The full design is synthesized, placed, given clock trees, routed with no
-router violation and streamed to GDS, and the whole sign-off has been run on it in both modes
-(`runs/04_first_pass.rst`). SIGNOFF PASS is not reached: setup and hold slack, clock-pin slew and the clock-tree
-targets are still missed, and each miss stands in `signoff/pending` with its figure. The hold ECO on the routed
-database (`flow/eco.tcl`, `make eco`) is written but its detailed route did not finish within 40 minutes, so
-the final stage takes the routed database as it is.
+**Status: not signed off.** Run 04 (`runs/04_first_pass.rst`) routed the full design with no router
+violation, streamed it to GDS and ran the whole sign-off in both modes: SIGNOFF FAIL on slack, clocks,
+electrical and constrained. Run 05 (`runs/05_closure.rst`) reworked the clock trees, the read-capture
+placement, hold repair after the last setup repair and the scripted ECO, and was judged at the tree stage
+and at global route. It has not been through a whole sign-off run, so the sign-off figures below are still
+run 04's. Every miss stands in `signoff/pending` with its figure.
 
-**RTL freeze** is declared at commit 6845080, the RTL that run 04 was built from. After it, an RTL change
-needs a reason from a report, a review or a failing test. The four-state reset check is such a failing test
-(`signoff/pending`).
+**RTL freeze** was declared at commit 6845080. The four-state reset check was the reason for one change
+after it (ab45b9d): the divider registers now drive only their clock multiplexers, and the divider stops in
+a long reset so that the ports close from power-up.
 
 ## Targets and results
 
@@ -27,27 +27,29 @@ typical-only memory views and are estimates.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Throughput | 9 quarter cycles a word | 9 | sign-off `bench`, run 04 | met |
-| Egress strobe after the frame strobe | one fixed fast edge | E0 + 2308 in all release phases | bench runs `reset_phase` | met on RTL |
+| Egress strobe after the frame strobe | one fixed fast edge | E0 + 2308 in all release phases, on the RTL and at gate level | bench runs `reset_phase`; `make reset-phase-gl` on run 04's routed netlist and run 05's synthesized one (`runs/reset_phase_gl.rst`) | met; run 05's routed netlist not run |
 | Bench, gate-level simulation | every run passes | 14 runs on RTL, 20 of 20 on the synthesized and routed netlists | sign-off run 04 | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% (99.3% and 98.4% by the main bench alone) | sign-off `coverage`, run 04 | met |
 | Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | sign-off `mutants`, run 04 | met |
-| Setup, slow corner | slack >= 0 | -46 ps at SS on 25 endpoints (memory read into `fill_rdata`) | sign-off run 04 (commit 148f16c) | open |
+| Setup, slow corner | slack >= 0 | -46 ps at SS on 25 endpoints (memory read into `fill_rdata`); run 05 at global route -166.6 ps (role select into `read_word`) | sign-off run 04 (commit 148f16c); `runs/05_closure.rst` | open |
 | Hold, all corners and modes | slack >= 0 | func -56 ps at FF on 272 endpoints, shift -56 ps at FF on 992 | sign-off run 04 (commit 148f16c) | open |
 | Clock-pin and data slew | Liberty and SDC limits | 137 data pins over 320 ps at SS; 20 clock pins at 247.5 ps against 60 ps at TT | sign-off run 04 (commit 148f16c) | open |
-| Size | about 50,000 placed cells | 69,830 placed, 77,199 routed (HB1 23 taps, the nearest length) | runs 01, 03, 04 | over plan, see run 01 |
-| Starting utilization | 54% | 55.7% placed | `make check-utilisation`, run 03 | met |
-| Outline | about 2:1 | core 285.1 x 142.6 um | run 02 | met |
+| Size | at most 138,000 cells (about 69,000 planned) | 70,529 placed in run 05; 69,830 placed and 77,199 routed in run 04 | runs 04, 05 | met |
+| Starting utilization | 54% | 55.9% placed | `make check-utilisation`, run 05 | met |
+| Outline | about 2:1, die 41,000 to 44,000 um2 | core 285.1 x 142.6 um, die 289.44 x 146.88 um (42,513 um2) | run 05 floorplan | met |
 | SLVT share | at most 28% of cells | 10.2% routed | `make check-slvt`, run 04 | met |
 | Global-route overflow at the pin edges | none | 0, busiest channel 57% | run 04 | met |
 | Router violations | none | 0 | run 04 | met |
-| Insertion delay | fast 350 ps, divided 420 ps | fast 568 ps, half 546 ps, quarter 522 ps at SS | `make check-clock-tree-slow`, run 04 | open |
-| Clock skew across crossings | 80 ps | 163.8 ps at SS, 172.7 ps at FF | `make check-clock-tree-slow`, `-fast`, run 04 | open |
-| 30 kHz latency, memory read to port | at most 4 quarter cycles | 3.5 to 4.0 | `make check-latency` | met on RTL |
+| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 311 to 371 ps, half 381 to 411 ps, quarter 351 to 389 ps at SS after the tree (run 04: 568, 546, 522 ps routed) | `scripts/check_clock_tree.py` on run 05's tree database | open (fast insertion and leaf windows) |
+| Clock skew across crossings | 80 ps | 92.3 ps at SS, 55.0 ps at FF after the tree (run 04: 163.8 and 172.7 ps routed) | `scripts/check_clock_tree.py` on run 05's tree database | open at SS |
+| 30 kHz latency, memory read to port | at most 4 quarter cycles | 3.5 to 4.0 | `make check-latency` on the RTL of ab45b9d | met on RTL |
 | Static IR drop | 3% per rail | 0.48% (3.4 mV) | sign-off `ir`, run 04 | met (memory power from its stated figure, an estimate) |
 | LVS, DRC | clean | LVS clean, DRC deck clean (memories as black boxes) | sign-off run 04 (commit 148f16c) | met |
-| No unknown control output after reset | none | `s_axis_tready`, `egress_strobe` unknown for 11 fast cycles after power-up | `make check-reset-x` | open |
+| No unknown control output after reset | none | none in 6,024 sampled fast cycles after power-up and after a second reset | `make check-reset-x` on the RTL of ab45b9d | met |
+| Frame and subframe boundaries | every word as the model | 311,900 words of one frame and the start of the next match | `make long-run` (`runs/long_run.rst`) | met on RTL |
 | Scan chains | 8 chains shift in the netlist | 8 chains, 8,921 flops, every bit after exactly its chain length | `make check-scan-chains` on the routed netlist, run 04 | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, slack, clocks, electrical and constrained fail | sign-off run 04 (commit 148f16c) | open |
+| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF | all built by `make handoff` from run 04's database; the models' earliest clock-to-output of `apb_pready` and `apb_pslverr` is 11.6 ps later than flat timing at SS | `make handoff`, `make check-handoff-models` | open |
 
 ## Layout of the repository
 
@@ -72,11 +74,17 @@ pytest. `.ci/run` installs make and the Python packages.
 ## Commands
 
 The test command is `make ci`: the model tests, the vector check, the unit benches, `signoff run --only
-lock,design,bench,mutants` and `--only coverage`, the flow through global placement with its checks, the
-floorplan and scan check, and `signoff run --early` on the placed database. A clean clone ran it in 18 minutes.
+lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
+floorplan and scan check, and `signoff run --early` on the placed database. A clean clone ran it in 23
+minutes on a loaded machine (commit ec6e90f).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
-`scan`, `pdn`, `place`, `cts`, `hold`, `grt`, `route`, `eco`, `final`, `gds`), writes the timing of each mode
-and corner (`make timing-final`), runs the whole sign-off and then the project's own checks (`make
-own-checks`, described in `tests/README.rst`). `make vectors` regenerates `tests/cases/`, and `make pictures
-PICTURE_ODB=...` draws the layout and congestion pictures.
+`scan`, `pdn`, `place`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `eco_setup`,
+`eco_func`, `eco`, `final`, `gds`), writes the timing of each mode and corner (`make timing-final`), runs
+the whole sign-off and then the project's own checks (`make own-checks`, described in `tests/README.rst`).
+`make vectors` regenerates `tests/cases/`. `make long-run` replays a whole frame (outside CI, about two
+minutes), and `make reset-phase-gl` simulates the reset phases on the final netlist. `make handoff` builds
+the hand-off views in `build/handoff/`, which are not committed because they are large and rebuilt from
+the committed files; `runs/handoff_manifest.txt` lists them with their checksums. `make pictures
+PICTURE_ODB=...` draws the layout and congestion pictures, and `make clock-picture PICTURE_ODB=...` the
+clock trees (`runs/cts_clock_tree.png`).
