@@ -59,3 +59,13 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 77,199
      - 10,105
+   * - `05 <05_closure.rst>`_
+     - ab45b9d (RTL), f729c51 to 317401e (flow)
+     - placement, clock trees and global route; detailed route started
+     - -166.6 (SS, global route, role select into read_word)
+     - -961.6 (SS, global route)
+     - +11.9 func, -135.6 shift (FF, after hold repair)
+     - 54 gcells after the first global route
+     - not routed yet
+     - 70,529 placed
+     - 9,410 placed
