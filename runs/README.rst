@@ -64,7 +64,7 @@ includes a memory path is an estimate.
      - placement, clock trees and global route; detailed route started
      - -166.6 (SS, global route, role select into read_word)
      - -961.6 (SS, global route)
-     - +11.9 func, -135.6 shift (FF, after hold repair)
+     - +11.9 func (placement estimate), -135.6 shift (global-route estimate), FF
      - 54 gcells after the first global route
      - not routed yet
      - 70,529 placed
