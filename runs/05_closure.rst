@@ -93,7 +93,20 @@ tree and 99.9 ps across fast to half after the tree, 159 gcells of overflow afte
 (54 before), and -488.9 ps before and -256.8 ps after the first setup repair at global route. It was
 stopped there and is not in the flow.
 
+Detailed route
+--------------
+
+The global route at the end of the hold stage left 128 gcells over capacity (54, 61 and 70 after the
+three routes of the global-route stage). Detailed routing started from it with eight threads. Violations
+after each iteration went 24,522, 4,656, 3,747, 208, 51, then 17 by the eighth and 6 from the 29th on.
+After 35 iterations and 75 minutes it was still running when this record was written, so there is no
+routed database of run 05.
+
 Not done
 --------
 
-The routed database, the ECO and a whole sign-off run of this netlist are not in this record.
+The ECO, the final database, the GDS and a whole sign-off run of this netlist are not in this record,
+and neither are the crossing table, the hand-off views and the reset-phase simulation of its routed
+netlist. The next run takes the tree settings and the capture placement as they are, and has to clear the
+pin channel between grid30_0 and grid30_1 (overflow and the leaf buffer that spans three channels) before
+detailed routing.
