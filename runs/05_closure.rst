@@ -99,7 +99,7 @@ Detailed route
 The global route at the end of the hold stage left 128 gcells over capacity (54, 61 and 70 after the
 three routes of the global-route stage). Detailed routing started from it with eight threads. Violations
 after each iteration went 24,522, 4,656, 3,747, 208, 51, then 17 by the eighth and 6 from the 29th on.
-After 35 iterations and 75 minutes it was still running when this record was written, so there is no
+After 50 iterations and about 105 minutes it still had 6 and was stopped, so there is no
 routed database of run 05.
 
 Not done

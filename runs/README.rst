@@ -61,7 +61,7 @@ includes a memory path is an estimate.
      - 10,105
    * - `05 <05_closure.rst>`_
      - ab45b9d (RTL), f729c51 to 317401e (flow)
-     - placement, clock trees and global route; detailed route at 6 violations after 35 iterations, unfinished
+     - placement, clock trees and global route; detailed route stopped at 6 violations after 50 iterations
      - -166.6 (SS, global route, role select into read_word)
      - -961.6 (SS, global route)
      - +11.9 func (placement estimate), -135.6 shift (global-route estimate), FF
