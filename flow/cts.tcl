@@ -12,6 +12,133 @@ set block [ord::get_db_block]
 set reports $flow_dir/cts
 file mkdir $reports
 
+proc sta_pin {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+}
+
+# high-fanout selects
+# The placement repair buffers a net in trees of small buffers with 24 loads each. The grid banks' role selects reach
+# 256 write-data muxes along a macro's pin edge through five or six of them at up to 170 ps of slew, and the quarter
+# to fast write path missed setup by 97 ps on the routed database of run 06. Each select register with 96 to 768
+# loads behind buffers gets a tree of its own: a strong buffer at the middle, and one buffer for each placement
+# cluster of at most 24 loads, placed among them. Registers of the fast domain keep the repair's trees, which isolate
+# their critical loads (a trial that rebuilt every such tree lost 88 ps on the butterfly's tag bits).
+proc kmeans {points count} {
+  set order [lsort -integer -indices [lmap point $points {lindex $point 0}]]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $points [lindex $order [expr {int(($k + 0.5) * [llength $points] / $count)}]]]
+  }
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      set k 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set k 0
+    foreach group $members {
+      if {[llength $group]} {
+        set sum_x 0
+        set sum_y 0
+        foreach index $group {
+          lassign [lindex $points $index] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      }
+      incr k
+    }
+  }
+  return [list $members $centres]
+}
+
+proc buffered_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lassign [buffered_loads [[$inst findITerm Y] getNet]] more_loads more_buffers
+      lappend loads {*}$more_loads
+      lappend buffers {*}$more_buffers
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+set dbu [$block getDefUnits]
+set select_index 0
+foreach flop [$block getInsts] {
+  if {![[$flop getMaster] isSequential] || [[$flop getMaster] isBlock]
+      || ![regexp {/(role_fill|role_xform|role_drain|fill_buffer)\\?\[} [$flop getName]]} {
+    continue
+  }
+  foreach output [$flop getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$output getNet]
+    lassign [buffered_loads $net] loads buffers
+    if {[llength $loads] < 96 || [llength $loads] > 768
+        || [llength [lsearch -all -inline -not [lmap inst $buffers {llength [[[$inst findITerm Y] getNet] getBTerms]}] 0]]} {
+      continue
+    }
+    if {[llength $buffers]} {
+      remove_buffers {*}[lmap inst $buffers {$inst getName}]
+    }
+    set net [$output getNet]
+    set points [lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]
+    lassign [kmeans $points [expr {int(ceil([llength $loads] / 24.0))}]] members centres
+    set k 0
+    set branch_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach group $members centre $centres {
+      if {![llength $group]} {
+        continue
+      }
+      lassign $centre x y
+      set name select_${select_index}_$k
+      insert_buffer -net [get_nets [$net getName]] -load_pins [lmap index $group {sta_pin [lindex $loads $index]}] \
+        -buffer_cell BUFx6f_ASAP7_75t_L -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      set branch [[[[lindex $loads [lindex $group 0]] getNet] getFirstOutput] getInst]
+      lappend branch_pins [sta_pin [$branch findITerm A]]
+      incr sum_x $x
+      incr sum_y $y
+      incr k
+    }
+    set x [expr {$sum_x / double($k * $dbu)}]
+    set y [expr {$sum_y / double($k * $dbu)}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $branch_pins -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name select_${select_index}_root -net_name select_${select_index}_root_net
+    puts [format "select %s/%s: %d loads behind %d buffers, now %d branches" [$flop getName] \
+      [[$output getMTerm] getName] [llength $loads] [llength $buffers] $k]
+    incr select_index
+  }
+}
+detailed_placement
+
 # clock gate split
 # The engines' clock gates carried over a thousand registers each, and the tree builder delayed every other branch
 # to match their subtrees. A gate with more loads than a leaf cluster is cloned, one copy for each placement cluster
@@ -140,10 +267,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length 80
 detailed_placement
-
-proc sta_pin {iterm} {
-  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-}
 
 # Returns {count min mean max} of the rising-edge clock arrival in ps at the flip-flops of one clock, the divider
 # registers left out, with the derates in.
@@ -295,6 +418,84 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
 foreach inst $divider_cells {
   $inst setPlacementStatus PLACED
 }
+
+# clock gates fed from afar
+# In run 07 the builder hung clkgate_split_2_58 on a leaf buffer 76 um away across two macros (a 229 um routed net,
+# 310 ps of slew at the gate's clock pin at the fast corner), which made its registers the latest of the fast tree and
+# cost hold 88 ps. A gate more than 40 um from its driver moves to the nearest leaf buffer of the same tree if that
+# one is at most half as far.
+proc distance_um {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
+}
+set clock_log [open $reports/clock_fixes.rpt w]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] -> tree]} {
+    continue
+  }
+  set far [distance_um $gate [$driver getInst]]
+  if {$far <= 40} {
+    continue
+  }
+  set nearest ""
+  set near inf
+  foreach leaf [dict get $leaves $tree] {
+    set distance [distance_um $gate $leaf]
+    if {$distance < $near} {
+      set near $distance
+      set nearest $leaf
+    }
+  }
+  if {$near <= $far / 2} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$nearest findITerm Y] getNet]
+    puts $clock_log [format "gate %s: from %s (%.1f um) to %s (%.1f um)" [$gate getName] [[$driver getInst] getName] \
+      $far [$nearest getName] $near]
+  }
+}
+
+# leaf buffers away from their loads
+# The combiner's registers on the east edge had 105 ps of clock slew at the slow corner in run 06, behind a leaf
+# buffer about 50 um west of them. A leaf buffer more than 20 um from the middle of its loads moves there.
+foreach trees [dict values $leaves] {
+  foreach leaf $trees {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set offset [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    if {$offset > 20} {
+      $leaf setLocation $x $y
+      puts $clock_log [format "leaf %s: moved %.1f um to the middle of its %d loads" [$leaf getName] $offset $count]
+    }
+  }
+}
+close $clock_log
+puts [exec cat $reports/clock_fixes.rpt]
 
 # root buffer with the divider on its output
 set fast_loads {}

@@ -1,27 +1,51 @@
-# ECO on the routed database with extracted parasitics, one session a step: setup at the slow corner, then hold at
-# the fast corner in each mode; the last session routes again if any of them changed a net
+# ECO on the routed database with extracted parasitics: hold at the fast corner in each mode, each buffer bounded by
+# the slow corner's setup slack, then an incremental route of the changed nets
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
 set mode $::env(ECO_MODE)
-set input [dict get {setup route func eco_setup shift eco_func} $mode]
-set output [dict get {setup eco_setup func eco_func shift eco} $mode]
-set corner_libs [expr {$mode eq "setup" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-read_db $flow_dir/$input.odb
-set block [ord::get_db_block]
+set input [dict get {func route shift eco_func} $mode]
+set output [dict get {func eco_func shift eco} $mode]
 set reports $flow_dir/$output
 file mkdir $reports
 
-# Nets that an earlier session changed have no wires yet and are timed without parasitics, which makes their hold
-# slack smaller, not larger.
-set_parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+
+# The functional session loads the slow corner too, for the setup slack of each endpoint that it pads; the shift
+# session reads those figures from the functional one.
+if {$mode eq "func"} {
+  define_corners fast slow
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+} else {
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+read_db $flow_dir/$input.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# parasitics
+# The extractor reaches the timer only through a SPEF file (runs 06 and 07 repaired on timing without any wire
+# parasitics, where setup read +67 ps on a database that extracted gives -97 ps), and it rewrites the wires that it
+# reads, so flow/extract.tcl writes the file in a session of its own. Resizer repair cannot run on these parasitics
+# (it needs global routes of every net it touches), so this ECO adds hold buffers of its own and the timer gives the
+# few new nets no wire.
+# Each corner needs its own read: a single read_spef annotated the fast corner alone and left the slow one without
+# wires (setup -149.4 ps against -105.7 ps on run 06's routed database).
+if {$mode eq "func"} {
+  read_spef -corner fast $::env(SPEF)
+  read_spef -corner slow $::env(SPEF)
+} else {
+  read_spef $::env(SPEF)
+}
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   read_constraints $::env(SDC_SHIFT)
@@ -29,14 +53,18 @@ if {$mode eq "shift"} {
 } else {
   read_constraints
 }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-report_worst_slack -max > $reports/before.rpt
-report_tns -max >> $reports/before.rpt
-report_worst_slack -min >> $reports/before.rpt
-report_tns -min >> $reports/before.rpt
-puts [exec cat $reports/before.rpt]
 
-# The guides of the routed database are loaded, so that only the nets changed here get new ones.
+proc report_slack {file} {
+  set out [open $file w]
+  puts $out "worst setup slack (ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  puts $out "setup TNS (ps): [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  puts $out "worst hold slack (ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  puts $out "hold TNS (ps): [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+  close $out
+  puts [exec cat $file]
+}
+report_slack $reports/before.rpt
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M4 0.15
@@ -52,13 +80,256 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
-if {$mode eq "setup"} {
-  repair_timing -setup -setup_margin 0 -max_utilization 75
-} else {
-  repair_timing -hold -hold_margin 5 -max_utilization 75
+# slew and load
+# Slews that global routing did not show are left after detailed routing: run 07 had 197 pins over the 320 ps limit
+# at the slow corner, most of them the grid30 read selects driving 40 fF of routed wire from a single-strength gate.
+# Each driver of a violation is swapped for the next drive strength of its kind, in two passes.
+if {$mode eq "func"} {
+  set families {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $name -> kind drive vt] && ![string match *xp* $name]} {
+        dict lappend families ${kind}_$vt [list $drive $name]
+      }
+    }
+  }
+  set log [open $reports/drivers.rpt w]
+  set resized 0
+  foreach pass {1 2} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical_$pass.rpt
+    set file [open $reports/electrical_$pass.rpt r]
+    set drivers {}
+    foreach line [split [read $file] "\n"] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $pin] == 1} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "SIGNAL"} {
+          dict set drivers [get_full_name [get_cells -of_objects $pin]] [list $inst [get_cells -of_objects $pin]]
+        }
+      }
+    }
+    close $file
+    dict for {name driver} $drivers {
+      lassign $driver inst cell
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $master -> kind drive vt] || ![dict exists $families ${kind}_$vt]} {
+        puts $log "pass $pass $name ($master): no larger size"
+        continue
+      }
+      set next ""
+      foreach size [lsort -integer -index 0 [dict get $families ${kind}_$vt]] {
+        if {[lindex $size 0] > $drive} {
+          set next [lindex $size 1]
+          break
+        }
+      }
+      if {$next eq ""} {
+        puts $log "pass $pass $name ($master): no larger size"
+        continue
+      }
+      replace_cell $cell $next
+      puts $log "pass $pass $name: $master to $next"
+      incr resized
+    }
+  }
+
+  # Where the largest size is not enough, a buffer halfway along the wire drives the loads that still miss.
+  report_check_types -max_slew -violators > $reports/electrical_3.rpt
+  set file [open $reports/electrical_3.rpt r]
+  set loads {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+          dict lappend loads [get_full_name $net] $pin
+        }
+      }
+    }
+  }
+  close $file
+  set split 0
+  dict for {name pins} $loads {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set x [expr {($x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {($y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    puts $log [format "split %s: %d loads behind a buffer at (%.1f, %.1f)" $name [llength $pins] $x $y]
+    incr split
+  }
+  close $log
+  report_check_types -max_slew -max_capacitance -violators > $reports/electrical_after.rpt
+  puts "drivers resized: $resized, nets split: $split"
 }
 
-# Cells that the repair left alone are locked while the new ones are legalised, so that no routed net loses its pins.
+# setup by sizing
+# The worst path at the slow corner gets its slowest gate one size up, forty times at most. A swap is kept if it
+# raises the worst slack, or keeps it and lowers the total negative slack; any other is taken back. The nets keep their extracted wires, so each step is timed as routed.
+proc next_size {master} {
+  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $master -> kind drive vt] || ![dict exists $::families ${kind}_$vt]} {
+    return ""
+  }
+  foreach size [lsort -integer -index 0 [dict get $::families ${kind}_$vt]] {
+    if {[lindex $size 0] > $drive} {
+      return [lindex $size 1]
+    }
+  }
+  return ""
+}
+if {$mode eq "func"} {
+  set log [open $reports/setup_sizing.rpt w]
+  set tried {}
+  set sized 0
+  for {set round 0} {$round < 40} {incr round} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    if {$worst >= 0} {
+      break
+    }
+    report_checks -path_delay max -group_path_count 1 -digits 1 > $reports/setup_path.rpt
+    set file [open $reports/setup_path.rpt r]
+    set best ""
+    set best_delay 0
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s+([-\d.]+)\s+[-\d.]+ [\^v] (\S+)/(\S+) \((\S+)\)$} $line -> delay cell port master]
+          && $delay > $best_delay && ![regexp {^(ICG|DFF|SDF|fakeram)} $master] && ![string match clkbuf* $cell]
+          && [next_size $master] ne "" && ![dict exists $tried $cell]} {
+        set best $cell
+        set best_delay $delay
+        set best_master $master
+      }
+    }
+    close $file
+    if {$best eq ""} {
+      puts $log [format "round %d: worst %.1f ps, nothing left to size on the worst path" $round $worst]
+      break
+    }
+    dict set tried $best 1
+    set cell [get_cells -quiet $best]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    replace_cell $cell [next_size $best_master]
+    set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set total_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    if {$after < $worst - 0.05 || ($after < $worst + 0.05 && $total_after < $total + 0.5)} {
+      replace_cell $cell $best_master
+      puts $log [format "round %d: %s %s up left the worst slack at %.1f ps (now %.1f), taken back" $round $best \
+        $best_master $worst $after]
+    } else {
+      incr sized
+      puts $log [format "round %d: %s %s to %s, worst slack %.1f to %.1f ps, TNS %.1f to %.1f ps" $round $best \
+        $best_master [next_size $best_master] $worst $after $total $total_after]
+    }
+  }
+  close $log
+  file delete $reports/setup_path.rpt
+  puts "setup sizing: $sized gates"
+}
+
+# setup slack of the endpoints at the slow corner
+# A hold buffer adds about 12 ps at the fast corner and 30 ps at the slow one. Each endpoint gets at most as many as
+# its slow-corner setup slack, less 10 ps, allows.
+set hold_margin 15
+set fast_step 12
+set slow_step 30
+set setup_file $flow_dir/eco_func/setup_slack.txt
+set setup_slack {}
+if {$mode eq "func"} {
+  set out [open $setup_file w]
+  foreach path [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max 0.3e-9] {
+    set name [get_full_name [$path pin]]
+    set slack [sta::time_sta_ui [$path slack]]
+    dict set setup_slack $name $slack
+    puts $out [list $name $slack]
+  }
+  close $out
+} else {
+  set file [open $setup_file r]
+  foreach line [split [string trim [read $file]] "\n"] {
+    dict set setup_slack {*}$line
+  }
+  close $file
+}
+
+# hold buffers
+# Each endpoint short of the margin at either corner gets a chain of buffers in front of its pin, so that no other
+# load of the net is delayed. Two passes, since a buffer can change the slack of its neighbours.
+set log [open $reports/hold_buffers.rpt w]
+set added 0
+set limited 0
+foreach pass {1 2} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin * 1e-12}]] {
+    set name [get_full_name [$path pin]]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 1]} {
+      dict set worst $name [list [$path pin] $slack]
+    }
+  }
+  set fixes {}
+  dict for {name entry} $worst {
+    lassign $entry pin slack
+    if {[llength [get_ports -quiet $name]]} {
+      puts $log [format "pass %d %s: hold %.1f ps at a port, left to the port budget" $pass $name $slack]
+      continue
+    }
+    set count [expr {int(ceil(($hold_margin - $slack) / double($fast_step)))}]
+    set room [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] - 10 : 300}]
+    set most [expr {max(0, int(floor($room / double($slow_step))))}]
+    if {$count > $most} {
+      puts $log [format "pass %d %s: hold %.1f ps needs %d buffers, setup %.1f ps allows %d" $pass $name $slack $count \
+        [expr {$room + 10}] $most]
+      set count $most
+      incr limited
+    }
+    if {$count > 0} {
+      lappend fixes [list $pin $count $slack]
+    }
+  }
+  foreach fix $fixes {
+    lassign $fix pin count slack
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_hold_${mode}_$added -net_name eco_hold_${mode}_net_$added
+      incr added
+    }
+    puts $log [format "pass %d %s: hold %.1f ps, %d buffers" $pass [get_full_name $pin] $slack $count]
+  }
+}
+close $log
+puts "hold buffers: $added, $limited endpoints limited by setup"
+
+# Cells that the ECO left alone are locked while the new ones are legalised, so that no routed net loses its pins.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -88,12 +359,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set nets_changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
     dict set touched $name 1
-    incr nets_changed
   }
 }
 foreach name [dict keys $touched] {
@@ -103,47 +372,18 @@ foreach name [dict keys $touched] {
   }
 }
 set file [open $reports/changes.rpt w]
-puts $file "cells added, resized or moved: $cells_changed"
-puts $file "nets that gained or lost a pin: $nets_changed"
+puts $file "hold buffers added: $added"
+puts $file "endpoints limited by setup: $limited"
+puts $file "cells added or moved: $cells_changed"
 puts $file "nets routed again: [dict size $touched]"
 close $file
 puts [exec cat $reports/changes.rpt]
-report_worst_slack -max > $reports/after.rpt
-report_worst_slack -min >> $reports/after.rpt
+report_slack $reports/after.rpt
 
 # routing
-# Run 06 took up every wire and routed the whole design again from a new global route, and the slack that the repair
-# had reached moved by up to 200 ps, mostly behind clock nets that took new detours. The guides are now kept: each
-# session updates those of the nets it changed, and the last one takes up every wire and routes the design on them.
-# The detailed router crashed (checkConnectivity, segmentation fault) when the wires of untouched nets were kept.
+# Only the changed nets lose their wires. The untouched wires are the router's own, since the extractor ran in a
+# session of its own; the detailed router crashed in runs 04 and 07 on wires that an extraction had rewritten.
 global_route -end_incremental -allow_congestion
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && ![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  error "$unguided nets have no routing guide"
-}
-if {$mode eq "shift"} {
-  set changed_total [dict size $touched]
-  foreach step {eco_setup eco_func} {
-    set file [open $flow_dir/$step/changes.rpt r]
-    regexp {nets routed again: (\d+)} [read $file] -> step_changed
-    close $file
-    incr changed_total $step_changed
-  }
-  puts "ECO: $changed_total nets changed in the three sessions"
-  if {$changed_total} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -or_seed 42 -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1
-  }
-}
+detailed_route -or_seed 42 -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1
 global_connect
 save_stage $output

@@ -95,7 +95,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
 
 $(FLOW_DIR)/hold.key: $(FLOW_DIR)/cts.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb $(FAST_LIBS),)
+	$(call stage_key,flow/hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/cts.odb $(FAST_LIBS) $(SLOW_LIBS),)
 $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/hold.key
 	$(OPENROAD) -log $(FLOW_DIR)/hold.log flow/hold.tcl
 
@@ -106,7 +106,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 
 # hold at the fast corner after the last setup repair, one session a mode
 $(FLOW_DIR)/grt_hold_func.key: $(FLOW_DIR)/grt.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/grt_hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/grt.odb $(FAST_LIBS),func)
+	$(call stage_key,flow/grt_hold.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/grt.odb $(FAST_LIBS) $(SLOW_LIBS),func)
 $(FLOW_DIR)/grt_hold_func.odb: $(FLOW_DIR)/grt_hold_func.key
 	HOLD_MODE=func $(OPENROAD) -log $(FLOW_DIR)/grt_hold_func.log flow/grt_hold.tcl
 
@@ -120,21 +120,24 @@ $(FLOW_DIR)/route.key: $(FLOW_DIR)/grt_hold.odb FORCE
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	$(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl
 
-# ECO on the routed database, one session a step; the last routes again if any changed a net
-$(FLOW_DIR)/eco_setup.key: $(FLOW_DIR)/route.odb FORCE
-	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/route.odb,setup)
-$(FLOW_DIR)/eco_setup.odb: $(FLOW_DIR)/eco_setup.key
-	ECO_MODE=setup $(OPENROAD) -log $(FLOW_DIR)/eco_setup.log flow/eco.tcl
-
-$(FLOW_DIR)/eco_func.key: $(FLOW_DIR)/eco_setup.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_setup.odb $(FAST_LIBS),func)
+# ECO on the routed database with extracted parasitics: sizing for setup, slew and hold in the functional session,
+# hold in the shift session, each followed by an incremental route of the nets that it changed. The extraction runs
+# in a session of its own.
+$(FLOW_DIR)/eco_func.key: $(FLOW_DIR)/route.odb $(FAST_LIBS) FORCE
+	$(call stage_key,flow/eco.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/route.odb $(FAST_LIBS) $(SLOW_LIBS),func)
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
-	ECO_MODE=func $(OPENROAD) -log $(FLOW_DIR)/eco_func.log flow/eco.tcl
+	@mkdir -p $(FLOW_DIR)/eco_func
+	STAGE=route SPEF=$(FLOW_DIR)/eco_func/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco_func/extract.log flow/extract.tcl
+	ECO_MODE=func SPEF=$(FLOW_DIR)/eco_func/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco_func.log flow/eco.tcl
+	rm -f $(FLOW_DIR)/eco_func/extracted.spef
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/eco_func.odb FORCE
-	$(call stage_key,flow/eco.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_func.odb,shift)
+	$(call stage_key,flow/eco.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_func.odb $(FAST_LIBS),shift)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
-	ECO_MODE=shift $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	@mkdir -p $(FLOW_DIR)/eco
+	STAGE=eco_func SPEF=$(FLOW_DIR)/eco/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco/extract.log flow/extract.tcl
+	ECO_MODE=shift SPEF=$(FLOW_DIR)/eco/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	rm -f $(FLOW_DIR)/eco/extracted.spef
 
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.odb FORCE
 	$(call stage_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/eco.odb,)

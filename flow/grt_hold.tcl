@@ -8,8 +8,22 @@ set output [expr {$mode eq "func" ? "grt_hold_func" : "grt_hold"}]
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+
+# The functional session loads the slow corner too, so that hold repair keeps the slow corner's setup slack: with the
+# fast corner alone, run 07's hold buffers went onto the quarter-rate write selects and cost setup 128 ps. Shift
+# setup has ten test-clock periods to spare, so that session loads the fast corner alone.
+if {$mode eq "func"} {
+  define_corners fast slow
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+} else {
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 read_db $flow_dir/$input.odb
 set ::clock_tree_built 1

@@ -1,12 +1,18 @@
-# Hold repair at the fast corner, alone in its session
+# Hold repair at the fast corner, with the slow corner loaded for its setup slack
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
+
+# The slow corner is loaded too, so that hold repair keeps its setup slack.
+define_corners fast slow
 foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+  read_liberty -corner fast $lib
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
 }
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
