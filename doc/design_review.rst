@@ -76,7 +76,11 @@ stands and shows the case handled.
        round the macro row takes the fast leaves to 559.9 ps (``runs/06_closure.rst``). With the ECO
        keeping the routed guides (run 07) the fast leaves reach 431.9 ps and the worst crossing is 59.2 ps;
        that gate, fed from a leaf buffer across two macros, still sets the fast tree's 122 ps of skew
-       (``runs/07_eco.rst``). Listed in ``signoff/pending``.
+       (``runs/07_eco.rst``). Run 08 moves such gates to a nearer leaf buffer after the tree; on its final
+       database the fast tree spans 280.6 to 357.1 ps at SS, but the quarter tree reaches 440.8 ps with
+       99.1 ps of skew, and the quarter-to-fast crossing into ``grid30_1`` is 128.9 ps at SS and 105.3 ps at
+       FF, while every crossing path has positive slack at both corners (``runs/08_closure.rst``). Listed
+       in ``signoff/pending``.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

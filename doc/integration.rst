@@ -6,7 +6,7 @@ flat, 289.44 um by 146.88 um, with eight memories in a row along the south edge.
 M7, and M8 and M9 carry only the supply mesh. Port timing and behaviour are specified in
 ``interface.rst``. The layout is routed but not signed off, and its open items are listed at the end.
 
-The figures below come from the final database of run 07 (``final.odb`` with sha256 ``1f1d00e3...``, the
+The figures below come from the final database of run 08 (``final.odb`` with sha256 ``274d842a...``, the
 database that sign-off judged in that run). They are the output of ``make integration-figures``
 (``scripts/integration_figures.py``), which reads the hand-off views and the clock report that ``make
 handoff`` writes beside them, and they will be refreshed from the next run in the same way.
@@ -61,8 +61,8 @@ Pin     Use    Layer Straps Width (um) Pitch (um) First at x (um)
 ``VSS`` ground M9    14     1.6        21.6       5.16
 ======= ====== ===== ====== ========== ========== ===============
 
-Sign-off run 07 put 45.4 mW into the block at the typical corner over the workload bench, 35.0 mW of it in
-the memories, and found a static drop of 0.70% (4.9 mV) on VDD and 0.63% on VSS with the straps fed at the
+Sign-off run 08 put 45.1 mW into the block at the typical corner over the workload bench, 35.0 mW of it in
+the memories, and found a static drop of 0.84% (5.9 mV) on VDD and 0.58% on VSS with the straps fed at the
 block pins. The memories
 have no power view, so sign-off adds a stated figure to each instance: 6.0 mW for a 256x256, 3.5 mW for a
 256x128 and 1.5 mW for a 256x32 (``[power] macro_mw`` in ``signoff/fhc_slice.limits.toml``). Every power
@@ -86,19 +86,20 @@ pin plus the mean below. The same holds for ``frame_strobe`` against ``clk_fast`
 ``apb_pclk``. The table gives the arrival from the clock pin of the block to the registers of each clock
 (memories left out), one corner a session, with the extracted parasitics. The mean is taken over the early
 and late arrivals, so the 5% derates cancel. The lowest ``clk_fast`` figures are the two divider
-flip-flops, which are clocked off the root on purpose, and the highest are the registers behind one
-split clock gate of the 1024-point engine whose clock net crosses two macros (see the open items). In run
+flip-flops, which are clocked off the root on purpose. The latest quarter-rate registers are the
+``grid_fill30`` write data and the combiner's output registers behind one leaf buffer whose loads spread
+over 127 um (see the open items). In run
 04 sign-off reported these means 43 to 46 ps later at SS and 17 to 18 ps later at FF, with the clock pins
 driven by the ``BUFx2`` cell that the block SDC sets on every input. That comparison was not repeated for
-run 07.
+runs 07 and 08.
 
 =============== ========= ============ ============== ============ ==============
 Clock           Registers Mean SS (ps) Range SS (ps)  Mean FF (ps) Range FF (ps)
 =============== ========= ============ ============== ============ ==============
-``clk_fast``    3,155     331.8        54.8 to 419.8  225.7        37.9 to 312.3
-``clk_half``    2,970     365.5        350.7 to 398.0 238.6        227.4 to 265.5
-``clk_quarter`` 2,114     349.2        329.9 to 376.1 225.8        209.6 to 253.2
-``clk_apb``     702       106.0        99.1 to 113.4  74.3         68.8 to 79.9
+``clk_fast``    3,155     312.2        54.9 to 345.6  212.8        37.9 to 244.7
+``clk_half``    2,970     362.7        348.3 to 386.2 236.5        223.2 to 255.6
+``clk_quarter`` 2,114     349.6        329.4 to 427.8 226.0        209.1 to 299.8
+``clk_apb``     702       105.5        98.8 to 112.0  73.9         68.5 to 79.4
 =============== ========= ============ ============== ============ ==============
 
 The trees miss the plan's insertion limits (350 ps for ``clk_fast`` and 420 ps for the divided clocks at
@@ -161,7 +162,7 @@ Scan shift runs at 100 MHz with ``scan_mode`` and ``scan_enable`` high and both 
 to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and chain 7 holds the APB
 registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
 ``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
-check-scan-chains`` shifted every bit through the run 07 netlist after exactly its traced length. The eight
+check-scan-chains`` shifted every bit through the run 08 netlist after exactly its traced length. The eight
 chains hold 8,939 flops.
 
 ===== ============== =============== ===== =======
@@ -182,7 +183,7 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` (``HANDOFF_DIR``) from the committed constraints and
 the flow's final database, and lists each file with its size and sha256 in ``manifest.txt`` there and in
-``runs/handoff_manifest.txt``. On the run 06 and 07 databases it took 3 to 4 minutes, most of it in the two
+``runs/handoff_manifest.txt``. On the run 06 to 08 databases it took 3 to 4 minutes, most of it in the two
 model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database
 and are large, and the repository holds none of them, but a delivered set can be checked against the
 committed manifest. The SDC files are those of the current commit.
@@ -192,10 +193,10 @@ committed manifest. The SDC files are those of the current commit.
 
    * - File
      - Contents
-     - Size (run 07)
+     - Size (run 08)
    * - ``fhc_slice.gds``
      - layout, with the memories as empty cells (the kit has no layout for them)
-     - 143 MB
+     - 141 MB
    * - ``fhc_slice.v``
      - final netlist, with tap, filler and tree cells
      - 31 MB
@@ -204,7 +205,7 @@ committed manifest. The SDC files are those of the current commit.
      - 10 kB
    * - ``fhc_slice_SS.spef``, ``fhc_slice_TT.spef``, ``fhc_slice_FF.spef``
      - extracted parasitics
-     - 147 MB each
+     - 144 MB each
    * - ``fhc_slice.lef``
      - abstract: pins, supply straps, and every layer closed over the whole outline elsewhere
      - 41 kB
@@ -239,10 +240,10 @@ FF    ``clk_fast`` ``frame_strobe``, ``rst_n``, ``scan_in``
 
 ``make check-handoff-models`` compares each model with the full design at its corner: the setup and hold
 figure of every input and the clock-to-output delay of every output on ``clk_fast`` and ``apb_pclk``, with
-extracted parasitics, no derates and 10 fF on each output. On run 07 the 91 figures of the full design agree
-within 2 ps except eight at each corner. The earliest clock-to-output delays of ``apb_pready`` and
-``apb_pslverr`` come out 11.4 and 10.5 ps (SS) and 5.8 and 5.2 ps (FF) later in the model than in the full
-design, which would hide hold at the top, and six ``apb_pwdata`` setup figures are 2.1 to 4.8 ps larger in
+extracted parasitics, no derates and 10 fF on each output. On run 08 the 91 figures of the full design agree
+within 2 ps except six at each corner. The earliest clock-to-output delays of ``apb_pready`` and
+``apb_pslverr`` come out 11.5 and 10.7 ps (SS) and 5.9 and 5.3 ps (FF) later in the model than in the full
+design, which would hide hold at the top, and four ``apb_pwdata`` setup figures are 2.3 to 5.7 ps larger in
 the model, which errs on the safe side. The check fails against its 2 ps limit. The full design's search
 finds no early path from the clock to the other APB outputs or into the APB address and write data, so 74
 figures of each model are not checked.
@@ -250,30 +251,24 @@ figures of each model are not checked.
 Open items
 ----------
 
-The first five are the rows of ``signoff/pending`` for run 07. The last three belong to the hand-off.
+The first two are the rows of ``signoff/pending`` for run 08. The last three belong to the hand-off. Setup,
+hold, slew and load are met at every corner in both modes since run 08.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Setup at SS
-     - -127.8 ps on 113 endpoints, the ``role_fill`` select into the write data of ``grid30_2``, behind hold
-       buffers that the fast-corner ECO put there
-   * - Hold at FF
-     - -74.6 ps on 64 endpoints in function mode and 50 in shift mode, behind one split clock gate whose
-       clock net crosses two macros
    * - Clock-pin slew
-     - 99.7 ps against 60 ps at TT on 31 of 8,941 clock pins
-   * - Data slew and load
-     - 197 pins over 320 ps at SS, the worst 663 ps, and one output at 47.4 fF against 46.1 fF
+     - 254.4 ps against 60 ps at TT on 27 of 8,941 clock pins, behind two leaf buffers whose registers spread
+       over 127 and 110 um
    * - Clock trees
-     - ``clk_fast`` leaves 309.9 to 431.9 ps at SS against 350 ps, the divided trees within 412.0 ps, and
-       the worst crossing skew 59.2 ps against 80 ps
+     - ``clk_fast`` leaves 280.6 to 357.1 ps at SS against 350 ps, ``clk_quarter`` up to 440.8 ps against
+       420 ps, and the quarter-to-fast crossing skew into ``grid30_1`` 128.9 ps against 80 ps
    * - Quarter-rate ports in the models
      - no arcs, so these ports are timed flat
    * - Early clock-to-output in the models
-     - ``apb_pready`` and ``apb_pslverr`` 11.4 and 10.5 ps (SS) later than the full design
+     - ``apb_pready`` and ``apb_pslverr`` 11.5 and 10.7 ps (SS) later than the full design
        (``make check-handoff-models``)
    * - Memory views
      - typical timing only and no power view, so figures that include the memories are estimates

@@ -89,3 +89,13 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 83,444
      - 10,681
+   * - `08 <08_closure.rst>`_
+     - 65a7dbc (flow) on run 06's placed database
+     - clock trees to GDS again, ECO on extracted parasitics, whole sign-off
+     - +0.73 (SS, met)
+     - 0
+     - +0.36 (FF, met)
+     - 0
+     - 0 (router), DRC deck clean
+     - 82,319
+     - 10,590
