@@ -465,33 +465,68 @@ foreach gate [$block getInsts] {
   }
 }
 
-# leaf buffers away from their loads
-# The combiner's registers on the east edge had 105 ps of clock slew at the slow corner in run 06, behind a leaf
-# buffer about 50 um west of them. A leaf buffer more than 20 um from the middle of its loads moves there.
+# wide leaf clusters
+# The builder gave a few leaf buffers registers spread over more than its 60 um cluster diameter: in run 08 one
+# quarter leaf drove 24 registers over 127 um (254 ps of clock slew at TT, against sign-off's 60 ps) and one half
+# leaf 24 over 110 um. A leaf whose loads spread over more than 60 um along either axis gets a copy of itself for
+# every 40 um of that spread. The loads are cut into groups in order along the axis, and each buffer goes to the
+# load nearest the middle of its group, since the middle can fall on a memory. Cutting these leaves in the ECO
+# instead left shorts at the new buffers after 60 router iterations.
 foreach trees [dict values $leaves] {
   foreach leaf $trees {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set loads {}
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        lappend loads [list $iterm $x $y]
       }
     }
-    if {!$count} {
+    if {[llength $loads] < 2} {
       continue
     }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set offset [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
-    if {$offset > 20} {
-      $leaf setLocation $x $y
-      puts $clock_log [format "leaf %s: moved %.1f um to the middle of its %d loads" [$leaf getName] $offset $count]
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set span [expr {max($span_x, $span_y)}]
+    if {$span <= 60} {
+      continue
     }
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set groups [expr {min([llength $loads], int(ceil($span / 40.0)))}]
+    set loads [lsort -integer -index $axis $loads]
+    set input [[$leaf findITerm A] getNet]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
+        [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+      set mean_x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members])}]
+      set mean_y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / double([llength $members])}]
+      set near inf
+      foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $mean_x) + abs([lindex $member 2] - $mean_y)}]
+        if {$distance < $near} {
+          set near $distance
+          lassign [lrange $member 1 2] x y
+        }
+      }
+      if {$group == 0} {
+        $leaf setLocation $x $y
+        continue
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split_$group]
+      [$copy findITerm A] connect $input
+      set net [odb::dbNet_create $block [[[$leaf findITerm Y] getNet] getName]_split_$group]
+      $net setSigType CLOCK
+      [$copy findITerm Y] connect $net
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    puts $clock_log [format "leaf %s: %d loads over %.1f by %.1f um cut into %d groups" [$leaf getName] \
+      [llength $loads] $span_x $span_y $groups]
   }
 }
 close $clock_log

@@ -187,8 +187,11 @@ if {$mode eq "func"} {
 }
 
 # setup by sizing
-# The worst path at the slow corner gets its slowest gate one size up, forty times at most. A swap is kept if it
-# raises the worst slack, or keeps it and lowers the total negative slack; any other is taken back. The nets keep their extracted wires, so each step is timed as routed.
+# Until the worst setup slack at the slow corner reaches 10 ps, the worst path gets its slowest gate one size up,
+# sixty times at most. A swap is kept if it raises the worst slack, or keeps it and lowers the total negative slack;
+# any other is taken back. The margin covers the change when the ECO's nets are routed: without it, a trial on
+# run 08's routed database stopped at +0.3 ps and routed to +0.7 ps. The nets keep their extracted wires, so each
+# step is timed as routed.
 proc next_size {master} {
   if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $master -> kind drive vt] || ![dict exists $::families ${kind}_$vt]} {
     return ""
@@ -204,10 +207,11 @@ if {$mode eq "func"} {
   set log [open $reports/setup_sizing.rpt w]
   set tried {}
   set sized 0
-  for {set round 0} {$round < 40} {incr round} {
+  set setup_margin 10
+  for {set round 0} {$round < 60} {incr round} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    if {$worst >= 0} {
+    if {$worst >= $setup_margin} {
       break
     }
     report_checks -path_delay max -group_path_count 1 -digits 1 > $reports/setup_path.rpt
