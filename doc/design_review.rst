@@ -79,8 +79,10 @@ stands and shows the case handled.
        (``runs/07_eco.rst``). Run 08 moves such gates to a nearer leaf buffer after the tree; on its final
        database the fast tree spans 280.6 to 357.1 ps at SS, but the quarter tree reaches 440.8 ps with
        99.1 ps of skew, and the quarter-to-fast crossing into ``grid30_1`` is 128.9 ps at SS and 105.3 ps at
-       FF, while every crossing path has positive slack at both corners (``runs/08_closure.rst``). Listed
-       in ``signoff/pending``.
+       FF, while every crossing path has positive slack at both corners (``runs/08_closure.rst``). Run 09
+       cuts leaf clusters wider than 60 um at the tree stage: the quarter tree ends at 397.4 ps, the half
+       tree at 433.2 ps, and the worst crossing is 119.1 ps at SS and 90.2 ps at FF
+       (``runs/09_closure.rst``). Listed in ``signoff/pending``.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

@@ -251,8 +251,10 @@ figures of each model are not checked.
 Open items
 ----------
 
-The first two are the rows of ``signoff/pending`` for run 08. The last three belong to the hand-off. Setup,
-hold, slew and load are met at every corner in both modes since run 08.
+The first two are rows of ``signoff/pending`` as run 08 left them, and the last three belong to the
+hand-off. Run 08 met setup, hold, slew and load at every corner in both modes. Run 09, with the current flow,
+missed setup by 13.4 ps and the slew limit on one pin, and a clean build of run 08's flow missed setup by
+27.0 ps, so ``signoff/pending`` lists setup and slew again.
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,13 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 82,319
      - 10,590
+   * - `09 <09_closure.rst>`_
+     - 16aa3e7 (flow) on run 06's placed database
+     - clock trees to GDS again with wide leaf clusters cut, whole sign-off; clean build of 974233e
+     - -13.4 (SS, 27 endpoints); clean build of run 08's flow -27.0
+     - -91.8 (SS)
+     - +0.72 (FF, met)
+     - 0
+     - 0 (router), DRC deck clean
+     - not counted
+     - 10,601

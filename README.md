@@ -9,14 +9,17 @@ quarter-rate cycles. It is built on ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) wit
 ![routed layout of run 08, cells coloured by unit](runs/final_layout.png)
 
 **Status: not signed off.** Run 08 (`runs/08_closure.rst`, flow of commit 65a7dbc on run 06's placed
-database) meets setup and hold at every corner in both modes and every slew and load limit: its whole
-sign-off run in both modes at SS, TT and FF passed 25 checks, left `clocks` open (27 clock pins over the
-60 ps slew limit at TT, behind two leaf buffers whose registers spread over more than 100 um), and failed
-`slack` and `electrical` only on their pending rows, which had nothing left to cover and are removed.
-The earlier ECOs of runs 06 and 07 had timed the routed database without wire parasitics; the ECO now reads
-the extraction through a SPEF file and routes only what it changes. The figures below are run 08's unless
-named otherwise, and every miss stands in `signoff/pending`. The clock-tree picture is
-`runs/final_clock_tree.png` and the routing-use picture `runs/final_congestion.png`.
+database) met setup and hold at every corner in both modes and every slew and load limit, with `clocks`
+open on two leaf buffers whose registers spread over more than 100 um. The earlier ECOs of runs 06 and 07
+had timed the routed database without wire parasitics; the ECO now reads the extraction through a SPEF file
+and routes only what it changes. A clean build of run 08's flow did not repeat its setup closure (-27.0 ps
+at SS): the flow is not reproducible from the tree stage on. Run 09 (`runs/09_closure.rst`, flow of commit
+16aa3e7, the current one) cuts the wide leaf clusters at the tree stage and took the clock-pin slew misses
+from 27 pins at 254.4 ps to 3 at 79.1 ps, but its ECO's sizing stalled and it missed setup by 13.4 ps on 27
+endpoints and the slew limit on one pin. Both runs ran the whole sign-off in both modes at SS, TT and FF
+with 25 checks passing. Each figure below names its run, and every miss stands in `signoff/pending`. The
+pictures in `runs/` are run 08's: the clock trees in `runs/final_clock_tree.png` and the routing use in
+`runs/final_congestion.png`.
 
 **RTL freeze** was declared at commit 6845080. The four-state reset check was the reason for one change
 after it (ab45b9d): the divider registers now drive only their clock multiplexers, and the divider stops in
@@ -34,27 +37,27 @@ typical-only memory views and are estimates.
 | Bench, gate-level simulation | every run passes | 14 runs on RTL, 20 of 20 on the synthesized and routed netlists | sign-off run 08 | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% (99.3% and 98.4% by the main bench alone) | sign-off `coverage`, run 08 | met |
 | Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | sign-off `mutants`, run 08 | met |
-| Setup, slow corner | slack >= 0 | +0.73 ps at SS (run 07: -127.8 ps) | sign-off `slack`, run 08 | met |
-| Hold, all corners and modes | slack >= 0 | +0.36 ps at FF (run 07: -74.6 ps) | sign-off `slack`, run 08 | met |
-| Clock-pin slew | 60 ps at TT | 254.4 ps on 27 of 8,941 clock pins, behind two leaf buffers whose registers spread over 127 and 110 um (run 07: 99.7 ps on 31) | sign-off `clocks`, run 08 | open |
-| Data slew and capacitance | Liberty limits (320 ps at SS) | none over (run 07: 197 pins, worst 663 ps) | sign-off `electrical`, run 08 | met |
-| Shift-mode bounds | every path bounded | pass | sign-off `constrained`, run 08 | met |
+| Setup, slow corner | slack >= 0 | -13.4 ps at SS on 27 endpoints in run 09; +0.73 ps in run 08; -27.0 ps in a clean build of run 08's flow | sign-off `slack`, runs 08 and 09 | open |
+| Hold, all corners and modes | slack >= 0 | +0.72 ps at FF in run 09 (+0.36 ps in run 08) | sign-off `slack`, runs 08 and 09 | met |
+| Clock-pin slew | 60 ps at TT | 79.1 ps on 3 of 8,941 clock pins in run 09 (run 08: 254.4 ps on 27, behind leaf clusters over 110 and 127 um) | sign-off `clocks`, runs 08 and 09 | open |
+| Data slew and capacitance | Liberty limits (320 ps at SS) | one pin at 329.4 ps in run 09; none over in run 08; three at 324.7 ps in the clean build of run 08's flow | sign-off `electrical`, runs 08 and 09 | open |
+| Shift-mode bounds | every path bounded | pass | sign-off `constrained`, runs 08 and 09 | met |
 | Size | at most 138,000 cells (about 69,000 planned) | 68,977 synthesized, 70,596 placed, 82,319 after routing (fill cells not counted) | sign-off `size`, run 08 | met |
 | Starting utilization | 54% | 55.9% placed | `make check-utilisation`, run 06 | met |
 | Outline | about 2:1, die 41,000 to 44,000 um2 | core 285.1 x 142.6 um, die 289.44 x 146.88 um (42,513 um2) | run 06 floorplan | met |
 | SLVT share | at most 28% of cells | 10.0% routed | `make check-slvt`, run 08 | met |
 | Global-route overflow | none | 0 in every global route of runs 06 and 08 (grid30_0/grid30_1 channel 20 um wide) | runs 06 and 08 | met |
 | Router violations | none | 0 | sign-off `routing`, run 08 | met |
-| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 280.6 to 357.1 ps, half 361.8 to 399.8 ps, quarter 341.8 to 440.8 ps at SS, routed (run 07: fast up to 431.9 ps) | `scripts/check_clock_tree.py` on the final database of run 08 | open (fast and quarter insertion, leaf windows) |
-| Clock skew across crossings | 80 ps | 128.9 ps at SS and 105.3 ps at FF, quarter into `grid30_1` (run 07: 59.2 and 53.9 ps); every crossing path meets setup and hold | `scripts/check_clock_tree.py` on run 08's final database | open |
+| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 278.4 to 358.4 ps, half 363.9 to 433.2 ps, quarter 341.9 to 397.4 ps at SS in run 09 (run 08: 280.6 to 357.1, 361.8 to 399.8 and 341.8 to 440.8 ps) | `scripts/check_clock_tree.py` on the final databases of runs 08 and 09 | open (fast and half insertion, leaf windows) |
+| Clock skew across crossings | 80 ps | 119.1 ps at SS and 90.2 ps at FF in run 09 (run 08: 128.9 and 105.3 ps) | `scripts/check_clock_tree.py` on the final databases of runs 08 and 09 | open |
 | 30 kHz latency, memory read to port | at most 4 quarter cycles | 3.5 to 4.0 | `make check-latency` on the RTL of ab45b9d | met on RTL |
 | Static IR drop | 3% per rail | 0.84% on VDD (5.9 mV), 0.58% on VSS | sign-off `ir`, run 08 | met (memory power from its stated figure, an estimate) |
 | LVS, DRC | clean | LVS clean, DRC deck clean (memories as black boxes) | sign-off run 08 | met |
 | No unknown control output after reset | none | none in 6,024 sampled fast cycles after power-up and after a second reset | `make check-reset-x` on the RTL of ab45b9d | met on RTL |
 | Frame and subframe boundaries | every word as the model | 311,900 words of one frame and the start of the next match | `make long-run` (`runs/long_run.rst`) | met on RTL |
 | Scan chains | 8 chains shift in the netlist | 8 chains, 8,939 flops, every bit after exactly its chain length | `make check-scan-chains` on run 08's routed netlist | met |
-| Crossing table | every cell >= 0 | every cell non-negative, the tightest quarter to fast (+14.6 ps setup at SS, +25.1 ps hold at FF) | `runs/crossing_table.rst`, run 08 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, clocks open, slack and electrical failed only on their stale pending rows | sign-off run 08 (flow of 65a7dbc) | open |
+| Crossing table | every cell >= 0 | every cell non-negative in run 08 (committed table); one negative cell in run 09, quarter to fast setup at SS (-1.9 ps) | `runs/crossing_table.rst` (run 08), `runs/09_closure.rst` | open |
+| Sign-off | SIGNOFF PASS | run 09: 25 checks pass, slack, clocks and electrical open; run 08: 25 pass, clocks open; clean build of run 08's flow: 24 pass, slack, electrical and record fail, clocks open | sign-off runs 08 (flow of 65a7dbc) and 09 (flow of 16aa3e7) | open |
 | Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF | all built by `make handoff` from run 08's database; the models' earliest clock-to-output of `apb_pready` and `apb_pslverr` is 11.5 and 10.7 ps later than flat timing at SS | `make handoff`, `make check-handoff-models` | open |
 
 ## Layout of the repository
@@ -81,8 +84,8 @@ pytest. `.ci/run` installs make and the Python packages.
 
 The test command is `make ci`: the model tests, the vector check, the unit benches, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
-floorplan and scan check, and `signoff run --early` on the placed database. A clean clone ran it in 16
-minutes with an empty HOME (commit e7d062e).
+floorplan and scan check, and `signoff run --early` on the placed database. A clean clone ran it in 18
+minutes with an empty HOME (commit 974233e).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `eco_func`, `eco`,
