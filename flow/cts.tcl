@@ -468,65 +468,73 @@ foreach gate [$block getInsts] {
 # wide leaf clusters
 # The builder gave a few leaf buffers registers spread over more than its 60 um cluster diameter: in run 08 one
 # quarter leaf drove 24 registers over 127 um (254 ps of clock slew at TT, against sign-off's 60 ps) and one half
-# leaf 24 over 110 um. A leaf whose loads spread over more than 60 um along either axis gets a copy of itself for
-# every 40 um of that spread. The loads are cut into groups in order along the axis, and each buffer goes to the
-# load nearest the middle of its group, since the middle can fall on a memory. Cutting these leaves in the ECO
-# instead left shorts at the new buffers after 60 router iterations.
+# leaf 24 over 110 um. A leaf whose loads spread over more than 60 um along either axis is cut into the fewest
+# placement clusters that each stay within 40 um, one buffer for each, and each buffer goes to the load nearest the
+# middle of its cluster, since the middle can fall on a memory. Run 09 cut such leaves into equal counts along one
+# axis instead, and one of its copies drove 8 registers over 90 um (79 ps at TT). Cutting these leaves in the ECO
+# left shorts at the new buffers after 60 router iterations.
+proc span_um {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
 foreach trees [dict values $leaves] {
   foreach leaf $trees {
     set loads {}
+    set points {}
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        lappend loads [list $iterm $x $y]
+        lappend loads $iterm
+        lappend points [list $x $y]
       }
     }
-    if {[llength $loads] < 2} {
+    if {[llength $loads] < 2 || [span_um $points] <= 60} {
       continue
     }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-    set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set span [expr {max($span_x, $span_y)}]
-    if {$span <= 60} {
-      continue
+    for {set count 2} {$count <= [llength $loads]} {incr count} {
+      set groups [lsearch -all -inline -not [lindex [kmeans $points $count] 0] {}]
+      set widest [tcl::mathfunc::max {*}[lmap group $groups {span_um [lmap index $group {lindex $points $index}]}]]
+      if {$widest <= 40} {
+        break
+      }
     }
-    set axis [expr {$span_x >= $span_y ? 1 : 2}]
-    set groups [expr {min([llength $loads], int(ceil($span / 40.0)))}]
-    set loads [lsort -integer -index $axis $loads]
     set input [[$leaf findITerm A] getNet]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
-        [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-      set mean_x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members])}]
-      set mean_y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / double([llength $members])}]
+    set copies 0
+    foreach group $groups {
+      set mean_x [expr {[tcl::mathop::+ {*}[lmap index $group {lindex $points $index 0}]] / double([llength $group])}]
+      set mean_y [expr {[tcl::mathop::+ {*}[lmap index $group {lindex $points $index 1}]] / double([llength $group])}]
       set near inf
-      foreach member $members {
-        set distance [expr {abs([lindex $member 1] - $mean_x) + abs([lindex $member 2] - $mean_y)}]
+      foreach index $group {
+        lassign [lindex $points $index] load_x load_y
+        set distance [expr {abs($load_x - $mean_x) + abs($load_y - $mean_y)}]
         if {$distance < $near} {
           set near $distance
-          lassign [lrange $member 1 2] x y
+          set x $load_x
+          set y $load_y
         }
       }
-      if {$group == 0} {
-        $leaf setLocation $x $y
-        continue
+      if {$copies == 0} {
+        set buffer $leaf
+        set net [[$leaf findITerm Y] getNet]
+      } else {
+        set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split_$copies]
+        [$buffer findITerm A] connect $input
+        set net [odb::dbNet_create $block [[[$leaf findITerm Y] getNet] getName]_split_$copies]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach index $group {
+          [lindex $loads $index] disconnect
+          [lindex $loads $index] connect $net
+        }
       }
-      set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split_$group]
-      [$copy findITerm A] connect $input
-      set net [odb::dbNet_create $block [[[$leaf findITerm Y] getNet] getName]_split_$group]
-      $net setSigType CLOCK
-      [$copy findITerm Y] connect $net
-      foreach member $members {
-        [lindex $member 0] disconnect
-        [lindex $member 0] connect $net
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr copies
     }
-    puts $clock_log [format "leaf %s: %d loads over %.1f by %.1f um cut into %d groups" [$leaf getName] \
-      [llength $loads] $span_x $span_y $groups]
+    puts $clock_log [format "leaf %s: %d loads over %.1f um cut into %d clusters, the widest %.1f um" \
+      [$leaf getName] [llength $loads] [span_um $points] $copies $widest]
   }
 }
 close $clock_log
@@ -647,8 +655,9 @@ report_tns >> $reports/before_repair.rpt
 # divided clocks the slow corner's latency up to the divider at the fast corner too, which shows hold misses on
 # paths into the divided domains that do not exist and hides some out of them.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# No optimize_mirroring from here on: two runs of this stage on the same placed database at eight threads
+# flipped a few cells differently, and the builds parted from there.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 save_stage cts

@@ -80,10 +80,29 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
+proc next_size {master} {
+  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $master -> kind drive vt] || ![dict exists $::families ${kind}_$vt]} {
+    return ""
+  }
+  foreach size [lsort -integer -index 0 [dict get $::families ${kind}_$vt]] {
+    if {[lindex $size 0] > $drive} {
+      return [lindex $size 1]
+    }
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+}
+
 # slew and load
 # Slews that global routing did not show are left after detailed routing: run 07 had 197 pins over the 320 ps limit
 # at the slow corner, most of them the grid30 read selects driving 40 fF of routed wire from a single-strength gate.
-# Each driver of a violation is swapped for the next drive strength of its kind, in two passes.
+# Each driver of a violation is swapped for the next drive strength of its kind, in two passes. Data pins are held to
+# 300 ps here, since the incremental route moved one pin of run 09 from under 320 ps to 329 ps. Clock pins keep the
+# 60 ps of the constraints, which the slow corner reads about 8% above the typical one that sign-off judges, and a
+# clock driver is sized like any other.
 if {$mode eq "func"} {
   set families {}
   foreach lib [[ord::get_db] getLibs] {
@@ -96,6 +115,42 @@ if {$mode eq "func"} {
   }
   set log [open $reports/drivers.rpt w]
   set resized 0
+
+  # The timer reports no violation of the constraints' clock-path limit, so the clock pins are read one by one: a
+  # clock net with a register, gate or memory clock pin over 60 ps at the slow corner gets its driver one size up, in
+  # two passes. The trunk's nets are left alone, since a new size there moves a whole subtree.
+  foreach pass {1 2} {
+    set drivers {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+      }
+      set worst 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+          set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$worst > 60} {
+        dict set drivers [[$driver getInst] getName] [list [$driver getInst] $worst]
+      }
+    }
+    dict for {name entry} $drivers {
+      lassign $entry inst worst
+      set master [[$inst getMaster] getName]
+      set next [next_size $master]
+      if {$next eq ""} {
+        puts $log [format "clock pass %d %s (%s): %.1f ps, no larger size" $pass $name $master $worst]
+        continue
+      }
+      replace_cell [get_cells $name] $next
+      puts $log [format "clock pass %d %s: %.1f ps, %s to %s" $pass $name $worst $master $next]
+      incr resized
+    }
+  }
+
+  set_max_transition 300 [current_design]
   foreach pass {1 2} {
     report_check_types -max_slew -max_capacitance -violators > $reports/electrical_$pass.rpt
     set file [open $reports/electrical_$pass.rpt r]
@@ -113,7 +168,7 @@ if {$mode eq "func"} {
       }
       if {[llength $pin] == 1} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "SIGNAL"} {
+        if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] in {SIGNAL CLOCK}} {
           dict set drivers [get_full_name [get_cells -of_objects $pin]] [list $inst [get_cells -of_objects $pin]]
         }
       }
@@ -186,29 +241,73 @@ if {$mode eq "func"} {
   puts "drivers resized: $resized, nets split: $split"
 }
 
+# setup by threshold voltage
+# Every LVT cell on a path short of the 10 ps margin at the slow corner takes its SLVT twin, up to four rounds, since
+# the swaps bring other paths up. The twins have the same footprint and pins, so the swapped cells keep their place
+# and their wires. SLVT stays under 25% of the cells, below the 28% allowed.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL)$} $master {} base
+  return $base
+}
+if {$mode eq "func"} {
+  set setup_margin 10
+  set log [open $reports/setup_vt.rpt w]
+  set cell_count [llength [$block getInsts]]
+  set slvt_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+  set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$worst >= $setup_margin} {
+      break
+    }
+    report_checks -path_delay max -scenes [get_scenes slow] -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$setup_margin * 1e-12}] -digits 1 > $reports/setup_paths.rpt
+    set file [open $reports/setup_paths.rpt r]
+    set cells {}
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s+[-\d.]+\s+[-\d.]+ [\^v] (\S+)/\S+ \((\S+)_ASAP7_75t_L\)$} $line -> cell base]
+          && ![regexp {^(ICG|fakeram)} $base] && ![string match clkbuf* $cell]} {
+        dict set cells $cell ${base}_ASAP7_75t_SL
+      }
+    }
+    close $file
+    set count 0
+    dict for {name master} $cells {
+      if {$slvt_count >= 0.25 * $cell_count} {
+        puts $log "round $round: SLVT at 25% of the cells, no more swaps"
+        break
+      }
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] == 1} {
+        replace_cell $cell $master
+        incr count
+        incr slvt_count
+      }
+    }
+    incr swapped $count
+    puts $log [format "round %d: worst slack %.1f ps, %d cells on paths under %d ps, %d swapped to SLVT, worst now %.1f ps" \
+      $round $worst [dict size $cells] $setup_margin $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {$count == 0} {
+      break
+    }
+  }
+  puts $log [format "SLVT: %d of %d cells (%.1f%%)" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
+  close $log
+  file delete $reports/setup_paths.rpt
+  puts [exec cat $reports/setup_vt.rpt]
+}
+
 # setup by sizing
 # Until the worst setup slack at the slow corner reaches 10 ps, the worst path gets its slowest gate one size up,
-# sixty times at most. A swap is kept if it raises the worst slack, or keeps it and lowers the total negative slack;
+# a hundred times at most. A swap is kept if it raises the worst slack, or keeps it and lowers the total negative slack;
 # any other is taken back. The margin covers the change when the ECO's nets are routed: without it, a trial on
 # run 08's routed database stopped at +0.3 ps and routed to +0.7 ps. The nets keep their extracted wires, so each
 # step is timed as routed.
-proc next_size {master} {
-  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $master -> kind drive vt] || ![dict exists $::families ${kind}_$vt]} {
-    return ""
-  }
-  foreach size [lsort -integer -index 0 [dict get $::families ${kind}_$vt]] {
-    if {[lindex $size 0] > $drive} {
-      return [lindex $size 1]
-    }
-  }
-  return ""
-}
 if {$mode eq "func"} {
   set log [open $reports/setup_sizing.rpt w]
   set tried {}
   set sized 0
-  set setup_margin 10
-  for {set round 0} {$round < 60} {incr round} {
+  for {set round 0} {$round < 100} {incr round} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     if {$worst >= $setup_margin} {
@@ -333,12 +432,13 @@ foreach pass {1 2} {
 close $log
 puts "hold buffers: $added, $limited endpoints limited by setup"
 
-# Cells that the ECO left alone are locked while the new ones are legalised, so that no routed net loses its pins.
+# Cells that the ECO left alone, or only swapped to their twin of the other threshold voltage, are locked while the
+# new ones are legalised, so that no routed net loses its pins.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -353,8 +453,13 @@ set touched {}
 set cells_changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]
-      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $cells_before $name]} {
+    set changed 1
+  } else {
+    lassign [dict get $cells_before $name] master x y
+    set changed [expr {[footprint $master] ne [footprint [[$inst getMaster] getName]] || [list $x $y] ne [$inst getLocation]}]
+  }
+  if {$changed} {
     incr cells_changed
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {

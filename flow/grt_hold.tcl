@@ -48,7 +48,6 @@ report_worst_slack -min > $reports/before_repair.rpt
 report_tns -min >> $reports/before_repair.rpt
 repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -32,7 +32,6 @@ unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 15 -max_utilization 70
 set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 save_stage hold
