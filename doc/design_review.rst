@@ -82,7 +82,11 @@ stands and shows the case handled.
        FF, while every crossing path has positive slack at both corners (``runs/08_closure.rst``). Run 09
        cuts leaf clusters wider than 60 um at the tree stage: the quarter tree ends at 397.4 ps, the half
        tree at 433.2 ps, and the worst crossing is 119.1 ps at SS and 90.2 ps at FF
-       (``runs/09_closure.rst``). Listed in ``signoff/pending``.
+       (``runs/09_closure.rst``). Run 10 cuts such leaves into clusters within 40 um and sizes up clock
+       drivers with a pin over 60 ps in the ECO: sign-off's clock-pin slew passes (48.3 ps at TT), but the fast
+       tree spans 289.5 to 402.8 ps at SS with 113.3 ps of skew, the half tree ends at 420.6 ps, and the worst
+       crossing is 96.5 ps at SS and 66.1 ps at FF, while every crossing path keeps positive slack at both
+       corners (``runs/10_closure.rst``). Listed in ``signoff/pending``.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

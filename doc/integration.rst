@@ -4,12 +4,14 @@ Integration notes
 These notes are for the chip team that places ``fhc_slice`` sixteen times in the gateway. The block is
 flat, 289.44 um by 146.88 um, with eight memories in a row along the south edge. Signals route on M1 to
 M7, and M8 and M9 carry only the supply mesh. Port timing and behaviour are specified in
-``interface.rst``. The layout is routed but not signed off, and its open items are listed at the end.
+``interface.rst``. Run 10's layout passed sign-off in both modes at SS, TT and FF, and the items still
+open are listed at the end.
 
-The figures below come from the final database of run 08 (``final.odb`` with sha256 ``274d842a...``, the
-database that sign-off judged in that run). They are the output of ``make integration-figures``
-(``scripts/integration_figures.py``), which reads the hand-off views and the clock report that ``make
-handoff`` writes beside them, and they will be refreshed from the next run in the same way.
+The figures below come from the final database of run 10 (``final.odb`` with sha256 ``dc84dc80...``, the
+database that sign-off judged in that run). Run 10 is the flow of commit 24fd2cd on run 06's placed
+database. The figures are the output of ``make integration-figures`` (``scripts/integration_figures.py``),
+which reads the hand-off views and the clock report that ``make handoff`` writes beside them, and they will
+be refreshed from the next run in the same way.
 
 Pins
 ----
@@ -61,13 +63,12 @@ Pin     Use    Layer Straps Width (um) Pitch (um) First at x (um)
 ``VSS`` ground M9    14     1.6        21.6       5.16
 ======= ====== ===== ====== ========== ========== ===============
 
-Sign-off run 08 put 45.1 mW into the block at the typical corner over the workload bench, 35.0 mW of it in
-the memories, and found a static drop of 0.84% (5.9 mV) on VDD and 0.58% on VSS with the straps fed at the
-block pins. The memories
-have no power view, so sign-off adds a stated figure to each instance: 6.0 mW for a 256x256, 3.5 mW for a
-256x128 and 1.5 mW for a 256x32 (``[power] macro_mw`` in ``signoff/fhc_slice.limits.toml``). Every power
-figure that includes them is an estimate. The top's own drop adds to the block's, so the 3% limit per rail
-has to be shared between the two levels.
+Sign-off of run 10 put 45.2 mW into the block at the typical corner over the workload bench, 35.0 mW of it
+in the memories, and found a static drop of 0.88% (6.2 mV) on VDD and 0.61% on VSS with the straps fed at
+the block pins. The memories have no power view, so sign-off adds a stated figure to each instance: 6.0 mW
+for a 256x256, 3.5 mW for a 256x128 and 1.5 mW for a 256x32 (``[power] macro_mw`` in
+``signoff/fhc_slice.limits.toml``). Every power figure that includes them is an estimate. The top's own
+drop adds to the block's, so the 3% limit per rail has to be shared between the two levels.
 
 Clocks
 ------
@@ -86,24 +87,21 @@ pin plus the mean below. The same holds for ``frame_strobe`` against ``clk_fast`
 ``apb_pclk``. The table gives the arrival from the clock pin of the block to the registers of each clock
 (memories left out), one corner a session, with the extracted parasitics. The mean is taken over the early
 and late arrivals, so the 5% derates cancel. The lowest ``clk_fast`` figures are the two divider
-flip-flops, which are clocked off the root on purpose. The latest quarter-rate registers are the
-``grid_fill30`` write data and the combiner's output registers behind one leaf buffer whose loads spread
-over 127 um (see the open items). In run
-04 sign-off reported these means 43 to 46 ps later at SS and 17 to 18 ps later at FF, with the clock pins
-driven by the ``BUFx2`` cell that the block SDC sets on every input. That comparison was not repeated for
-runs 07 and 08.
+flip-flops, which are clocked off the root on purpose. In run 04 sign-off reported these means 43 to 46 ps
+later at SS and 17 to 18 ps later at FF, with the clock pins driven by the ``BUFx2`` cell that the block SDC
+sets on every input. That comparison was not repeated for run 10.
 
 =============== ========= ============ ============== ============ ==============
 Clock           Registers Mean SS (ps) Range SS (ps)  Mean FF (ps) Range FF (ps)
 =============== ========= ============ ============== ============ ==============
-``clk_fast``    3,155     312.2        54.9 to 345.6  212.8        37.9 to 244.7
-``clk_half``    2,970     362.7        348.3 to 386.2 236.5        223.2 to 255.6
-``clk_quarter`` 2,114     349.6        329.4 to 427.8 226.0        209.1 to 299.8
-``clk_apb``     702       105.5        98.8 to 112.0  73.9         68.5 to 79.4
+``clk_fast``    3,155     322.1        63.3 to 390.7  220.2        45.0 to 285.2
+``clk_half``    2,970     373.9        360.3 to 407.0 245.5        231.5 to 272.0
+``clk_quarter`` 2,114     358.7        337.4 to 384.9 232.8        215.6 to 258.8
+``clk_apb``     702       106.9        101.1 to 114.9 74.9         69.9 to 81.3
 =============== ========= ============ ============== ============ ==============
 
-The trees miss the plan's insertion limits (350 ps for ``clk_fast`` and 420 ps for the divided clocks at
-the slow corner, see the open items), so the neighbours have to be balanced to the figures above until the
+The trees miss the plan's insertion limits (350 ps for ``clk_fast`` and 420 ps for ``clk_half`` at the
+slow corner, see the open items), so the neighbours have to be balanced to the figures above until the
 trees are rebuilt.
 
 Resets
@@ -125,6 +123,9 @@ either order. The usual start is:
 #. Configure the block over APB as below.
 #. Send the first frame strobe, and the symbol strobe of symbol 0 with it. The quarter-rate ports open at
    Q\ :sub:`3`, and ``STATUS.ALIGNED`` shows the alignment.
+
+``make reset-phase-gl`` releases ``rst_n`` at three fast-clock phases in the routed netlist. On run 10's
+netlist the first egress strobe came at E0 + 2308 in each of them.
 
 Configuration
 -------------
@@ -162,7 +163,7 @@ Scan shift runs at 100 MHz with ``scan_mode`` and ``scan_enable`` high and both 
 to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and chain 7 holds the APB
 registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
 ``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
-check-scan-chains`` shifted every bit through the run 08 netlist after exactly its traced length. The eight
+check-scan-chains`` shifted every bit through the run 10 netlist after exactly its traced length. The eight
 chains hold 8,939 flops.
 
 ===== ============== =============== ===== =======
@@ -183,8 +184,8 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` (``HANDOFF_DIR``) from the committed constraints and
 the flow's final database, and lists each file with its size and sha256 in ``manifest.txt`` there and in
-``runs/handoff_manifest.txt``. On the run 06 to 08 databases it took 3 to 4 minutes, most of it in the two
-model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database
+``runs/handoff_manifest.txt``. On run 10's database it took about 5 minutes, most of it in the two model
+sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database
 and are large, and the repository holds none of them, but a delivered set can be checked against the
 committed manifest. The SDC files are those of the current commit.
 
@@ -193,10 +194,10 @@ committed manifest. The SDC files are those of the current commit.
 
    * - File
      - Contents
-     - Size (run 08)
+     - Size (run 10)
    * - ``fhc_slice.gds``
      - layout, with the memories as empty cells (the kit has no layout for them)
-     - 141 MB
+     - 143 MB
    * - ``fhc_slice.v``
      - final netlist, with tap, filler and tree cells
      - 31 MB
@@ -205,7 +206,7 @@ committed manifest. The SDC files are those of the current commit.
      - 10 kB
    * - ``fhc_slice_SS.spef``, ``fhc_slice_TT.spef``, ``fhc_slice_FF.spef``
      - extracted parasitics
-     - 144 MB each
+     - 148 MB each
    * - ``fhc_slice.lef``
      - abstract: pins, supply straps, and every layer closed over the whole outline elsewhere
      - 41 kB
@@ -240,37 +241,52 @@ FF    ``clk_fast`` ``frame_strobe``, ``rst_n``, ``scan_in``
 
 ``make check-handoff-models`` compares each model with the full design at its corner: the setup and hold
 figure of every input and the clock-to-output delay of every output on ``clk_fast`` and ``apb_pclk``, with
-extracted parasitics, no derates and 10 fF on each output. On run 08 the 91 figures of the full design agree
-within 2 ps except six at each corner. The earliest clock-to-output delays of ``apb_pready`` and
-``apb_pslverr`` come out 11.5 and 10.7 ps (SS) and 5.9 and 5.3 ps (FF) later in the model than in the full
-design, which would hide hold at the top, and four ``apb_pwdata`` setup figures are 2.3 to 5.7 ps larger in
-the model, which errs on the safe side. The check fails against its 2 ps limit. The full design's search
-finds no early path from the clock to the other APB outputs or into the APB address and write data, so 74
-figures of each model are not checked.
+extracted parasitics, no derates and 10 fF on each output. On run 10 the 91 figures of the full design
+agree within 2 ps except two at SS and four at FF, listed below. The later clock-to-output delays in the
+model would hide hold at the top. ``write_timing_model`` gives each output one arc for each transition, and
+the model's arc of ``apb_pready`` matches the full design's latest path within 1 ps. Its single launching
+register (``u_apb_regs/apb_pready``) sees the clock at 142.8 ps on the early path and 148.8 ps on the late
+one (SS, block SDC with its port driver, derates off), and the early path's output transitions are faster as
+well, which the one arc cannot carry. The larger setup figures err on the safe side. The check fails against its
+2 ps limit. The full design's search finds no early path from the clock to the other APB outputs or into the
+APB address and write data, so 74 figures of each model are not checked.
+
+====== ================= ======================== ================ ==========
+Corner Port              Figure                   Full design (ps) Model (ps)
+====== ================= ======================== ================ ==========
+SS     ``apb_pready``    earliest clock-to-output 313.83           325.11
+SS     ``apb_pslverr``   earliest clock-to-output 308.59           319.24
+FF     ``apb_pready``    earliest clock-to-output 181.26           187.07
+FF     ``apb_pslverr``   earliest clock-to-output 179.73           185.00
+FF     ``apb_pwdata[5]`` setup                    73.44            77.33
+FF     ``apb_pwdata[7]`` setup                    99.46            102.67
+====== ================= ======================== ================ ==========
 
 Open items
 ----------
 
-The first two are rows of ``signoff/pending`` as run 08 left them, and the last three belong to the
-hand-off. Run 08 met setup, hold, slew and load at every corner in both modes. Run 09, with the current flow,
-missed setup by 13.4 ps and the slew limit on one pin, and a clean build of run 08's flow missed setup by
-27.0 ps, so ``signoff/pending`` lists setup and slew again.
+Sign-off has no open item. Run 10 gave ``SIGNOFF PASS`` with 28 checks passed and six not applicable. It
+met setup by 5.7 ps at SS and hold by 1.9 ps at FF, exceeded no slew or load limit, and had no clock pin
+over 60 ps at TT. The first item below is the project's own clock-tree check, listed in
+``signoff/pending`` as ``check-clock-tree-slow`` and ``check-clock-tree-fast``. The other three belong to
+the hand-off. The clock figures are from ``scripts/check_clock_tree.py`` on run 10's final database, with
+the derates off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Clock-pin slew
-     - 254.4 ps against 60 ps at TT on 27 of 8,941 clock pins, behind two leaf buffers whose registers spread
-       over 127 and 110 um
    * - Clock trees
-     - ``clk_fast`` leaves 280.6 to 357.1 ps at SS against 350 ps, ``clk_quarter`` up to 440.8 ps against
-       420 ps, and the quarter-to-fast crossing skew into ``grid30_1`` 128.9 ps against 80 ps
+     - ``clk_fast`` leaves 289.5 to 402.8 ps at SS (3,161 leaves) against 350 ps, with 113.3 ps skew against
+       80 ps, and ``clk_half`` up to 420.6 ps against 420 ps. Crossing skews at SS reach 95.6 ps (fast to
+       half), 84.2 ps (fast to quarter), -96.5 ps (half to fast, into ``grid15_2``) and -90.1 ps (quarter to
+       fast) against 80 ps. At FF the ``clk_fast`` skew is 97.0 ps (195.0 to 292.1 ps), and the worst
+       crossing is 66.1 ps.
    * - Quarter-rate ports in the models
      - no arcs, so these ports are timed flat
-   * - Early clock-to-output in the models
-     - ``apb_pready`` and ``apb_pslverr`` 11.5 and 10.7 ps (SS) later than the full design
-       (``make check-handoff-models``)
+   * - Model figures over 2 ps from the full design
+     - two at SS and four at FF (``make check-handoff-models``, table above), the worst an earliest
+       clock-to-output of ``apb_pready`` 11.28 ps later in the SS model
    * - Memory views
      - typical timing only and no power view, so figures that include the memories are estimates

@@ -109,3 +109,14 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - not counted
      - 10,601
+   * - `10 <10_closure.rst>`_
+     - 24fd2cd (flow) on run 06's placed database
+     - clock trees to GDS again without mirroring, SLVT swaps in the ECO, whole sign-off (SIGNOFF PASS); a
+       clean clone of the same commit rebuilt the same final database
+     - +5.7 (SS, met)
+     - 0
+     - +1.9 (FF, met)
+     - 0
+     - 0 (router), DRC deck clean
+     - 82,366
+     - 10,597
