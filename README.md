@@ -60,6 +60,27 @@ typical-only memory views and are estimates.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (run 09: 25 pass, slack, clocks and electrical open) | sign-off run 10 (flow of 24fd2cd) | met |
 | Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF | all built by `make handoff` from run 10's database; the models' earliest clock-to-output of `apb_pready` and `apb_pslverr` is 11.3 and 10.7 ps later than flat timing at SS | `make handoff`, `make check-handoff-models` | open |
 
+## Release 1.0
+
+Release 1.0 is the commit whose message begins with "Release 1.0". Its layout is run 10's, built by the
+flow of commit 24fd2cd, and every figure in the table above comes from run 10 or, where it says so, an
+earlier run. `signoff run signoff/fhc_slice.toml --release` on run 10's build ended in SIGNOFF PASS, 29
+checks passing, with frozen, antenna, rebuilt, levels and faults not applicable.
+
+Closed: every sign-off check in both modes at every corner, the crossing table, the reset-phase
+simulations on the routed netlist, the scan-chain, four-state reset, latency, utilization and SLVT checks,
+and the hand-off views. Open, each with its row in `signoff/pending` or its line in the table:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Clock-tree insertion and skew (`make check-clock-tree-slow`, `-fast`) | `clk_fast` 289.5 to 402.8 ps at SS against 350 ps, skew 113.3 ps against 80 ps; `clk_half` up to 420.6 ps against 420 ps; crossings up to 96.5 ps at SS against 80 ps; `clk_fast` skew 97.0 ps at FF | the latest fast leaves hang on an upper tree net with 303 um of routed wire, whose delay the tree stage's estimate put 30 ps lower (`runs/10_closure.rst`); every crossing path has positive slack at both corners (`runs/crossing_table.rst`) |
+| Earliest clock-to-output in the hand-off models (`make check-handoff-models`) | `apb_pready` and `apb_pslverr` 11.3 and 10.7 ps later than flat timing at SS, 5.8 and 5.3 ps at FF | `write_timing_model` writes one arc for each transition, from the latest path (`doc/integration.rst`) |
+| Quarter-rate ports in the hand-off models | no arcs | this OpenROAD writes none for a clock generated inside the block; time those ports flat |
+
+To rebuild from a clean clone: `make signoff` (2 hours 16 minutes at eight threads a stage beside another
+run), then `make handoff`. Because the own clock-tree checks fail, `make signoff` exits with status 2 after
+its SIGNOFF PASS.
+
 ## Layout of the repository
 
 | Folder | Contents |
