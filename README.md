@@ -8,7 +8,7 @@ quarter-rate cycles. It is built on ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) wit
 
 ![routed layout of run 10, cells coloured by unit](runs/final_layout.png)
 
-**Status: signed off at commit 24fd2cd.** Run 10 (`runs/10_closure.rst`, the flow of commit 24fd2cd on run
+**Status: signed off, Release 1.0 (commit ddcfe3e).** Run 10 (`runs/10_closure.rst`, the flow of commit 24fd2cd on run
 06's placed database) ended the whole sign-off run in both modes at SS, TT and FF in SIGNOFF PASS: setup
 +5.7 ps at SS, hold +1.9 ps at FF, no slew, load or clock-pin slew limit exceeded. A clean clone of the same
 commit ran `make signoff` from the RTL and rebuilt every stage database and the final netlist with the same
@@ -62,7 +62,7 @@ typical-only memory views and are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins with "Release 1.0". Its layout is run 10's, built by the
+Release 1.0 is commit ddcfe3e. Its layout is run 10's, built by the
 flow of commit 24fd2cd, and every figure in the table above comes from run 10 or, where it says so, an
 earlier run. `signoff run signoff/fhc_slice.toml --release` on run 10's build ended in SIGNOFF PASS, 29
 checks passing, with frozen, antenna, rebuilt, levels and faults not applicable.
@@ -73,7 +73,7 @@ and the hand-off views. Open, each with its row in `signoff/pending` or its line
 
 | Item | Figure | Reason |
 |---|---|---|
-| Clock-tree insertion and skew (`make check-clock-tree-slow`, `-fast`) | `clk_fast` 289.5 to 402.8 ps at SS against 350 ps, skew 113.3 ps against 80 ps; `clk_half` up to 420.6 ps against 420 ps; crossings up to 96.5 ps at SS against 80 ps; `clk_fast` skew 97.0 ps at FF | the latest fast leaves hang on an upper tree net with 303 um of routed wire, whose delay the tree stage's estimate put 30 ps lower (`runs/10_closure.rst`); every crossing path has positive slack at both corners (`runs/crossing_table.rst`) |
+| Clock-tree insertion and skew (`make check-clock-tree-slow`, `-fast`) | `clk_fast` 289.5 to 402.8 ps at SS against 350 ps, skew 113.3 ps against 80 ps; `clk_half` up to 420.6 ps against 420 ps; crossings up to 96.5 ps at SS against 80 ps; `clk_fast` skew 97.0 ps at FF. Best in any run: `clk_fast` 357.1 ps (run 08), `clk_half` 399.8 ps (run 08), `clk_quarter` 390.0 ps (run 07), crossings 59.2 ps (run 07), never all in one run | the latest fast leaves hang on an upper tree net with 303 um of routed wire, whose delay the tree stage's estimate put 30 ps lower (`runs/10_closure.rst`), and the tree builder balances gated against free branches coarsely; every crossing path has positive slack at both corners (`runs/crossing_table.rst`) |
 | Earliest clock-to-output in the hand-off models (`make check-handoff-models`) | `apb_pready` and `apb_pslverr` 11.3 and 10.7 ps later than flat timing at SS, 5.8 and 5.3 ps at FF | `write_timing_model` writes one arc for each transition, from the latest path (`doc/integration.rst`) |
 | Quarter-rate ports in the hand-off models | no arcs | this OpenROAD writes none for a clock generated inside the block; time those ports flat |
 
@@ -105,8 +105,8 @@ pytest. `.ci/run` installs make and the Python packages.
 
 The test command is `make ci`: the model tests, the vector check, the unit benches, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
-floorplan and scan check, and `signoff run --early` on the placed database. A clean clone ran it in 18
-minutes with an empty HOME (commit 974233e).
+floorplan and scan check, and `signoff run --early` on the placed database. A clean clone ran it in 17
+minutes with an empty HOME (commit ddcfe3e, Release 1.0).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `eco_func`, `eco`,
