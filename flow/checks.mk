@@ -34,9 +34,10 @@ check-reset-x:
 check-latency:
 	bash tests/latency/run.sh $(CHECK_DIR)/latency
 
-# The plan's utilization is a placement figure: tree, hold and repair buffers come on top of it.
+# The plan's utilization is a placement figure of the functional cells: spares, tree, hold and repair buffers come
+# on top of it.
 check-utilisation:
-	$(OPENROAD_PYTHON) scripts/check_utilisation.py $(FLOW_DIR)/place.odb
+	$(OPENROAD_PYTHON) scripts/check_utilisation.py $(FLOW_DIR)/spares.odb
 
 check-slvt:
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(CHECK_ODB)

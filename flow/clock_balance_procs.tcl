@@ -37,12 +37,20 @@ proc local_leaves {root} {
   return $leaves
 }
 
+# Spare clock gates drive nothing and are left out by name; the count is printed when it changes.
 proc local_roots {} {
   set roots {}
+  set spares 0
   foreach inst [$::block getInsts] {
-    if {[regexp {^(clkfree_|clkmem_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares [string match ICG* [[$inst getMaster] getName]]
+    } elseif {[regexp {^(clkfree_|clkmem_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
       lappend roots $inst
     }
+  }
+  if {![info exists ::spare_roots] || $::spare_roots != $spares} {
+    set ::spare_roots $spares
+    puts "local roots: $spares spare clock gates left out"
   }
   return $roots
 }

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
-load_stage place
+load_stage spares
 read_constraints
 set_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -145,8 +145,13 @@ detailed_placement
 set gate_cluster 24
 set split_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gate_index 0
+set spare_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$gate getName]]} {
+    incr spare_gates
     continue
   }
   set gclk [[$gate findITerm GCLK] getNet]
@@ -257,6 +262,7 @@ foreach gate [$block getInsts] {
   puts "clock gate [$gate getName]: [llength $sinks] registers split into $k gates of [lsort -integer $sizes]"
   incr gate_index
 }
+puts "clock gate split: $spare_gates spare clock gates left out"
 detailed_placement
 
 # long wires

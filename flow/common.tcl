@@ -38,7 +38,8 @@ proc read_constraints {{sdc ""}} {
 
 # Fails on endpoints without a clock or a check, and on clocks that reach nothing. An endpoint that the timer calls
 # unconstrained but that a set_max_delay bounds (a reset synchronizer or a chain head fed only from an unclocked
-# port) is checked against that bound instead, and listed as such.
+# port) is checked against that bound instead, and listed as such. The clock pins of spare registers are tied low
+# and left out by name.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops > $report
   set file [open $report r]
@@ -46,9 +47,19 @@ proc check_constraints {report} {
   close $file
   set faults {}
   set bounded {}
+  set spares 0
+  set unclocked 0
   foreach line $lines {
     set name [string trim $line]
     if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+      continue
+    }
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $name -> unclocked]} {
+      set unclocked_line $line
+      continue
+    }
+    if {[regexp {^spare_\S+/CLK$} $name] && [string match " *" $line]} {
+      incr spares
       continue
     }
     set pins [get_pins -quiet $name]
@@ -61,11 +72,16 @@ proc check_constraints {report} {
     }
     lappend faults $line
   }
+  if {$unclocked != $spares} {
+    lappend faults $unclocked_line
+  }
   set file [open $report a]
   foreach name $bounded {
     puts $file "bounded by set_max_delay: $name"
   }
+  puts $file "spare register clock pins left out: $spares"
   close $file
+  puts "check_constraints: $spares spare register clock pins left out"
   if {[llength $faults]} {
     puts [join $faults "\n"]
     error "check_setup is not clean, see $report"

@@ -8,15 +8,30 @@ set core [$block getCoreArea]
 set plan_file [open $reports/plan.rpt w]
 
 # keep-outs
-# Tree buffers stay 1.5 um clear of the macros, so a point over a macro moves to the nearest free side.
+# Tree buffers stay 1.5 um clear of the macros and 1 um clear of the spare islands, so a point over either moves to
+# the nearest free side.
 set keepouts {}
+set islands {}
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
     lappend keepouts [list [expr {[$box xMin] - 1500}] [expr {[$box yMin] - 1500}] \
       [expr {[$box xMax] + 1500}] [expr {[$box yMax] + 1500}]]
+  } elseif {[regexp {^spare_(i\d+)_} [$inst getName] -> island]} {
+    if {[dict exists $islands $island]} {
+      lassign [dict get $islands $island] x0 y0 x1 y1
+      dict set islands $island [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
 }
+dict for {island box} $islands {
+  lassign $box x0 y0 x1 y1
+  lappend keepouts [list [expr {$x0 - 1000}] [expr {$y0 - 1000}] [expr {$x1 + 1000}] [expr {$y1 + 1000}]]
+}
+puts "keep-outs: [dict size $islands] spare islands"
 
 proc blocked {x y} {
   foreach box $::keepouts {

@@ -40,7 +40,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: crossing-table synth floorplan scan pdn place cts hold grt grt-hold route clock-repair clock-balance eco final gds check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: crossing-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco final gds check-shift check-floorplan flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -48,6 +48,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+spares: $(FLOW_DIR)/spares.odb
 cts: $(FLOW_DIR)/cts.odb
 hold: $(FLOW_DIR)/hold.odb
 grt: $(FLOW_DIR)/grt.odb
@@ -98,9 +99,15 @@ $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
 
+# spare cells after the scan stitch, held in place from here on
+$(FLOW_DIR)/spares.key: $(FLOW_DIR)/place.odb FORCE
+	$(call stage_key,flow/spares.tcl flow/common.tcl $(FLOW_DIR)/place.odb,)
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.key
+	$(OPENROAD) -log $(FLOW_DIR)/spares.log flow/spares.tcl
+
 # after placement: setup at the slow corner and hold at the fast corner, each alone in its session
-$(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
-	$(call stage_key,$(CTS_SCRIPT) flow/clock_prepare.tcl flow/clock_finish.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/place.odb,$(CLOCK_TREE))
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/spares.odb FORCE
+	$(call stage_key,$(CTS_SCRIPT) flow/clock_prepare.tcl flow/clock_finish.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/spares.odb,$(CLOCK_TREE))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(OPENROAD) -log $(FLOW_DIR)/cts.log $(firstword $(CTS_SCRIPT))
 
