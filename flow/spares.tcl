@@ -149,7 +149,7 @@ global_connect
 foreach entry $islands {
   foreach inst [lindex $entry 4] {
     $inst setPlacementStatus FIRM
-    if {![[$inst getMaster] isSequential]} {
+    if {![regexp {^spare_i\d+_(sdfh|dffhqn)_} [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
