@@ -353,10 +353,90 @@ registers. No chain ends on a synchronizer's first stage. In shift mode ``scan_m
 are 1, the bypass multiplexers give every register ``clk_fast``, and each clock gate's test enable holds it
 open. In functional mode ``scan_out`` is held at 0 by ``scan_mode``.
 
+Spare cells
+-----------
+
+Once the masks are made, a functional fix must be made in the metal layers alone, so the block carries islands of
+unused cells placed with its logic. Their mix follows the final netlist of Release 1.2 (``runs/spare_mix.rst``):
+scan flops are 11% of its cells, and NOR2, XOR2, AND2 and NAND2 are the commonest two-input gates. Every island
+holds the same 17 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``sdfh``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a register that can later join a scan chain, the design's own register
+   * - ``dffhqn``
+     - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - a register of the divider's kind
+   * - ``icg``
+     - ICGx2_ASAP7_75t_SL
+     - 1
+     - a clock gate of the design's family
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2 (LVT)
+     - 1 each
+     - two-input logic
+   * - ``ao21``, ``aoi21``, ``oai21``
+     - AO21x1, AOI21x1, OAI21x1 (LVT)
+     - 1 each
+     - complex gates, AO21 being the commonest cell of the netlist
+   * - ``inv``
+     - INVx2_ASAP7_75t_L
+     - 2
+     - inversion, or a pair that re-drives a net
+   * - ``buf``
+     - BUFx6f_ASAP7_75t_L
+     - 1
+     - a driver for a long ECO net
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1 (LVT)
+     - 1 each
+     - constants, the TIELO also ties the island's inputs
+
+Only the clock gate is SLVT, as every clock gate of the design is. The 78 ICGx2 add 0.1 points to the SLVT share.
+
+An island takes 2.48 um\ :sup:`2`. ``flow/spares.tcl`` puts 78 of them on a grid over the standard-cell rows:
+16 columns by 3 rows in the north band (17.8 by 19.2 um apart), and 5 islands 16.8 um apart up each of the ingress
+and combiner columns and the four pin channels. The clock channel carries the ``clk_fast`` trunk and gets none,
+and the island of the band's lowest row over the channel stands 6 um further north, clear of the root and the
+divider at the channel's top. No island point lies inside a macro halo. The tree stage places its top tree and
+tap buffers 1 um clear of every island, as it keeps them clear of the macros. The spares take 193.3 um\ :sup:`2`,
+2.05% of the 9,412 um\ :sup:`2` of placed functional cells. The specification's 54% utilization is judged on the
+functional cells: ``make check-utilisation`` reads the spare database and gives 55.86% without the spares and
+56.34% with them.
+
+Every functional register (and every clock gate) must have a spare of each kind within 25 um, Manhattan
+distance from cell origin to cell origin. At the spare stage the farthest is 22.5 um (a scan flop from
+``u_apb_regs/request_wdata[23]``), and every other kind is within 22.3 um
+(``build/flow/spares/summary.rpt``).
+
+The spares are created after the scan stitch, so neither the scan swap nor the stitch sees them, and before the
+tree stage. The functional cells are held while the spares are legalized among them, so no functional cell
+moves, and every spare is then FIRM. Each island has one tie net, ``spare_<island>_tie0``, driven by its TIELO,
+and every spare input is on it (a register's data, scan and clock pins, a clock gate's enables and clock, every
+gate input). No output is connected. There is no reset pin to hold inactive, since the scan flops have none.
+The gates, clock gate, tie cells and tie nets are ``dont_touch``, so no repair, sizing or buffering stage can
+change them. The spare registers are not, because a ``dont_touch`` register stops the tree builder (ODB-0370),
+which still builds the APB tree. Their FIRM status and the spare check hold them. The tree stage's gate split,
+the balance's local roots, the constraint check (the spare registers' clock pins are unclocked) and the scan
+check leave out ``spare_*`` by name and print how many they left out.
+
+Names give the island and the kind: ``spare_i07_inv_1`` is the second inverter of island ``i07``, and
+``spare_i07_tie0`` is that island's tie net. ``build/flow/spares/islands.rpt`` lists every island's region and
+point.
+
 Flow
 ----
 
 The flow is our own Yosys and OpenROAD Tcl, one script per stage, each saving a database, driven by make:
-synthesis at the slow corner, floorplan, power grid, scan swap, placement with scan stitching, clock tree,
+synthesis at the slow corner, floorplan, power grid, scan swap, placement with scan stitching, spare cells, clock tree,
 global route, detailed route, finishing and ECO. LVT is the primary threshold voltage and SLVT is used only
 where timing needs it (at most 28% of cells).
