@@ -46,4 +46,4 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.timing
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fhc_slice; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # what CI runs on every landing
-ci: check-vectors model-test unit bench coverage place flow-checks early
+ci: check-vectors model-test unit bench coverage place flow-checks early spares check-utilisation

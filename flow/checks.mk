@@ -16,8 +16,8 @@ MODE_SDC_shift = $(SDC_SHIFT)
 
 CLOCK_TREE_CHECKS := check-clock-tree-slow check-clock-tree-fast
 CLOCK_SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,slow typical fast,check-clock-slew-$(mode)-$(corner)))
-OWN_CHECKS := check-scan-chains check-reset-x check-latency check-utilisation check-slvt $(CLOCK_TREE_CHECKS) \
-  $(CLOCK_SLEW_CHECKS)
+OWN_CHECKS := check-scan-chains check-reset-x check-latency check-utilisation check-slvt check-spares \
+  $(CLOCK_TREE_CHECKS) $(CLOCK_SLEW_CHECKS)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -41,6 +41,11 @@ check-utilisation:
 
 check-slvt:
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(CHECK_ODB)
+
+# Every stage after the spare stage must leave the spares as that stage placed them, so its database is the reference.
+check-spares:
+	$(OPENROAD_PYTHON) scripts/check_spares.py --reference $(FLOW_DIR)/spares.odb --odb $(CHECK_ODB) \
+	  $(if $(SPARE_DISTANCE),--limit $(SPARE_DISTANCE))
 
 # one session a corner
 $(CLOCK_TREE_CHECKS): check-clock-tree-%: $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)

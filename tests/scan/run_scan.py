@@ -132,9 +132,10 @@ def main():
         chains.append((len(flops), (len(flops) + inverters) % 2 == 1))
         print(f"chain {index}: {len(flops)} flops and {inverters} inverters traced, "
               f"{'inverting' if chains[-1][1] else 'not inverting'}")
-    scan_flops = sum(1 for cell, _ in tracer.instances.values() if cell.startswith("SDFH"))
-    if sum(length for length, _ in chains) != scan_flops:
-        fail(f"{sum(length for length, _ in chains)} flops on chains, {scan_flops} scan flops in the netlist")
+    functional, spares = trace_chains.scan_flops(tracer.instances)
+    print(f"{len(spares)} spare scan flops left out")
+    if sum(length for length, _ in chains) != len(functional):
+        fail(f"{sum(length for length, _ in chains)} flops on chains, {len(functional)} scan flops in the netlist")
 
     # Verilog gives nets and instances one name space, so a net named like an instance is renamed in a
     # run-time copy. The netlist itself stays illegal, and the check says so.

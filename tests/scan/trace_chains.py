@@ -6,6 +6,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 PASS_CELLS = ("BUF", "HB", "INV")
+SPARE_PREFIX = "spare_"
 
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\s*\d+\s*\])?)?\s*\)")
@@ -48,6 +49,13 @@ def read_netlist(path):
             if pin in OUTPUT_PINS:
                 drivers[net] = (name, pin)
     return instances, drivers, aliases
+
+
+def scan_flops(instances):
+    """Functional scan flops and spare scan flops, the spares known by name."""
+    flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    return flops - spares, spares
 
 
 class Tracer:
@@ -114,7 +122,7 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: trace_chains.py NETLIST OUTPUT_JSON")
     tracer = Tracer(sys.argv[1])
-    scan_flops = {name for name, (cell, _) in tracer.instances.items() if cell.startswith("SDFH")}
+    functional, spares = scan_flops(tracer.instances)
     chains = []
     faults = []
     on_chains = set()
@@ -128,12 +136,17 @@ def main():
                        "first": flops[0] if flops else None, "last": flops[-1] if flops else None})
         print(f"chain {index}: {len(flops)} flops, {inverters} inverters, "
               f"{'inverting' if inverts else 'not inverting'}, {chains[-1]['first']} to {chains[-1]['last']}")
-    missing = scan_flops - on_chains
+    missing = functional - on_chains
     if missing:
-        faults.append(f"{len(missing)} of {len(scan_flops)} scan flops are on no chain, for example {sorted(missing)[0]}")
-    print(f"{len(on_chains)} of {len(scan_flops)} scan flops on chains")
+        faults.append(f"{len(missing)} of {len(functional)} scan flops are on no chain, "
+                      f"for example {sorted(missing)[0]}")
+    for name in sorted(spares & on_chains):
+        faults.append(f"spare {name} is on a chain")
+    print(f"{len(on_chains - spares)} of {len(functional)} scan flops on chains, "
+          f"{len(spares)} spare scan flops left out")
     with open(sys.argv[2], "w") as handle:
-        json.dump({"chains": chains, "faults": faults, "scan_flops": len(scan_flops)}, handle, indent=1)
+        json.dump({"chains": chains, "faults": faults, "scan_flops": len(functional), "spare_flops": len(spares)},
+                  handle, indent=1)
     for fault in faults:
         print("SCAN TRACE FAULT: " + fault)
     sys.exit(1 if faults else 0)

@@ -1,0 +1,177 @@
+Spare-cell check on the first databases with spares
+===================================================
+
+The spare stage (``flow/spares.tcl``) places 78 islands of 17 cells after placement and writes
+``spares.odb``. Every later stage must leave those cells alone, so ``scripts/check_spares.py`` reads the
+stage's database as the reference and compares a later one with it, normally ``final.odb``. It fails on a
+spare that is missing, added, resized, moved, re-oriented or not FIRM, on a spare input that is not on its
+island's ``spare_<island>_tie0``, on a tie net with a foreign load or driver, on a connected spare output
+(other than the tie cell's ``L``), on a spare on a scan chain or clock tree, and on a missing ``dont_touch``
+on a spare gate, clock gate, tie cell or tie net. It also holds every standard-cell register (sequential,
+not a macro, not a spare) within 25 um of a spare of every kind, Manhattan from the cell origins. It fails
+when it cannot run: a missing or unreadable database, no spares, or no registers. ``make check-spares``
+runs it on ``$(FLOW_DIR)/spares.odb`` and ``$(CHECK_ODB)`` as part of ``make own-checks``, and
+``SPARE_DISTANCE`` sets another limit. On the routed database it takes 7.5 s and 0.7 GB.
+
+The chain trace (``tests/scan/trace_chains.py``) and the scan shift simulation (``tests/scan/run_scan.py``)
+counted every SDFH as a scan flop, and the 156 spare SDFH cells are on no chain. Both now leave out
+instances named ``spare_*`` and print how many they left out, and the trace also fails on a spare found on
+a chain.
+
+Databases
+---------
+
+Every OpenROAD run used four threads. Copies and bad inputs were written outside the build folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Flow
+     - Contents
+   * - ``spares.odb``, first build
+     - commit a573434
+     - 1,326 spares in 78 islands, placed, unrouted
+   * - ``spares.odb``, rebuilt
+     - commit 5db8e20
+     - the same cells, the spare clock gates now ``dont_touch``
+   * - ``cts.odb`` to ``final.odb`` and ``final.v``
+     - commit 5db8e20, built from a clean clone
+     - the rebuilt ``spares.odb`` (the same checksum) through every later stage
+   * - ``final.odb`` and ``final.v`` of Release 1.2
+     - Release 1.2
+     - no spares
+
+The first ``spares.odb`` fails with one fault for each island::
+
+    SPARES FAULT: dont_touch missing: spare_i00_icg_0
+    SPARES FAIL: dont_touch missing 78 (1326 spares in 78 islands, 8950 registers, limit 25 um)
+
+That stage set ``dont_touch`` on every spare whose master is not sequential, and the database marks the ICG
+masters sequential, so the spare clock gates were left without it. Commit 5db8e20 sets it on them as well,
+and the rebuilt database passes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checked
+     - Reference
+     - Verdict
+   * - ``spares.odb``, first build
+     - itself
+     - FAIL, ``dont_touch missing 78``
+   * - ``spares.odb``, rebuilt
+     - itself
+     - PASS, 1326 spares in 78 islands, 8950 registers
+   * - ``spares.odb``, rebuilt
+     - first build
+     - PASS, the same cells in the same places
+   * - ``cts``, ``hold``, ``grt_hold``, ``route``, ``clock_repair`` and ``clock_balance`` databases
+     - ``spares.odb``, rebuilt
+     - PASS, 9101 registers
+   * - ``final.odb`` (``make check-spares``)
+     - ``spares.odb``, rebuilt
+     - PASS, 9101 registers
+   * - ``final.odb`` of Release 1.2
+     - ``spares.odb``, rebuilt
+     - FAIL, ``no spares in .../final.odb``
+
+The pass line on the routed database reads::
+
+    SPARES PASS: every spare as the spare stage left it, tied to its island and open, and every register
+    within the limit of a spare of every kind (1326 spares in 78 islands, 9101 registers, limit 25 um)
+
+From the tree stage on, the register count grows by 151, the clock gates that the gate split adds (an ICG
+master is sequential, so the rule counts clock gates as registers, as the stage's own report does). The
+worst distances do not change. On the rebuilt ``spares.odb`` and on ``final.odb`` alike, no register is over
+25 um from a spare of any kind:
+
+====== ====== ========== ==============================================
+Kind   Spares Worst (um) Register
+====== ====== ========== ==============================================
+sdfh   156    22.46      ``u_apb_regs/request_wdata[23]$_DFFE_PP_``
+dffhqn 78     21.92      ``u_grid_bank30/role_xform[1]$_SDFFE_PP0P_``
+icg    78     22.25      ``u_grid_bank30/role_xform[1]$_SDFFE_PP0P_``
+nand2  78     21.28      ``u_grid_bank30/fill_rdata[0]$_DFF_P_``
+nor2   78     21.28      ``u_clock_reset/quarter_phase$_DFF_P_``
+and2   78     20.63      ``u_grid_bank30/fill_rdata[0]$_DFF_P_``
+or2    78     21.44      ``u_clock_reset/quarter_phase$_DFF_P_``
+xor2   78     20.36      ``u_grid_bank30/fill_rdata[0]$_DFF_P_``
+ao21   78     21.01      ``u_clock_reset/quarter_phase$_DFF_P_``
+aoi21  78     20.25      ``u_grid_fill30/fill_wdata[0]$_SDFFE_PP0P_``
+oai21  78     20.68      ``u_clock_reset/quarter_phase$_DFF_P_``
+inv    156    19.87      ``u_ingress_parser/beat_store[0][64]$_DFFE_PP_``
+buf    78     20.52      ``u_ingress_parser/beat_store[0][64]$_DFFE_PP_``
+tiehi  78     20.47      ``u_grid_fill30/fill_wdata[0]$_SDFFE_PP0P_``
+tielo  78     21.06      ``u_ingress_parser/beat_store[0][64]$_DFFE_PP_``
+====== ====== ========== ==============================================
+
+These agree with the stage's own ``spares/summary.rpt``.
+
+Seen to fail
+------------
+
+``tests/cases/spares/bad_spares.py`` wrote three copies of the routed ``final.odb``, each with one fault in
+island ``i10``. The check fails on each with the expected reason alone:
+
+====================== ================================================================= =========================
+Copy                   Fault line                                                        Verdict
+====================== ================================================================= =========================
+``missing_spare``      ``missing: spare_i10_inv_1 (INVx2_ASAP7_75t_L at 191.106 97.200    ``missing 1``
+                       in the reference)``
+``floating_input``     ``floating input: spare_i10_nand2_0/B``                           ``floating input 1``
+``connected_output``   ``output connected: spare_i10_inv_0/Y drives net14639``           ``output connected 1``
+====================== ================================================================= =========================
+
+The same three faults in copies of the rebuilt ``spares.odb`` give the same lines (the output then drives
+``_015125_``, the D net of the same register in the placed database), and in copies of the first build they
+come beside its 78 ``dont_touch`` faults. A file of eight bytes and the first 100 kB of a
+database both give ``SPARES FAIL: cannot read``, because a separate OpenROAD process reads each database
+before the check does (the reader aborts the process on a damaged file). A missing file gives ``SPARES
+FAIL: no database``.
+
+Scan chains
+-----------
+
+The placed netlist was written with ``write_verilog`` from ``spares.odb``, and both builds give the same
+file. Both it and the routed ``final.v`` hold 9,095 SDFH cells, 156 of them spares. ``off_chain.py`` takes
+one flop off chain 0 by moving its successor's SI to the flop's own SI net.
+
+========================================= ============ ==========================================================
+Netlist                                   Script       Result
+========================================= ============ ==========================================================
+placed, before the change                 trace        ``156 of 9095 scan flops are on no chain``, fails
+placed                                    trace        ``8939 of 8939 scan flops on chains, 156 spare scan flops
+                                                       left out``, passes
+placed                                    simulation   ``SCAN PASS: 8 chains, 8939 flops``, 702 to 1577 a chain
+placed, one flop off chain 0              trace        ``1 of 8939 scan flops are on no chain``, fails
+placed, one flop off chain 0              simulation   ``8938 flops on chains, 8939 scan flops in the netlist``,
+                                                       fails
+``final.v``                               trace        ``8939 of 8939 scan flops on chains, 156 spare scan flops
+                                                       left out``, passes
+``final.v``                               simulation   ``SCAN PASS: 8 chains, 8939 flops``, 702 to 1577 a chain,
+                                                       4859 test clocks, 2 min 14 s
+``final.v``, one flop off chain 0         trace        ``1 of 8939 scan flops are on no chain``, fails
+``final.v``, one flop off chain 0         simulation   ``8938 flops on chains, 8939 scan flops in the netlist``,
+                                                       fails
+Release 1.2 ``final.v``                   trace        ``8939 of 8939 scan flops on chains, 0 spare scan flops
+                                                       left out``, passes
+========================================= ============ ==========================================================
+
+In ``final.v`` the flop taken off was ``u_ifft15/result_word[0][79]$_DFFE_PP_``, its successor
+``u_ifft15/result_word[0][67]$_DFFE_PP_`` moving from ``_001690_`` to ``net12521``.
+
+Not run
+-------
+
+``make own-checks`` was not run as a whole, and neither was sign-off on the spare flow. ``make check-spares``
+ran twice: on the first build's ``spares.odb`` as both databases (fails with the ``dont_touch`` line above)
+and on the routed ``final.odb`` (passes). The intermediate databases were checked by calling the script
+directly. Only the three faults above were written by the committed generator; the other rules (resized,
+moved, re-oriented, not FIRM, foreign tie load or driver, scan chain, clock tree, added spare, lost
+``dont_touch`` and the distance limit) were seen to fail only on throw-away copies of a placed database with
+hand-made islands, which are not kept. In the same way, the trace was seen to fail with ``spare
+spare_i05_sdfh_0 is on a chain`` on a throw-away copy of the placed netlist with that spare put into chain 3.
