@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/eco_metal.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include tests/long/long.mk

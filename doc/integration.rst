@@ -351,6 +351,29 @@ FF     904         442           0.13 ps            ``HANDOFF MODELS PASS``
 check on copies with one fault each (``tests/cases/handoff``). All three fail at both corners, as recorded
 in ``runs/handoff_models.rst``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The layout carries 78 islands of spare cells for functional fixes after the masks are made. Each island holds
+two SDFHx1 scan flops, a DFFHQNx1, an ICGx2, NAND2, NOR2, AND2, OR2, XOR2, AO21, AOI21 and OAI21 gates, two
+INVx2, a BUFx6f and a tie-high and a tie-low cell, 2.48 um\ :sup:`2` in all. The islands stand on a grid over
+the north band (16 by 3) and up the ingress and combiner columns and the four pin channels (5 each), so every
+register of the block has a spare of each kind within 22.5 um. Their names give the island and kind
+(``spare_i39_inv_0``), and the tie net of an island is ``spare_<island>_tie0``. ``doc/plan.rst`` gives the mix
+and the grid, and the spare stage's report ``build/flow/spares/islands.rpt`` gives every island's point.
+
+Every spare input is tied low by its island's TIELO and every spare output is open, so the spares draw only
+leakage. They are in the netlist, the GDS and the SPEF that the block hands over, and a top must not remove
+them or tie them anew. The spare registers have no clock, so a top's own constraint check lists their 234
+clock pins as unclocked. They are left out of the scan chains.
+
+A fix made only in metal reconnects spares and existing cells and routes the touched nets again
+(``make eco-metal``, ``doc/plan.rst``). No cell moves and no pin of the block changes, so the LEF abstract and
+the pin placement stay as delivered and the top's floorplan and power grid need nothing new. The netlist, the
+SPEF and the timing models change, and the top must take the new ones and time the block again. The router
+may re-route a few neighbouring wires beside the changed nets, clock wires among them, so the block's clock
+arrivals are read again on every such change and the new figures come with it.
+
 Open items
 ----------
 

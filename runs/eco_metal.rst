@@ -1,0 +1,137 @@
+Metal-only ECO: trials on a scratch base and on the base with spares
+====================================================================
+
+The metal-only ECO (``flow/eco_metal.tcl``, ``flow/eco_metal.mk``) reads a committed change list, checks every
+line against the routed final database before it edits anything, and then only connects and disconnects pins.
+Spare cells and their tie nets lose dont_touch for the edits and get it back after them. The nets that the list
+names lose their wires between ``global_route -start_incremental`` and ``-end_incremental``, and
+``detailed_route`` routes them again with the untouched wires in place. The database, DEF and netlist are written
+into the ECO's own folder before the extraction, which runs in a session of its own, and the GDS is streamed with
+a layer file generated for that folder. The stage then counts the via cuts of both GDS files and runs the
+clock-tree and clock-slew checks on the result.
+
+The list ran on two bases. The first is a scratch base, made before a routed base with spares existed: the
+Release 1.2 final database with islands ``i39`` and ``i77`` put into its filler space, all 17 cells of each at the
+places that the spares stage gives them (within 0.27 um), with their tie nets, FIRM status and dont_touch, and
+the tie nets routed incrementally. That step is not part of the flow. It took 12 minutes at eight threads and
+16.4 GB, and the detailed router ended with no violation. The second is the final database of the flow with
+the spares stage (commit 5db8e20).
+
+Trial
+-----
+
+``tests/cases/eco/trial.txt`` re-drives two functional nets through the two inverters of the island nearest
+to the load:
+
+============================= ============ =========================================== ======= ========
+Net                           Clock        Load                                        Island  Distance
+============================= ============ =========================================== ======= ========
+``_014762_``                  ``clk_apb``  ``u_apb_regs\/apb_prdata\[0\]$_DFF_P_/D``   ``i39`` 6.4 um
+``u_combiner\/combined\[5\]`` ``clk_half`` ``u_combiner\/combined_ac0\[5\]$_DFF_P_/D`` ``i77`` 8.1 um
+============================= ============ =========================================== ======= ========
+
+Each driver moves to a new net into ``inv_0``, a second new net joins ``inv_0`` to ``inv_1``, and ``inv_1``
+drives the original net and its load. The command was as below, with ``BASE`` the base's flow folder and
+``SCRATCH`` a folder outside the build. The fragment was read with ``-f``, since the Makefile did not include it
+yet::
+
+    make -f Makefile -f flow/eco_metal.mk eco-metal ECO_BASE=BASE/final.odb \
+      ECO_CHANGES=tests/cases/eco/trial.txt ECO_DIR=SCRATCH/trial
+
+Sign-off ran as ``signoff run signoff/fhc_slice_eco.toml -D base=BASE -D trial=SCRATCH/trial --only CHECK``.
+
+=========================================== ============================ ============================
+Figure                                      Scratch base                 Base with spares
+=========================================== ============================ ============================
+``make eco-metal``                          19 min 23 s                  21 min 1 s
+OpenROAD session of the stage               12 min 9 s                   13 min 49 s
+detailed route                              8 min 31 s, 16.0 GB          8 min 54 s, 15.9 GB
+router violations by pass                   12, 0                        21, 1, 0
+extraction, GDS, via count                  30 s, 12 s, 10 s             30 s, 13 s, 9 s
+eight clock checks                          6 min 21 s                   6 min 19 s
+edits, nets routed again                    20, 8                        20, 8
+cells added, removed, moved or resized      0                            0
+frozen                                      PASS, 0 changes              PASS, 0 changes
+frozen figures                              cells 0 added, 0 removed,    cells 0 added, 0 removed,
+                                            0 resized, 0 moved;          0 resized, 0 moved;
+                                            nets_rerouted 8              nets_rerouted 8
+routing                                     PASS, 0 of 81,067 nets       PASS, 0 of 81,138 nets
+                                            open, 0 shorts               open, 0 shorts
+=========================================== ============================ ============================
+
+A second run of the stage on the scratch base gave the same DEF and netlist, byte for byte.
+
+Via cuts in the GDS (``vias.rpt``):
+
+======= =========== =========== ====== =========== =========== ======
+Layer   Scratch     ECO         Change Spares      ECO         Change
+======= =========== =========== ====== =========== =========== ======
+V1      3,050,458   3,050,462   +4     3,056,006   3,056,011   +5
+V2      529,558     529,583     +25    525,141     525,145     +4
+V3      140,305     140,317     +12    136,748     136,756     +8
+V4      75,622      75,626      +4     73,745      73,747      +2
+V5      24,379      24,379      0      21,937      21,937      0
+V6      44,606      44,606      0      44,389      44,389      0
+V7      55,566      55,566      0      55,566      55,566      0
+V8      37,044      37,044      0      37,044      37,044      0
+Total   3,957,538   3,957,583   +45    3,950,576   3,950,595   +19
+======= =========== =========== ====== =========== =========== ======
+
+The scratch trial's DEF, streamed with a layer file generated for another folder depth, loses 871,398 cuts on V1
+to V6, which are the router's vias, and KLayout only warns (``Invalid via name: VIA67``). The count fails that
+GDS.
+
+Sign-off counts eight nets rerouted, those of the list, so the clock trees read as on the base. On the base with
+spares, at the slow corner:
+
+============ ===================== =====================
+Clock        Base leaves (ps)      ECO leaves (ps)
+============ ===================== =====================
+clk_fast     325.7 to 346.2        325.7 to 346.2
+clk_half     354.7 to 393.1        354.7 to 393.1
+clk_quarter  366.7 to 398.5        366.7 to 398.5
+crossings    68.3                  68.3
+============ ===================== =====================
+
+The crossings stay within 38.6 ps at the fast corner on both. The six clock-slew checks pass on the ECO with
+the worst pin at 43.0 ps (SS), 39.7 ps (TT) and 38.6 ps (FF) in either mode, and the base reads 43.0 ps in the
+functional mode at SS, the only one read there. The scratch trial gave the same figures as its own base too.
+
+Slack at the two loads on the base with spares, timed by OpenROAD on the extracted parasitics with the
+functional SDC, one corner a session:
+
+============================================= ====== ============ =========== =========== ==========
+Endpoint                                      Corner Setup before Setup after Hold before Hold after
+============================================= ====== ============ =========== =========== ==========
+``u_apb_regs\/apb_prdata\[0\]$_DFF_P_/D``     SS     3230.0       3212.5      155.0       171.5
+``u_apb_regs\/apb_prdata\[0\]$_DFF_P_/D``     FF     3688.0       3676.2      72.4        80.9
+``u_combiner\/combined_ac0\[5\]$_DFF_P_/D``   SS     1620.0       1589.9      68.4        91.1
+``u_combiner\/combined_ac0\[5\]$_DFF_P_/D``   FF     1683.4       1668.1      30.3        42.6
+============================================= ====== ============ =========== =========== ==========
+
+The inverter pair costs 12 to 30 ps of setup and adds 9 to 23 ps of hold. The worst setup (+1.8 ps at SS) and
+hold (+0.94 ps at FF) of the whole block, timed the same way, did not move.
+
+Refused changes
+---------------
+
+``tests/cases/eco/functional_cell.txt`` moves a functional register and resizes its data gate. On both bases the
+stage stops after the checks with two faults and writes nothing::
+
+    line 4: move u_apb_regs\/apb_prdata\[0\]$_DFF_P_: u_apb_regs\/apb_prdata\[0\]$_DFF_P_ is a functional cell, whose pins alone may be connected or disconnected
+    line 5: resize _091158_: _091158_ is a functional cell, whose pins alone may be connected or disconnected
+    Error: eco_metal.tcl, 189 tests/cases/eco/functional_cell.txt: 2 faults, nothing edited
+
+A scratch list with one fault of each kind (a pin still on its net, a wrong net on a disconnect, a missing pin,
+instance or net, a supply pin, a spare resized, an unknown change, and a net left with two drivers) gave one
+line for each and no edit.
+
+``tests/cases/eco/move_cell.tcl`` copies a trial's database with one cell moved by one placement site. With
+``u_apb_regs\/apb_prdata\[0\]$_DFF_P_`` moved, the frozen check fails on both bases with two changes, the
+register gone from (134.892, 140.67) and new at (134.946, 140.67), and ``cells_moved`` 1.
+
+Not run
+-------
+
+The retry after ``DRT-1231`` has not been exercised, since the router never stopped with it here. Of sign-off
+only frozen and routing ran, so equivalence, timing, DRC and LVS of the trials are open.
