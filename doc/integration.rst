@@ -4,12 +4,12 @@ Integration notes
 These notes are for the chip team that places ``fhc_slice`` sixteen times in the gateway. The block is
 flat, 289.44 um by 146.88 um, with eight memories in a row along the south edge. Signals route on M1 to
 M7, and M8 and M9 carry only the supply mesh. Port timing and behaviour are specified in
-``interface.rst``. Run 15's layout (Release 1.2) passed sign-off in both modes at SS, TT and FF and every
+``interface.rst``. Run 16's layout (Release 1.3) passed sign-off in both modes at SS, TT and FF and every
 one of the project's own checks, and the items still open are listed at the end.
 
-The figures below come from the final database of run 15 (``final.odb`` with sha256 ``e0246f42...``, the
-database that sign-off judged in that run). Run 15 is the flow of commit 3686768, with the designed clock
-distribution, from the same placed database as runs 06 to 14. The figures are the output of ``make integration-figures`` (``scripts/integration_figures.py``),
+The figures below come from the final database of run 16 (``final.odb`` with sha256 ``c5c48d86...``, the
+database that sign-off judged in that run). Run 16 is the flow of commit 5db8e20, with the designed clock
+distribution and the spare cells, from the same placed database as runs 06 to 15. The figures are the output of ``make integration-figures`` (``scripts/integration_figures.py``),
 which reads the hand-off views and the clock report that ``make handoff`` writes beside them, and they will
 be refreshed from the next run in the same way.
 
@@ -89,23 +89,23 @@ pin plus the mean below. The same holds for ``frame_strobe`` against ``clk_fast`
 and late arrivals, so the 5% derates cancel. The lowest ``clk_fast`` figures are the two divider
 flip-flops, which are clocked off the root on purpose. In run 04 sign-off reported these means 43 to 46 ps
 later at SS and 17 to 18 ps later at FF, with the clock pins driven by the ``BUFx2`` cell that the block SDC
-sets on every input. That comparison was not repeated for runs 10 and 15.
+sets on every input. That comparison was not repeated for runs 10, 15 and 16.
 
 =============== ========= ============ ============== ============ ==============
 Clock           Registers Mean SS (ps) Range SS (ps)  Mean FF (ps) Range FF (ps)
 =============== ========= ============ ============== ============ ==============
-``clk_fast``    3,155     315.9        45.9 to 326.3  215.2        34.3 to 222.7
-``clk_half``    2,970     350.7        334.3 to 370.9 233.6        221.9 to 245.7
-``clk_quarter`` 2,114     361.8        341.9 to 378.3 239.8        226.3 to 258.7
-``clk_apb``     702       127.6        121.5 to 135.5 88.1         82.8 to 94.3
+``clk_fast``    3,155     316.1        47.0 to 325.6  216.1        35.3 to 225.2
+``clk_half``    2,970     352.9        334.4 to 370.8 235.3        223.0 to 248.1
+``clk_quarter`` 2,114     363.4        346.3 to 377.1 241.0        229.6 to 252.2
+``clk_apb``     702       132.2        126.9 to 139.0 91.7         87.4 to 97.2
 =============== ========= ============ ============== ============ ==============
 
 The trees meet the plan's windows: read with the derates off as ``scripts/check_clock_tree.py`` reads them,
-the ``clk_fast`` leaves lie at 326.6 to 345.4 ps at SS (limit 350 ps), ``clk_half`` at 353.8 to 391.4 ps and
-``clk_quarter`` at 361.4 to 398.8 ps (limit 420 ps), and the worst crossing skew is 67.0 ps at SS and 46.0 ps
-at FF (limit 80 ps) (``runs/14_designed_tree.rst``). Release 1.1's trees (run 10) gave up to 402.8 ps and
-113.3 ps of ``clk_fast`` skew; neighbours balanced to those figures must be balanced again to the table
-above.
+the ``clk_fast`` leaves lie at 325.7 to 346.2 ps at SS (limit 350 ps), ``clk_half`` at 354.7 to 393.1 ps and
+``clk_quarter`` at 366.7 to 398.5 ps (limit 420 ps), and the worst crossing skew is 68.3 ps at SS and 38.6 ps
+at FF (limit 80 ps) (run 16, ``runs/16_spares.rst``). Release 1.2's means (run 15) were 0.2 to 4.6 ps
+earlier at SS, and Release 1.1's trees (run 10) gave up to 402.8 ps and 113.3 ps of ``clk_fast`` skew.
+Neighbours balanced to an earlier release's figures must be balanced again to the table above.
 
 Resets
 ------
@@ -127,7 +127,7 @@ either order. The usual start is:
 #. Send the first frame strobe, and the symbol strobe of symbol 0 with it. The quarter-rate ports open at
    Q\ :sub:`3`, and ``STATUS.ALIGNED`` shows the alignment.
 
-``make reset-phase-gl`` releases ``rst_n`` at three fast-clock phases in the routed netlist. On run 15's
+``make reset-phase-gl`` releases ``rst_n`` at three fast-clock phases in the routed netlist. On run 16's
 netlist the first egress strobe came at E0 + 2308 in each of them.
 
 Configuration
@@ -166,7 +166,7 @@ Scan shift runs at 100 MHz with ``scan_mode`` and ``scan_enable`` high and both 
 to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and chain 7 holds the APB
 registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
 ``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
-check-scan-chains`` shifted every bit through the run 15 netlist after exactly its traced length. The eight
+check-scan-chains`` shifted every bit through the run 16 netlist after exactly its traced length. The eight
 chains hold 8,939 flops.
 
 ===== ============== =============== ===== =======
@@ -188,8 +188,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` (``HANDOFF_DIR``) from the committed constraints and
 the flow's final database, and lists each file with its size and sha256 in ``manifest.txt`` there and in
 ``runs/handoff_manifest.txt``. It writes the manifest only after ``make check-handoff-models`` has passed at
-both corners. On run 15's database ``make handoff`` took 3 minutes beside a sign-off run, most of it in the
-model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database and are
+both corners. On run 16's database ``make handoff`` took 13 minutes beside a sign-off run and the
+project's own checks, most of it in the model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database and are
 large, and the repository holds none of them, but a delivered set can be checked against the committed
 manifest. The SDC files are those of the current commit.
 
@@ -198,10 +198,10 @@ manifest. The SDC files are those of the current commit.
 
    * - File
      - Contents
-     - Size (run 15)
+     - Size (run 16)
    * - ``fhc_slice.gds``
      - layout, with the memories as empty cells (the kit has no layout for them)
-     - 143 MB
+     - 141 MB
    * - ``fhc_slice.v``
      - final netlist, with tap, filler and tree cells
      - 31 MB
@@ -213,7 +213,7 @@ manifest. The SDC files are those of the current commit.
      - 2 kB
    * - ``fhc_slice_SS.spef``, ``fhc_slice_TT.spef``, ``fhc_slice_FF.spef``
      - extracted parasitics
-     - 148 MB each
+     - 146 MB each
    * - ``fhc_slice.lef``
      - abstract: pins, supply straps, and every layer closed over the whole outline elsewhere
      - 41 kB
@@ -338,18 +338,18 @@ functional SDC through the models in a small top: a neighbour's clock for each b
 the block's budget counts from, the specification's budgets (1.6 ns west, 1.8 ns east, 1.45 ns on
 ``symbol_strobe`` and 5.5 ns on APB) and ``fhc_slice_top_func.sdc``. It compares each port's setup and hold
 slack with flat timing of the block under the functional SDC, since a wrong multicycle changes no arc. Both
-sides are timed without derates and without clock reconvergence pessimism removal. On run 15's database:
+sides are timed without derates and without clock reconvergence pessimism removal. On run 16's database:
 
 ====== =========== ============= ================== ====================
 Corner Arc figures Budget slacks Largest difference Verdict
 ====== =========== ============= ================== ====================
-SS     904         442           0.24 ps            ``HANDOFF MODELS PASS``
-FF     904         442           0.13 ps            ``HANDOFF MODELS PASS``
+SS     904         442           0.26 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.14 ps            ``HANDOFF MODELS PASS``
 ====== =========== ============= ================== ====================
 
 ``make check-handoff-models HANDOFF_CASE=arc_moved``, ``arc_removed`` and ``wrong_clock`` run the same
-check on copies with one fault each (``tests/cases/handoff``). All three fail at both corners, as recorded
-in ``runs/handoff_models.rst``.
+check on copies with one fault each (``tests/cases/handoff``). On run 16's models all three fail at SS,
+where make stops, as they failed at both corners on earlier releases' models (``runs/handoff_models.rst``).
 
 Spare cells and metal-only changes
 ----------------------------------

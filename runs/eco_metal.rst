@@ -112,6 +112,33 @@ Endpoint                                      Corner Setup before Setup after Ho
 The inverter pair costs 12 to 30 ps of setup and adds 9 to 23 ps of hold. The worst setup (+1.8 ps at SS) and
 hold (+0.94 ps at FF) of the whole block, timed the same way, did not move.
 
+Whole sign-off of the trial
+---------------------------
+
+The trial on the base with spares then ran the whole sign-off with the frozen check in::
+
+    signoff run signoff/fhc_slice_eco.toml -D base=BASE -D trial=TRIAL --out build/signoff/eco_trial
+
+It took 48 minutes and ended in ``SIGNOFF PASS fhc_slice: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``. Every check of the base's run passed again, and ``lock`` and ``frozen`` with them. ``equiv``
+proved the trial's netlist against the synthesized RTL (6 of 6 items), and ``drc``, ``lvs`` and ``routing``
+passed on its GDS and database.
+
+================================= ===================== =====================
+Figure (sign-off)                 Base, run 16          Trial
+================================= ===================== =====================
+frozen, base_layers               not judged            PASS, 0 changes
+cells added, removed, resized     not judged            0, 0, 0
+cells moved, nets rerouted        not judged            0, 8
+setup at SS, hold at FF           RELEASE_SETUP         +1.8 ps, +0.94 ps
+router violations, vias           0, RELEASE_VIAS       0, 860,738
+power at TT                       RELEASE_POWER         46.48 mW
+================================= ===================== =====================
+
+The trial and the base's sign-off must not run side by side. The trial's configuration has the base's name,
+since it includes the base's locked limits, and sign-off keeps part of its work in ``build/signoff/fhc_slice``
+whatever ``--out`` says: the trial's run emptied the base's earlier report there.
+
 Refused changes
 ---------------
 

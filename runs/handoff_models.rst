@@ -1,5 +1,36 @@
-Hand-off models of runs 10 and 15: early and late arcs on every timed port
-==========================================================================
+Hand-off models of runs 10, 15 and 16: early and late arcs on every timed port
+==============================================================================
+
+Release 1.3 (run 16)
+--------------------
+
+``make handoff`` built every view from run 16's final database (``final.odb`` sha256 ``c5c48d86...``, flow of
+commit 5db8e20, with the spare cells) and ``make check-handoff-models`` passed at both corners before the
+manifest was written:
+
+====== =========== ============= ================== =========================
+Corner Arc figures Budget slacks Largest difference Verdict
+====== =========== ============= ================== =========================
+SS     904         442           0.26 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.14 ps            ``HANDOFF MODELS PASS``
+====== =========== ============= ================== =========================
+
+The LEF abstract has Release 1.2's checksum, since the spares add no pin and change no outline. The three bad
+inputs were run again on run 16's models, and each failed at SS (exit status 2, make stopping there before
+FF)::
+
+    make check-handoff-models HANDOFF_CASE=arc_moved
+    over 2.0 ps: apb_pready setup slack flat 3978.00 models 3973.01
+    over 2.0 ps: apb_pready late rise apb_pclk rise flat 356.62 models 361.61
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 2 misses, largest difference 4.99 ps (0.20 ps optimistic)
+
+    make check-handoff-models HANDOFF_CASE=arc_removed
+    missing in the models: egress_strobe setup slack (flat 1469.84 ps)
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 6 misses, largest difference 0.26 ps (0.20 ps optimistic)
+
+    make check-handoff-models HANDOFF_CASE=wrong_clock
+    over 2.0 ps: egress_data[0] setup slack flat 1479.30 models 9617.33
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 66 misses, largest difference 8138.04 ps (8138.04 ps optimistic)
 
 Release 1.2 (run 15)
 --------------------

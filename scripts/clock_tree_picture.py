@@ -169,14 +169,18 @@ def dump(odb_path, json_path):
     cells, links, sinks, visited = trace(block, chains)
 
     # Every cell the tree builder named, every clock gate and every net marked as a clock must have been reached
-    # from a port, or its clock is unknown.
+    # from a port, or its clock is unknown. Spare clock gates are tied off and left out by name.
+    spares = 0
     for inst in block.getInsts():
         name = inst.getName()
-        if (name.startswith(TREE_PREFIXES) or inst.getMaster().getName().startswith("ICG")) and name not in cells:
+        if name.startswith("spare_"):
+            spares += inst.getMaster().getName().startswith("ICG")
+        elif (name.startswith(TREE_PREFIXES) or inst.getMaster().getName().startswith("ICG")) and name not in cells:
             stop(f"tree cell {plain_name(name)} ({inst.getMaster().getName()}) is not reached from a clock port")
     for net in block.getNets():
         if net.getSigType() == "CLOCK" and net.getName() not in visited:
             stop(f"clock net {plain_name(net.getName())} is not reached from a clock port")
+    print(f"{spares} spare clock gates left out")
     counts = Counter(cell["clock"] for cell in cells.values())
     for clock in CLOCKS:
         if counts[clock] == 0:

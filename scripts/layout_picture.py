@@ -11,6 +11,7 @@ UNITS = [
     "u_ifft30", "u_ifft15", "u_grid_bank30", "u_grid_bank15", "u_grid_fill30", "u_grid_fill15",
     "u_drain30", "u_drain15", "u_rotator30", "u_rotator15", "u_ingress_parser", "u_hb1", "u_hb2", "u_nco",
     "u_cordic", "u_serial_mac", "u_combiner", "u_apb_regs", "u_datapath_regs", "u_clock_reset", "u_symbol_timer",
+    "spares",
 ]
 OTHER = "other"
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -49,7 +50,9 @@ def unit_labels(block):
         if inst.getMaster().isBlock():
             continue
         name = plain_name(inst.getName())
-        if "/" in name:
+        if name.startswith("spare_"):
+            labels[inst.getName()] = "spares"
+        elif "/" in name:
             top = name.split("/")[0]
             labels[inst.getName()] = top if top in UNITS else OTHER
     neighbours = defaultdict(list)
@@ -306,7 +309,8 @@ UNIT_COLOURS = {
     "u_rotator30": 0x0f7f7f, "u_rotator15": 0x70d0d0,
     "u_ingress_parser": 0xd62728, "u_hb1": 0xff7f0e, "u_hb2": 0xffbf7f, "u_nco": 0x8c564b,
     "u_cordic": 0xc49c94, "u_serial_mac": 0xe377c2, "u_combiner": 0xbcbd22, "u_apb_regs": 0x17becf,
-    "u_datapath_regs": 0x9edae5, "u_clock_reset": 0x000000, "u_symbol_timer": 0xf0e442, OTHER: 0xb0b0b0,
+    "u_datapath_regs": 0x9edae5, "u_clock_reset": 0x000000, "u_symbol_timer": 0xf0e442, "spares": 0xff00ff,
+    OTHER: 0xb0b0b0,
 }
 # width of one character of the picture font in microns at this scale
 LABEL_CHARACTER = 2.4
