@@ -36,8 +36,8 @@ check-latency:
 
 # The plan's utilization is a placement figure of the functional cells: spares, tree, hold and repair buffers come
 # on top of it.
-check-utilisation:
-	$(OPENROAD_PYTHON) scripts/check_utilisation.py $(FLOW_DIR)/spares.odb
+check-utilisation: $(FLOW_DIR)/spares.odb
+	$(OPENROAD_PYTHON) scripts/check_utilisation.py $<
 
 check-slvt:
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(CHECK_ODB)
