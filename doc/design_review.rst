@@ -7,8 +7,9 @@ Each row gives the failing case, its severity, the fix or the reason for none, a
 covers it. Rows R1 to R7 come from the first round, rows C1 to C5 from a second reading of the plan and
 requirements, in which nothing was run. Row C6 comes from the four-state reset check, which failed on the
 design of run 04. Rows H1 and H2 come from a review of the plan for the hand-off models, rows H3 and H4 from a
-review of the plan for the designed clock distribution, and row H5 from a later reading of the requirements
-against the released layout. The last column names the bench run, test or
+review of the plan for the designed clock distribution, row H5 from a later reading of the requirements
+against the released layout, and rows S1 to S5 from a review of the plan for the spare cells and the metal-only
+ECO. The last column names the bench run, test or
 flow run that was run on the design as it stands and shows the case handled.
 
 .. list-table::
@@ -246,3 +247,60 @@ flow run that was run on the design as it stands and shows the case handled.
        Runs 14 and 15 start each top tree at its source, put repeaters on top wires over 60 um and add a
        repair stage on the routed database: all six sessions pass on run 15, 11,664 pins, worst 49.9 ps at SS, 46.5 ps at TT
        and 45.8 ps at FF, memory clock pins 20.5 ps (``runs/14_designed_tree.rst``). Closed.
+   * - S1
+     - Every functional register but the divider's is a scan flop after ``flow/scan_swap.tcl``. Spare scan flops
+       on no chain make ``tests/scan/trace_chains.py`` fail ("N of M scan flops are on no chain"), so ``make
+       own-checks`` and ``make signoff`` fail. Spares created before the stitch stop ``flow/scan_stitch.tcl``
+       ("has 0 clocks").
+     - serious
+     - The spares are created by their own stage after placement, where the stitch runs. The chain trace and
+       the shift simulation leave out ``spare_*`` by name and print how many they left out.
+     - ``make check-scan-chains`` on run 16's routed netlist passes: "8939 of 8939 scan flops on chains, 156
+       spare scan flops left out", and the shift simulation passes with 8 chains. The clean clone of 5db8e20,
+       whose trace did not yet leave out the spares, failed it ("8939 flops on chains, 9095 scan flops in the
+       netlist"). A copy with one functional flop off chain 0 fails both ("1 of 8939 scan flops are on no
+       chain") (``runs/spare_check.rst``). Closed.
+   * - S2
+     - ``flow/clock_prepare.tcl`` walks every ``ICG*`` instance and reads its output net's loads. A spare clock
+       gate has no output net, so the tree stage ends on a Tcl error, and given a net with no sinks the same
+       loop resizes it.
+     - serious
+     - The gate split and the balance's local roots leave out ``spare_*`` and print the count. A spare clock
+       gate keeps its cell and place.
+     - Run 16's tree stage reached ``cts.odb`` ("clock gate split: 78 spare clock gates left out", "local
+       roots: 78 spare clock gates left out"), and ``scripts/check_spares.py`` finds every spare unchanged on
+       the tree, hold, route, balance and final databases (``runs/spare_check.rst``). Closed.
+   * - S3
+     - odb refuses to connect or disconnect a pin of a ``dont_touch`` instance or net (ODB-0369, -0370, -0372).
+       A ``dont_touch`` spare register stops the tree builder, which the flow still runs for ``apb_pclk``, and
+       the trial's first edit, taking a spare input off its tie net, stops the ECO stage.
+     - serious
+     - ``dont_touch`` goes on the spare gates, clock gates, tie cells and tie nets only. The spare registers
+       are held by their FIRM status and the spare check. The ECO stage clears ``dont_touch`` only on the
+       spares and tie nets that its change list names, after checking that each is a spare, and stops on a
+       list that names a functional cell to be moved or resized.
+     - Run 16's tree stage completed with the spares in. The first spare database had no ``dont_touch`` on its
+       78 clock gates, which the spare check failed ("dont_touch missing 78"); 5db8e20 fixed it. The trial's
+       ``changes.rpt`` lists each of its 20 edits, and ``tests/cases/eco/functional_cell.txt`` stops the stage
+       with two faults before any edit (``runs/eco_metal.rst``). Closed.
+   * - S4
+     - ``make check-utilisation`` allows 54% within 2 points and read 55.9% on run 15, about 9,430
+       um\ :sup:`2` of placed cells in a 40,655 um\ :sup:`2` core, so 2% of spares would read 56.4%. Read on
+       the placement database, which precedes the spares, it would report a layout that is not the one built.
+     - serious
+     - The check reads the spare stage's database and prints the utilization with and without the spares. The
+       specification's 54% is judged on the functional cells, and ``doc/plan.rst`` gives both figures.
+     - ``make check-utilisation`` on run 16's spare database: 55.86% without the spares, 56.34% with them
+       (193.3 um\ :sup:`2`, 2.05% of the functional cells), PASS on the first. Closed.
+   * - S5
+     - Written after extraction, the ECO database and GDS lose the router's patches (as ``flow/final.tcl``
+       records), and ``routing`` or ``drc`` fails. A DEF streamed from a folder of its own through the flow's
+       ``klayout.lyt`` loses its signal vias with warnings only.
+     - serious
+     - The ECO stage writes the database, DEF and netlist before extraction, extracts in a session of its own,
+       and streams with a layer file whose LEF paths count from its own folder. It counts the GDS's vias
+       against the base's.
+     - The trial on run 16 (``tests/cases/eco/trial.txt``) passed the whole sign-off with ``frozen`` against
+       the base: ``drc``, ``lvs`` and ``routing`` pass, and its GDS holds the base's 3,950,576 via cuts plus
+       the trial's 19. Streamed with a layer file for another folder, the scratch trial's GDS lost 871,398
+       cuts with warnings only, and the via count failed it (``runs/eco_metal.rst``). Closed.

@@ -63,9 +63,9 @@ Pin     Use    Layer Straps Width (um) Pitch (um) First at x (um)
 ``VSS`` ground M9    14     1.6        21.6       5.16
 ======= ====== ===== ====== ========== ========== ===============
 
-Sign-off of run 15 put 46.6 mW into the block at the typical corner over the workload bench, 35.0 mW of it
-in the memories, and found a static drop of 0.61% (4.3 mV) on VDD and 0.51% on VSS with the straps fed at
-the block pins. The memories have no power view, so sign-off adds a stated figure to each instance: 6.0 mW
+Sign-off of run 16 put 46.5 mW into the block at the typical corner over the workload bench, 35.0 mW of it
+in the memories, and found a static drop of 0.55% (3.9 mV) on VDD and 0.57% (4.0 mV) on VSS with the straps
+fed at the block pins. The memories have no power view, so sign-off adds a stated figure to each instance: 6.0 mW
 for a 256x256, 3.5 mW for a 256x128 and 1.5 mW for a 256x32 (``[power] macro_mw`` in
 ``signoff/fhc_slice.limits.toml``). Every power figure that includes them is an estimate. The top's own
 drop adds to the block's, so the 3% limit per rail has to be shared between the two levels.
@@ -377,11 +377,12 @@ arrivals are read again on every such change and the new figures come with it.
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. Run 15 gave ``SIGNOFF PASS`` with 28 checks
-passed and six not applicable. It met setup by 9.0 ps at SS and hold by 0.35 ps at FF, exceeded no slew or
-load limit, and had no clock pin over 60 ps at TT among the register clock pins that it reads. The project's
-clock-tree check meets the plan's windows and skews at SS and FF, and its clock-slew check finds every tree
-pin within 60 ps in both modes at SS, TT and FF (``runs/14_designed_tree.rst``). One item stays with the
+Nothing is open in sign-off or in the project's own checks. Run 16 gave ``SIGNOFF PASS`` with ``--release``,
+29 checks passed and five not applicable. It met setup by 1.8 ps at SS and hold by 0.94 ps at FF, exceeded no
+slew or load limit, and had no clock pin over 60 ps at TT among the register clock pins that it reads. The
+project's clock-tree check meets the plan's windows and skews at SS and FF, its clock-slew check finds every
+tree pin within 60 ps in both modes at SS, TT and FF, and its spare check finds every spare as placed
+(``runs/16_spares.rst``). One item stays with the
 memories:
 
 .. list-table::

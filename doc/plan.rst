@@ -416,7 +416,8 @@ functional cells: ``make check-utilisation`` reads the spare database and gives 
 Every functional register (and every clock gate) must have a spare of each kind within 25 um, Manhattan
 distance from cell origin to cell origin. At the spare stage the farthest is 22.5 um (a scan flop from
 ``u_apb_regs/request_wdata[23]``), and every other kind is within 22.3 um
-(``build/flow/spares/summary.rpt``).
+(``build/flow/spares/summary.rpt``). On run 16's final database ``make check-spares`` reads the same figures
+over 9,101 registers and clock gates, the tree's split gates included, with every spare where the stage put it.
 
 The spares are created after the scan stitch, so neither the scan swap nor the stitch sees them, and before the
 tree stage. The functional cells are held while the spares are legalized among them, so no functional cell
@@ -432,6 +433,16 @@ check leave out ``spare_*`` by name and print how many they left out.
 Names give the island and the kind: ``spare_i07_inv_1`` is the second inverter of island ``i07``, and
 ``spare_i07_tie0`` is that island's tie net. ``build/flow/spares/islands.rpt`` lists every island's region and
 point.
+
+A functional fix after the masks is made by ``make eco-metal`` from a committed change list
+(``tests/cases/eco/``): connect and disconnect lines for pins of spares and existing cells, and new nets. The
+stage checks the whole list first and stops on any line that would move, resize or replace a cell. It clears
+``dont_touch`` only on the spares and tie nets that the list names, makes the edits inside an incremental global
+route, destroys and routes again only the touched nets with the fill in place, and writes its database, DEF and
+netlist into a folder of its own before a separate extraction. The router may move neighbouring wires, clock
+wires among them, so the stage reads the clock windows and the clock slew again. Sign-off's ``frozen`` check
+with ``keep = ["base_layers"]`` against the base (``signoff/fhc_slice_eco.toml``) proves that no cell or fill
+moved, and ``equiv`` proves the function.
 
 Flow
 ----

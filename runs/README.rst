@@ -170,3 +170,15 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 79,715
      - 10,462
+   * - `16 <16_spares.rst>`_
+     - 5db8e20 (spare stage) from the RTL in a clean clone
+     - release run of Release 1.3: 78 spare islands, GDS, whole sign-off (SIGNOFF PASS, and with ``--release``
+       at dae507a) and ``make own-checks`` at 1cc7bee (exit 0); metal-only ECO trial on it
+       (``eco_metal.rst``, SIGNOFF PASS with ``frozen``)
+     - +1.8 (SS, met)
+     - 0
+     - +0.94 (FF, met)
+     - 0 in the route that the router follows
+     - 0 (router), DRC deck clean
+     - 81,036
+     - 10,650

@@ -130,9 +130,9 @@ Figure (sign-off)                 Base, run 16          Trial
 frozen, base_layers               not judged            PASS, 0 changes
 cells added, removed, resized     not judged            0, 0, 0
 cells moved, nets rerouted        not judged            0, 8
-setup at SS, hold at FF           RELEASE_SETUP         +1.8 ps, +0.94 ps
-router violations, vias           0, RELEASE_VIAS       0, 860,738
-power at TT                       RELEASE_POWER         46.48 mW
+setup at SS, hold at FF           +1.8 ps, +0.94 ps     +1.8 ps, +0.94 ps
+router violations, vias           0, 860,719            0, 860,738
+power at TT                       46.48 mW              46.48 mW
 ================================= ===================== =====================
 
 The trial and the base's sign-off must not run side by side. The trial's configuration has the base's name,
