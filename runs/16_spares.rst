@@ -115,8 +115,11 @@ power at TT                     46.65 mW              46.48 mW
 
 The setup margin is the thinnest of any release. The functional ECO read +11.4 ps at SS after its sizing,
 before the incremental route of its 137 hold buffers and changed cells, and the final extraction read +1.8 ps
-on ``clk_fast``. Run 15's ECO read +10.4 ps with 16 hold buffers and ended at +9.0 ps. The worst paths after
-the route were not traced here.
+on ``clk_fast``. Run 15's ECO read +10.4 ps with 16 hold buffers and ended at +9.0 ps. The worst path of the
+final database (OpenROAD, SS, the final SPEF, +1.80 ps as sign-off reads it) is the 1024-point butterfly's tag
+broadcast, the path that has bound ``clk_fast`` since the first closures: from ``u_ifft30/tag[0][54]``, behind
+the split gate ``clkgate_split_2_4``, through four buffers of the tag's fan-out tree (a cloned BUFx12f takes
+68.8 ps) and a MAJx2 carry chain into ``u_ifft30/u_butterfly/diff_i_s1[12]``. Only this path was traced.
 
 Constraint check
 ----------------
