@@ -154,8 +154,8 @@ The test command is `make ci`: the model tests, the vector check, the unit bench
 lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
 floorplan and scan check, `signoff run --early` on the placed database, and the spare stage with the
 utilization check. A clean clone ran it in 17
-minutes with an empty HOME (commit ddcfe3e, Release 1.0), and in 17 minutes at commit 41fc239 (Release 1.2's
-layout and records).
+minutes with an empty HOME (commit ddcfe3e, Release 1.0), in 17 minutes at commit 41fc239 (Release 1.2's
+layout and records), and in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `spares`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `clock_repair`,
