@@ -5,7 +5,8 @@ ECO_BASE ?= $(FLOW_DIR)/final.odb
 ECO_BASE_GDS ?= $(dir $(ECO_BASE))final.gds
 ECO_CHANGES ?= tests/cases/eco/trial.txt
 ECO_DIR ?= build/eco_metal/$(basename $(notdir $(ECO_CHANGES)))
-export ECO_BASE ECO_CHANGES ECO_DIR
+ECO_MANIFEST ?= runs/handoff_manifest.txt
+export ECO_BASE ECO_CHANGES ECO_DIR ECO_MANIFEST
 
 ifeq ($(abspath $(ECO_DIR)),$(abspath $(FLOW_DIR)))
   $(error ECO_DIR must be a folder of its own, outside $(FLOW_DIR))
@@ -14,7 +15,7 @@ endif
 .PHONY: eco-metal
 
 $(ECO_DIR)/eco_metal.key: $(ECO_BASE) FORCE
-	$(call stage_key,flow/eco_metal.tcl flow/common.tcl $(ECO_CHANGES) $(ECO_BASE),$(CLOCK_TREE))
+	$(call stage_key,flow/eco_metal.tcl flow/common.tcl $(ECO_CHANGES) $(ECO_BASE) $(ECO_MANIFEST),$(CLOCK_TREE))
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_metal.key
 	$(OPENROAD) -log $(ECO_DIR)/eco_metal.log flow/eco_metal.tcl
 

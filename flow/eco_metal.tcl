@@ -4,6 +4,32 @@ set_thread_count 8
 
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
+
+# base check
+# The base must be the released database and its netlist, as the hand-off manifest gives their checksums. The GDS
+# is not compared, because KLayout writes the date into it.
+set file [open $::env(ECO_MANIFEST) r]
+set manifest [read $file]
+close $file
+set base_sums {}
+if {[regexp -line {^# from final\.odb ([0-9a-f]{64})$} $manifest -> sum]} {
+  dict set base_sums $::env(ECO_BASE) $sum
+}
+if {[regexp -line "^$::env(DESIGN_TOP)\\.v \\d+ (\[0-9a-f\]{64})\$" $manifest -> sum]} {
+  dict set base_sums [file join [file dirname $::env(ECO_BASE)] final.v] $sum
+}
+if {[dict size $base_sums] != 2} {
+  error "$::env(ECO_MANIFEST) gives no checksum of final.odb or of $::env(DESIGN_TOP).v"
+}
+set base_report {}
+dict for {path expected} $base_sums {
+  set found [lindex [exec sha256sum $path] 0]
+  if {$found ne $expected} {
+    error "base $path has sha256 $found, not $expected as $::env(ECO_MANIFEST) gives"
+  }
+  lappend base_report "base $path: sha256 $found as $::env(ECO_MANIFEST) gives"
+}
+puts [join $base_report "\n"]
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -207,6 +233,7 @@ foreach object $released {
   $object setDoNotTouch 0
 }
 set log [open $eco_dir/changes.rpt w]
+puts $log [join $base_report "\n"]
 foreach change $changes {
   lassign $change number words
   lassign $words verb first second third
