@@ -1,9 +1,10 @@
 # The project's own checks beside sign-off, on the final database and netlist unless given others
 
 CHECK_ODB ?= $(FLOW_DIR)/final.odb
-CHECK_NETLIST ?= $(FLOW_DIR)/final.v
+CHECK_NETLIST ?= $(if $(filter %final.odb,$(CHECK_ODB)),$(dir $(CHECK_ODB))final.v,$(FLOW_DIR)/final.v)
 CHECK_SPEF ?= $(if $(filter %final.odb,$(CHECK_ODB)),$(dir $(CHECK_ODB))final.spef)
 CHECK_DIR ?= build/checks
+CHECK_RTL ?= rtl
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads 4
 CHECK_ESTIMATE ?= $(if $(filter %grt.odb %grt_hold.odb %route.odb %clock_balance.odb,$(CHECK_ODB)),global,placement)
 CHECK_PARASITICS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--estimate $(CHECK_ESTIMATE))
@@ -29,10 +30,10 @@ check-scan-chains:
 	$(PYTHON) tests/scan/run_scan.py $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
 
 check-reset-x:
-	bash tests/xcheck/run.sh $(CHECK_DIR)/xcheck
+	bash tests/xcheck/run.sh $(CHECK_DIR)/xcheck $(CHECK_RTL)
 
 check-latency:
-	bash tests/latency/run.sh $(CHECK_DIR)/latency
+	bash tests/latency/run.sh $(CHECK_DIR)/latency $(CHECK_RTL)
 
 # The plan's utilization is a placement figure of the functional cells: spares, tree, hold and repair buffers come
 # on top of it.
@@ -43,9 +44,10 @@ check-slvt:
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(CHECK_ODB)
 
 # Every stage after the spare stage must leave the spares as that stage placed them, so its database is the reference.
+# On an ECO's database the spares that its change list names are judged against the list instead.
 check-spares:
 	$(OPENROAD_PYTHON) scripts/check_spares.py --reference $(FLOW_DIR)/spares.odb --odb $(CHECK_ODB) \
-	  $(if $(SPARE_DISTANCE),--limit $(SPARE_DISTANCE))
+	  $(if $(SPARE_DISTANCE),--limit $(SPARE_DISTANCE)) $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
 
 # one session a corner
 $(CLOCK_TREE_CHECKS): check-clock-tree-%: $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)

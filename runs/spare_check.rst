@@ -175,3 +175,120 @@ moved, re-oriented, not FIRM, foreign tie load or driver, scan chain, clock tree
 ``dont_touch`` and the distance limit) were seen to fail only on throw-away copies of a placed database with
 hand-made islands, which are not kept. In the same way, the trace was seen to fail with ``spare
 spare_i05_sdfh_0 is on a chain`` on a throw-away copy of the placed netlist with that spare put into chain 3.
+
+Used spares of an ECO
+---------------------
+
+A metal-only ECO wires spares into the design, so the check above fails on its database with one fault for each
+wired pin. On the ECO trial's database it gives::
+
+    SPARES FAIL: input tied elsewhere 4, output connected 4 (1326 spares in 78 islands, 9101 registers, limit 25 um)
+
+``scripts/check_spares.py --changes LIST`` (``SPARE_CHANGES`` in ``make check-spares``) reads the ECO's change
+list by the stage's own rules and fails on any line that is not ``create_net``, ``connect`` or ``disconnect``
+with its names. The list is played on the spare pins from their connections in ``spares.odb``, so a
+``disconnect`` from a net that the pin is not on is a fault as well. The spares that it names are printed apart
+with their pins and nets. A used spare keeps its master, place and orientation, every pin that the list names
+must be on the net where the list leaves it, and its other inputs stay on the island's tie net. ``SE`` and
+``SI`` of a used scan flop stay there in every case, because an ECO register joins no chain. Every other spare
+is judged as before. The distance table then counts the used registers as functional ones and measures to the
+unused spares alone. It is printed without a verdict, since the 25 um limit is a rule of the base layout.
+
+The scan trace and the shift simulation now list apart every spare register whose ``CLK`` is on a net other
+than a spare tie net, with that net, and do not count it as a scan flop. Spare scan flops still on their tie
+nets are left out as before, and a functional scan flop on no chain still fails.
+
+``tests/cases/spares/used_spares.py`` writes three copies of the routed ``final.odb`` with a committed list
+played on them without routing (the check reads connections and places only). ``register_used.txt`` makes
+``spare_i40_sdfh_0`` a ``clk_half`` register fed through ``spare_i40_inv_0``. ``scan_enable_off_tie.txt`` also
+puts its ``SE`` on the scan enable net of its neighbours, and the third copy moves the register one site.
+The Release 1.4 list ``eco/saturated/changes.txt`` was played the same way on a copy of ``final.odb``, since its
+ECO database was not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``--changes``
+     - Verdict
+   * - Release 1.3 ``final.odb``
+     - none
+     - PASS, 9101 registers, worst 22.46 um, as before
+   * - ECO trial ``final.odb``
+     - ``tests/cases/eco/trial.txt``
+     - PASS, 4 used (the inverter pairs of ``i39`` and ``i77``)
+   * - ``register_used.odb``
+     - ``register_used.txt``
+     - PASS, 2 used, 9102 registers (1 a used spare)
+   * - ``register_used.odb``
+     - none
+     - FAIL, ``input tied elsewhere 1, output connected 1, on a clock tree 1, on a scan chain 1``
+   * - ``scan_enable_off_tie.odb``
+     - ``scan_enable_off_tie.txt``
+     - FAIL, ``used spare input off its tie net: spare_i40_sdfh_0/SE on net8470, not spare_i40_tie0``
+   * - ``used_spare_moved.odb``
+     - ``register_used.txt``
+     - FAIL, ``moved: spare_i40_sdfh_0 at 151.362 135.000, 151.308 135.000 in the reference``
+   * - ECO trial ``final.odb``
+     - ``register_used.txt``, which was not played on it
+     - FAIL, ``not as listed 5`` beside the trial's 8 faults
+   * - ECO trial ``final.odb``
+     - ``tests/cases/eco/functional_cell.txt``
+     - FAIL, ``line 4 is no change of a metal-only list: move ...``
+   * - copy of ``final.odb`` with ``eco/saturated/changes.txt`` played
+     - ``eco/saturated/changes.txt``
+     - PASS, 19 used, 9106 registers (5 used spares)
+
+Release 1.3's three bad copies from ``bad_spares.py`` fail as before, with ``missing 1``, ``floating input 1``
+and ``output connected 1``. A list with a comment alone, a missing list and a line short of a name each give
+``SPARES FAIL``. A throw-away list with a ``disconnect`` from the wrong tie net, a pin that the inverter lacks
+and a spare of no island gives ``change list 3``.
+
+The Release 1.4 list leaves less cover than the base. Among the kinds that it uses, the worst distances are:
+
+====== ============ ============ ============================================
+Kind   Unused left  Worst (um)   Registers over 25 um
+====== ============ ============ ============================================
+sdfh   153          22.46        0
+dffhqn 76           27.22        14, worst ``u_grid_bank30/fill_rdata[200]``
+nand2  76           25.60        4
+nor2   75           26.03        7
+and2   77           25.65        3
+or2    76           25.33        2
+aoi21  77           23.92        0
+inv    151          23.76        0
+====== ============ ============ ============================================
+
+The trial's four inverters alone take the inverter figure from 19.87 to 25.60 um (2 registers over 25 um).
+
+The scan checks, run by ``make check-scan-chains`` with ``FLOW_DIR`` on the Release 1.3 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Printed
+     - Verdict
+   * - Release 1.3 ``final.v``
+     - ``156 spare scan flops left out``, none in use
+     - PASS
+   * - ECO trial ``final.v``
+     - ``156 spare scan flops left out``, none in use
+     - PASS
+   * - ``final.v`` after ``spare_clocked.py``, ``spare_i40_sdfh_0`` on the clock of ``u_cordic/quadrant[1]``
+     - ``spare_i40_sdfh_0, clock clknet_clkleaf_clk_half_129``, 155 left out
+     - PASS
+   * - the same, with one flop off chain 0 by ``off_chain.py``
+     - ``8938 flops on chains, 8939 scan flops in the netlist``
+     - FAIL
+   * - netlist of the copy with the Release 1.4 list played
+     - 5 in use (two ``sdfh`` on ``clk_apb``, one ``sdfh`` and one ``dffhqn`` on ``clk_half``, one ``dffhqn`` on
+       ``clk_quarter``), 153 left out
+     - PASS
+
+Each shift simulation took about 130 s, and ``check-spares`` 7.5 s and 0.76 GB.
+
+Not run: ``make own-checks`` as a whole, and the clock-tree and clock-slew checks on the trial's database. The
+Release 1.4 ECO database does not exist yet, so its figures above come from connections played without routing,
+from the list as it stood. ``check-reset-x`` was run with ``CHECK_RTL=rtl`` only (PASS), and ``check-latency``
+was not run. Neither the shift simulation nor the trace checks the function of a spare register in use.

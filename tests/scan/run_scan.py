@@ -133,7 +133,11 @@ def main():
         print(f"chain {index}: {len(flops)} flops and {inverters} inverters traced, "
               f"{'inverting' if chains[-1][1] else 'not inverting'}")
     functional, spares = trace_chains.scan_flops(tracer.instances)
-    print(f"{len(spares)} spare scan flops left out")
+    used = trace_chains.eco_registers(tracer.instances)
+    print(f"{len(spares - set(used))} spare scan flops left out")
+    print(f"spare registers in functional use, on no chain: {len(used)}")
+    for name, clock in sorted(used.items()):
+        print(f"  {name}, clock {clock}")
     if sum(length for length, _ in chains) != len(functional):
         fail(f"{sum(length for length, _ in chains)} flops on chains, {len(functional)} scan flops in the netlist")
 

@@ -7,6 +7,8 @@ import sys
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 PASS_CELLS = ("BUF", "HB", "INV")
 SPARE_PREFIX = "spare_"
+SPARE_TIE = re.compile(r"spare_i\d+_tie0")
+REGISTER_CELLS = ("SDFH", "DFF")
 
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\s*\d+\s*\])?)?\s*\)")
@@ -56,6 +58,16 @@ def scan_flops(instances):
     flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
     spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
     return flops - spares, spares
+
+
+def eco_registers(instances):
+    """Spare registers taken into use by an ECO: their clock pin is on a net that is no spare tie net."""
+    used = {}
+    for name, (cell, pins) in instances.items():
+        if name.startswith(SPARE_PREFIX) and cell.startswith(REGISTER_CELLS) and "CLK" in pins:
+            if not SPARE_TIE.fullmatch(pins["CLK"]):
+                used[name] = pins["CLK"]
+    return used
 
 
 class Tracer:
@@ -123,6 +135,7 @@ def main():
         sys.exit("usage: trace_chains.py NETLIST OUTPUT_JSON")
     tracer = Tracer(sys.argv[1])
     functional, spares = scan_flops(tracer.instances)
+    used = eco_registers(tracer.instances)
     chains = []
     faults = []
     on_chains = set()
@@ -143,10 +156,13 @@ def main():
     for name in sorted(spares & on_chains):
         faults.append(f"spare {name} is on a chain")
     print(f"{len(on_chains - spares)} of {len(functional)} scan flops on chains, "
-          f"{len(spares)} spare scan flops left out")
+          f"{len(spares - set(used))} spare scan flops left out")
+    print(f"spare registers in functional use, on no chain: {len(used)}")
+    for name, clock in sorted(used.items()):
+        print(f"  {name}, clock {clock}")
     with open(sys.argv[2], "w") as handle:
-        json.dump({"chains": chains, "faults": faults, "scan_flops": len(functional), "spare_flops": len(spares)},
-                  handle, indent=1)
+        json.dump({"chains": chains, "faults": faults, "scan_flops": len(functional),
+                   "spare_flops": len(spares - set(used)), "eco_registers": sorted(used)}, handle, indent=1)
     for fault in faults:
         print("SCAN TRACE FAULT: " + fault)
     sys.exit(1 if faults else 0)
