@@ -1,6 +1,11 @@
 # Hand-off views of the final database for chip integration
 
+# HANDOFF_SOURCE is the folder of final.odb, final.v, final.spef and final.gds, an ECO's for example, and
+# HANDOFF_RECORD the committed copy of the manifest. Overriding FLOW_DIR instead would make flow/flow.mk rebuild the
+# whole flow in that folder, so FLOW_DIR is set to the source only for the OpenROAD sessions below.
+HANDOFF_SOURCE ?= $(FLOW_DIR)
 HANDOFF_DIR ?= $(FLOW_DIR)/../handoff
+HANDOFF_RECORD ?= runs/handoff_manifest.txt
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_MODEL_CORNERS := SS FF
@@ -16,16 +21,16 @@ export HANDOFF_DIR HANDOFF_WORK VIEW_SDC
 
 .PHONY: handoff integration-figures
 
-handoff: $(HANDOFF_DIR)/manifest.txt runs/handoff_manifest.txt
+handoff: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_RECORD)
 
 # layout, netlist and constraints as they are
-$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_SOURCE)/final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(HANDOFF_SOURCE)/final.v $@
 
 $(patsubst %,$(HANDOFF_DIR)/%,$(notdir $(SDC_FILES) $(HANDOFF_FRAGMENT_SDC))): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -33,13 +38,13 @@ $(patsubst %,$(HANDOFF_DIR)/%,$(notdir $(SDC_FILES) $(HANDOFF_FRAGMENT_SDC))): $
 
 # ASAP7 ships one set of extraction rules and no RC corners, and sign-off times SS, TT and FF with that one
 # extraction. Each corner's file is therefore the final stage's SPEF.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_SOURCE)/final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.spef $@
+	cp $(HANDOFF_SOURCE)/final.spef $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl flow/common.tcl
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_SOURCE)/final.odb flow/handoff_abstract.tcl flow/common.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(OPENROAD) -log $(HANDOFF_WORK)/abstract.log flow/handoff_abstract.tcl
+	FLOW_DIR=$(HANDOFF_SOURCE) $(OPENROAD) -log $(HANDOFF_WORK)/abstract.log flow/handoff_abstract.tcl
 
 # The models are timed from the functional SDC with the electrical part inlined, less its port driver and load. A
 # driving cell on the clock port would enter every arc, and an output's set_load would stay in the clock-to-output
@@ -53,10 +58,10 @@ $(VIEW_SDC): $(SDC_FUNC) constraints/fhc_slice_electrical.sdc flow/handoff.mk
 
 # Flat figures of every timed port, one corner a session, and the late and early Liberty written from them.
 HANDOFF_TIMING_SCRIPTS := flow/handoff_timing.tcl flow/common.tcl
-$(HANDOFF_WORK)/figures_%.txt: $(FLOW_DIR)/final.odb $(VIEW_SDC) flow/handoff_model.tcl $(HANDOFF_TIMING_SCRIPTS) \
+$(HANDOFF_WORK)/figures_%.txt: $(HANDOFF_SOURCE)/final.odb $(VIEW_SDC) flow/handoff_model.tcl $(HANDOFF_TIMING_SCRIPTS) \
   $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 	@mkdir -p $(@D)
-	CORNER=$(MODEL_CORNER_$*) $(OPENROAD) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model.tcl
+	FLOW_DIR=$(HANDOFF_SOURCE) CORNER=$(MODEL_CORNER_$*) $(OPENROAD) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model.tcl
 .PRECIOUS: $(HANDOFF_WORK)/figures_%.txt
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%_late.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%_early.lib: $(HANDOFF_WORK)/figures_%.txt \
@@ -66,18 +71,19 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%_late.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%_early.lib
 	  $(HANDOFF_DIR)/$(DESIGN_TOP)_$*_late.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_$*_early.lib
 
 # The manifest lists the views that this flow writes, whatever else an older release left in the folder.
+HANDOFF_ORIGIN := $(if $(filter-out $(FLOW_DIR),$(HANDOFF_SOURCE)),HANDOFF_SOURCE=$(HANDOFF_SOURCE),FLOW_DIR=$(FLOW_DIR))
 $(HANDOFF_DIR)/manifest.txt: $(patsubst %,$(HANDOFF_DIR)/%,$(HANDOFF_VIEWS))
 	$(if $(HANDOFF_CASE),$(error make handoff takes no HANDOFF_CASE))
 	$(MAKE) check-handoff-models
-	{ echo '# make handoff FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) (flow/handoff.mk)'; \
-	  echo "# from final.odb $$(sha256sum < $(FLOW_DIR)/final.odb | cut -d' ' -f1)"; \
+	{ echo '# make handoff $(HANDOFF_ORIGIN) HANDOFF_DIR=$(HANDOFF_DIR) (flow/handoff.mk)'; \
+	  echo "# from final.odb $$(sha256sum < $(HANDOFF_SOURCE)/final.odb | cut -d' ' -f1)"; \
 	  echo '# file, bytes, sha256'; \
 	  cd $(@D) && printf '%s\n' $(HANDOFF_VIEWS) | LC_ALL=C sort | \
 	  while read name; do echo "$$name $$(stat -c %s $$name) $$(sha256sum < $$name | cut -d' ' -f1)"; done; } \
 	  > $(HANDOFF_WORK)/manifest.txt
 	mv $(HANDOFF_WORK)/manifest.txt $@
 
-runs/handoff_manifest.txt: $(HANDOFF_DIR)/manifest.txt
+$(HANDOFF_RECORD): $(HANDOFF_DIR)/manifest.txt
 	cp $< $@
 
 integration-figures: $(HANDOFF_DIR)/manifest.txt
@@ -94,13 +100,13 @@ HANDOFF_CHECKS := $(patsubst %,check-handoff-model-%,$(HANDOFF_MODEL_CORNERS))
 .PHONY: check-handoff-models $(HANDOFF_CHECKS)
 check-handoff-models: $(HANDOFF_CHECKS)
 
-$(HANDOFF_WORK)/check_flat_%.txt: $(FLOW_DIR)/final.odb $(VIEW_SDC) flow/handoff_check.tcl $(HANDOFF_TIMING_SCRIPTS)
-	CORNER=$(MODEL_CORNER_$*) SIDE=flat $(OPENROAD) -log $(HANDOFF_WORK)/check_flat_$*.log flow/handoff_check.tcl > /dev/null
+$(HANDOFF_WORK)/check_flat_%.txt: $(HANDOFF_SOURCE)/final.odb $(VIEW_SDC) flow/handoff_check.tcl $(HANDOFF_TIMING_SCRIPTS)
+	FLOW_DIR=$(HANDOFF_SOURCE) CORNER=$(MODEL_CORNER_$*) SIDE=flat $(OPENROAD) -log $(HANDOFF_WORK)/check_flat_$*.log flow/handoff_check.tcl > /dev/null
 .PRECIOUS: $(HANDOFF_WORK)/check_flat_%.txt
 
 $(HANDOFF_CHECKS): check-handoff-model-%: $(HANDOFF_WORK)/check_flat_%.txt $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
   $(HANDOFF_DIR)/$(DESIGN_TOP)_%_late.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%_early.lib $(HANDOFF_DIR)/$(notdir $(HANDOFF_FRAGMENT_SDC))
 	$(if $(HANDOFF_CASE),$(PYTHON) tests/cases/handoff/bad_input.py $(HANDOFF_CASE) $* $(HANDOFF_DIR) $(HANDOFF_MODELS))
-	CORNER=$(MODEL_CORNER_$*) SIDE=model $(OPENROAD) -log $(HANDOFF_WORK)/check_model_$*.log flow/handoff_check.tcl \
+	FLOW_DIR=$(HANDOFF_SOURCE) CORNER=$(MODEL_CORNER_$*) SIDE=model $(OPENROAD) -log $(HANDOFF_WORK)/check_model_$*.log flow/handoff_check.tcl \
 	  > $(HANDOFF_WORK)/check_model_$*.out; status=$$?; grep -v '^\[\|^Warning' $(HANDOFF_WORK)/check_model_$*.out; \
 	  grep -q '^HANDOFF MODELS PASS' $(HANDOFF_WORK)/check_model_$*.out && exit $$status; exit 1
