@@ -512,7 +512,7 @@ Unmapped addresses read 0 and complete with ``apb_pslverr``.
      - RO
      - 0
      - bit 0 ``FAST_RESET``, bit 1 ``ALIGNED``, bit 2 ``FRAME_ERR``, bit 3 ``SYMBOL_ERR``, bit 4
-       ``COMMIT_PENDING``
+       ``COMMIT_PENDING``, bit 5 ``SATURATED``
    * - 0x010 to 0x01C
      - ``EAXC0`` to ``EAXC3``
      - RW
@@ -569,6 +569,17 @@ The rotation sets r are 0 for AC0 30 kHz, 1 for AC1 30 kHz, 2 for AC0 15 kHz and
 Unused bits read 0. ``STATUS`` shows the datapath's state through synchronizers, so it lags by a few
 cycles. ``FAST_RESET`` is 1 while the fast domain is in reset, and ``ALIGNED`` is 1 while the half and
 quarter domains are out of reset.
+
+``SATURATED`` is 1 once the combiner has limited an I or Q value of a word that left the egress port, that
+is, of a word with ``egress_strobe`` high. It is set at the quarter-rate edge that raises ``egress_strobe``
+for that word and reads 1 in ``STATUS`` at most four rising edges of ``apb_pclk`` later. A value limited
+between words, which never leaves the port, does not set it. Like ``FRAME_ERR`` and ``SYMBOL_ERR`` it is
+cleared by ``rst_n`` alone: APB can't clear it, since that would need a request handshake into the quarter
+domain, and ``apb_presetn`` leaves it as it is. ``SATURATED`` is new in Release 1.4, a change of the
+specification after Release 1.3 that lets the DU see when its gain setting drives the combiner into its
+limits. Release 1.4 builds it on Release 1.3's layout in the metal layers alone, by the ECO in
+``eco/saturated/``, so ``rtl/`` stays Release 1.3's RTL and Release 1.4's RTL is that RTL with the patch
+``eco/saturated/saturated.patch``.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~

@@ -444,6 +444,55 @@ wires among them, so the stage reads the clock windows and the clock slew again.
 with ``keep = ["base_layers"]`` against the base (``signoff/fhc_slice_eco.toml``) proves that no cell or fill
 moved, and ``equiv`` proves the function.
 
+Release 1.4 on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS.SATURATED`` (``doc/interface.rst``) to Release 1.3's layout in metal alone. The
+RTL of the change is a patch, ``eco/saturated/saturated.patch``, that make applies to a copy of ``rtl/``,
+``tb/``, ``model/`` and ``tests/`` under ``build/eco/saturated/copy``, so the checkout keeps Release 1.3's
+sources and make still rebuilds Release 1.3's database from them. The patch writes the bit in the form that the
+spares build: a flag register beside ``combined`` and one beside ``combined_ac0`` in the half domain, the sticky
+register in the quarter domain with its reset as a term of its D input, since no spare register has a reset pin,
+and a fifth bit of the APB status synchronizer. ``make signoff-saturated`` synthesizes the copy, plays the change
+list ``eco/saturated/changes.txt`` on the base's final database (``make eco-metal``), and signs the result off
+with ``signoff/fhc_slice_saturated.toml``. The stage first checks that the base's ``final.odb`` and
+``final.v`` carry the checksums of Release 1.3's hand-off manifest, and stops on any other base.
+
+Five registers and 14 gates come from three islands near their loads. Both spare register kinds have only an
+inverted output, so every register drives a spare inverter whose output carries the RTL name, as synthesis
+names the register's output in the copy. Gate nets take an ``eco_`` prefix, because Yosys numbers anonymous
+nets in one range and a name from the copy's synthesis can already exist in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Clock leaf
+     - Cells
+     - Builds
+   * - ``i77`` (274.9, 77.8)
+     - ``clknet_clkleaf_clk_half_215``
+     - ``dffhqn_0``, ``sdfh_0``, NOR2, AND2, NAND2, two inverters
+     - ``u_combiner.sat_combined`` from the clamp terms of both halves of ``combined``, and ``sat_ac0``
+   * - ``i11`` (204.4, 96.7)
+     - ``clknet_clkleaf_clk_quarter_190``
+     - ``dffhqn_0``, NOR2, OR2, AOI21, an inverter
+     - ``u_combiner.saturated``, set on ``word_load`` by either flag, cleared by ``rst_quarter``
+   * - ``i22`` (116.5, 115.8)
+     - ``clknet_leaf_16_apb_pclk``
+     - ``sdfh_0``, ``sdfh_1``, NAND2, NOR2, OR2, two inverters
+     - ``u_apb_regs.u_status_sync`` bit 4 (both stages) and ``STATUS`` bit 5 into ``apb_prdata[5]``
+
+A spare's clock pin joins an existing leaf, and the stage routes every net that the list names again, the
+whole leaf included. The leaf of each domain was chosen near its island for its margin to the end of its window
+at SS and its hold slack at FF, not for its distance alone. The quarter leaf next to the word-load logic
+(``clk_quarter_194``, 6 um from island ``i72``) ends 7.1 ps inside its 400 ps window, so the sticky register
+sits in island ``i11`` beside ``clk_quarter_190``, which ends 19.7 ps inside it. ``scripts/leaf_margins.py``
+reads every chosen leaf before and after the change.
+
+The five ECO registers are on no scan chain, so scan does not test them or the gates between them. The scan
+check prints them apart as functional registers on no chain.
+
 Flow
 ----
 

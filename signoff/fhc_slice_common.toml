@@ -1,6 +1,4 @@
-# Design, modes, macros, crossings and benches of fhc_slice, shared by the base and the metal-only ECO
-
-design = "design.json"
+# Modes, macros, crossings, power workload and coverage settings of fhc_slice, shared by the base and its ECOs
 
 [[mode]]
 name = "func"
@@ -62,11 +60,6 @@ reason = "read data held from before the acknowledge is raised until the request
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the two byte-address bits select nothing"
-
-[[extra_bench]]
-top = "fhc_slice_corner_tb"
-files = ["tests/bench/fhc_slice_corner_tb.sv"]
-plusargs = ["+test=replay +case=saturation", "+test=replay +case=half_subframe", "+test=counters"]
 
 [[coverage.exclude]]
 module = "nco_sine_rom"
