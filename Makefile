@@ -43,8 +43,7 @@ coverage:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
-# The whole sign-off run: the base from the RTL to the GDS, then the ECO of Release 1.4 on it. Both configurations
-# are named fhc_slice, so they run one after the other.
+# The whole sign-off run: the base from the RTL to the GDS with its own checks, then the ECO of Release 1.4 on it.
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.timing
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fhc_slice; status=$$?; $(MAKE) own-checks || status=1; \
 	  $(MAKE) signoff-saturated || status=1; exit $$status

@@ -1,6 +1,8 @@
 # Release 1.4: STATUS.SATURATED built from spare cells on Release 1.3's routed database, metal and vias alone
 include = ["signoff/fhc_slice.limits.toml", "signoff/fhc_slice_common.toml"]
-name = "fhc_slice"
+# A variant of fhc_slice, so that its record and work folder are its own: the change takes the excepted endpoints
+# from 10,045 to 10,050, a count that the record holds exactly, so one row of runs/signoff.csv can't serve both.
+name = "fhc_slice-saturated"
 design = "build/eco/saturated/copy/design.json"
 
 [vars]

@@ -31,9 +31,9 @@ $(SATURATED_DIR)/synth/synth.v: $(SATURATED_DIR)/synth.key
 eco-saturated: $(FLOW_DIR)/final.odb
 	$(MAKE) eco-metal ECO_CHANGES=$(SATURATED_CHANGES) ECO_DIR=$(SATURATED_DIR)
 
-# The base's sign-off runs first (make signoff), since both configurations are named fhc_slice.
+# make signoff runs this after the base's sign-off and own checks, one sign-off at a time.
 signoff-saturated: eco-saturated $(SATURATED_DIR)/synth/synth.v
-	signoff run $(SATURATED_CONFIG) --out build/signoff/fhc_slice_saturated; status=$$?; \
+	signoff run $(SATURATED_CONFIG) --out build/signoff/fhc_slice-saturated; status=$$?; \
 	  $(MAKE) own-checks-saturated || status=1; exit $$status
 
 own-checks-saturated: $(SATURATED_COPY)/design.json
