@@ -8,8 +8,8 @@ covers it. Rows R1 to R7 come from the first round, rows C1 to C5 from a second 
 requirements, in which nothing was run. Row C6 comes from the four-state reset check, which failed on the
 design of run 04. Rows H1 and H2 come from a review of the plan for the hand-off models, rows H3 and H4 from a
 review of the plan for the designed clock distribution, row H5 from a later reading of the requirements
-against the released layout, and rows S1 to S5 from a review of the plan for the spare cells and the metal-only
-ECO. The last column names the bench run, test or
+against the released layout, rows S1 to S5 from a review of the plan for the spare cells and the metal-only
+ECO, and rows E1 to E5 from a review of the plan for Release 1.4's status bit made on the spares. The last column names the bench run, test or
 flow run that was run on the design as it stands and shows the case handled.
 
 .. list-table::
@@ -304,3 +304,59 @@ flow run that was run on the design as it stands and shows the case handled.
        the base: ``drc``, ``lvs`` and ``routing`` pass, and its GDS holds the base's 3,950,576 via cuts plus
        the trial's 19. Streamed with a layer file for another folder, the scratch trial's GDS lost 871,398
        cuts with warnings only, and the via count failed it (``runs/eco_metal.rst``). Closed.
+   * - E1
+     - The plan stopped the ECO stage unless the rebuilt base's GDS had Release 1.3's checksum. KLayout writes
+       the date into a GDS's library and structure records (``runs/10_closure.rst``), so every clean rebuild
+       would stop there and the release could never be built.
+     - serious
+     - The stage compares the base's ``final.odb`` and ``final.v`` with the checksums in
+       ``runs/handoff_manifest.txt`` before any edit and stops on a difference. Release 1.3 was rebuilt once
+       early to see whether its database repeats.
+     - On run 16 both checksums match (``c5c48d86...``, ``7bb757e7...``), and the manifest of
+       ``tests/cases/eco/wrong_base_manifest.txt`` stops the stage before any edit. The early rebuild and the
+       release run are recorded in ``runs/17_saturated.rst``.
+   * - E2
+     - The plan lifted the RTL freeze and edited ``rtl/`` in place, with the base built from an archive of the
+       old commit. ``build/flow`` would then hold a layout of the new RTL that is never released, and the spare
+       check's reference, the utilization check, the ECO's default base and the hand-off would all read it.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``flow/`` and ``build/flow`` stay Release 1.3's. The
+       change is ``eco/saturated/saturated.patch``, applied by make to a copy under ``build/eco/saturated``,
+       and the ECO has its own configuration (``signoff/fhc_slice_saturated.toml``) with the locked limits,
+       the copy's ``design.json``, ``[frozen]`` and goals on ``frozen``'s figures. ``design`` and the corner
+       bench left the shared settings.
+     - ``make signoff`` of the release run (``runs/17_saturated.rst``).
+   * - E3
+     - New gate nets named as the new synthesis names them collide with the base, because Yosys numbers
+       anonymous nets in one range across the design and any RTL change renumbers them. The stage refuses a
+       net that exists, and where no collision occurs the name belongs to unrelated logic.
+     - moderate
+     - Only the registers' outputs, after the spare inverter that each register drives, take their RTL names
+       (``u_combiner/sat_combined``, ``saturated``, ``u_apb_regs/u_status_sync/sync_stage1[4]`` and the others).
+       Gate nets take an ``eco_`` prefix, and each group of lines is headed by the RTL signal that it builds.
+     - The stage's edit report on ``eco/saturated/changes.txt``: 19 nets created, none refused, 89 pin edits.
+       ``equiv`` proves every register's next state against the copy's synthesis.
+   * - E4
+     - The stage destroys and routes again every net that the list names, so a spare register's clock pin on a
+       leaf net routes that whole leaf again with its registers. Quarter leaves end at 398.5 ps against the
+       400 ps window at SS and hold at FF has +0.94 ps. Routing clock nets again moved run 13's leaves by -5.3 to
+       +8.8 ps, and the plan allowed no fix of a clock miss.
+     - serious
+     - For each domain the leaf near the island with the most window and hold margin was chosen, and its
+       registers' arrivals and hold slack were read before and after (``scripts/leaf_margins.py``). The
+       sticky register moved to island ``i11`` beside ``clk_quarter_190`` (19.7 ps inside the window) rather
+       than island ``i72`` beside ``clk_quarter_194`` (7.1 ps). Every touched net was routed again; no option
+       that keeps a net's wires was used.
+     - The before-and-after table of ``runs/17_saturated.rst``; ``make own-checks-saturated`` (clock windows
+       and clock slew) and sign-off's hold on the ECO's database.
+   * - E5
+     - The plan's saturation test was the corner bench's replay case, an extra bench, which sign-off runs for
+       coverage and mutants only, while ``gatesim`` runs the top-level bench's runs in ``design.json``. Neither
+       the gate-level test of the ECO nor the failing run on Release 1.3's netlist would have come from
+       sign-off.
+     - moderate
+     - The test is the run ``+test=saturated`` of the top-level bench in the copy's ``design.json``, so
+       ``gatesim`` runs it on the copy's synthesized netlist and on the ECO's routed netlist.
+     - ``gatesim`` of the ECO's sign-off passes 22 of 22 items. The same run fails on Release 1.3's synthesized
+       and routed netlists from all four starts ("STATUS.SATURATED is 0 in quarter cycle Q_30333, expected 1")
+       (``runs/17_saturated.rst``).

@@ -5,7 +5,8 @@ These notes are for the chip team that places ``fhc_slice`` sixteen times in the
 flat, 289.44 um by 146.88 um, with eight memories in a row along the south edge. Signals route on M1 to
 M7, and M8 and M9 carry only the supply mesh. Port timing and behaviour are specified in
 ``interface.rst``. Run 16's layout (Release 1.3) passed sign-off in both modes at SS, TT and FF and every
-one of the project's own checks, and the items still open are listed at the end.
+one of the project's own checks, and the items still open are listed at the end. Release 1.4 changes that
+layout in metal only, as described in its own section below.
 
 The figures below come from the final database of run 16 (``final.odb`` with sha256 ``c5c48d86...``, the
 database that sign-off judged in that run). Run 16 is the flow of commit 5db8e20, with the designed clock
@@ -167,7 +168,10 @@ to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and 
 registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
 ``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
 check-scan-chains`` shifted every bit through the run 16 netlist after exactly its traced length. The eight
-chains hold 8,939 flops.
+chains hold 8,939 flops. Release 1.4's five ECO registers (``spare_i77_dffhqn_0``, ``spare_i77_sdfh_0``,
+``spare_i11_dffhqn_0``, ``spare_i22_sdfh_0`` and ``spare_i22_sdfh_1``, which build ``STATUS.SATURATED``) are on no
+chain, so scan does not test them or the 14 gates around them. Their scan inputs are tied low, and the chains
+are those of Release 1.3.
 
 ===== ============== =============== ===== =======
 Chain Input          Output          Flops Inverts
@@ -373,6 +377,74 @@ the pin placement stay as delivered and the top's floorplan and power grid need 
 SPEF and the timing models change, and the top must take the new ones and time the block again. The router
 may re-route a few neighbouring wires beside the changed nets, clock wires among them, so the block's clock
 arrivals are read again on every such change and the new figures come with it.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS.SATURATED`` (``interface.rst``) to run 16's layout with a metal-only change
+(``eco/saturated/changes.txt``, ``doc/plan.rst``). The figures in this section come from Release 1.4's ECO on
+run 16, whose ``final.odb`` has sha256 ``4b47f4fe...``, compared with run 16's own database. Sign-off's power
+and IR drop figures, the scan chain trace and the reset-phase simulation above are run 16's.
+
+The front-end layers are Release 1.3's. Each of the 618,079 instances, the 531,478 fill cells and 5,557 taps
+among them, keeps its master, place and orientation, and no instance is added or removed. The five registers
+and 14 gates of the change are spares that were already in the layout. The block pins and the supply straps
+are unchanged, and the LEF abstract written from the ECO's database has Release 1.3's sha256
+(``3ea0b077...``), so the top's floorplan, pin placement and power grid need nothing new.
+
+The change creates 19 nets and routes 34 again. Besides the new nets these are nine existing signal nets
+that gained a spare input, the tie nets of islands ``i11``, ``i22`` and ``i77``, and the clock leaves
+``clknet_clkleaf_clk_half_215``, ``clknet_clkleaf_clk_quarter_190`` and ``clknet_leaf_16_apb_pclk``. Wires
+changed on M2 to M7, and M1, M8 and M9 are as they were. The lengths are summed over the routed signal wires
+of each database.
+
+===== =========== ================ ===========
+Layer Run 16 (um) Release 1.4 (um) Change (um)
+===== =========== ================ ===========
+M2    131,835.34  131,858.61       +23.27
+M3    228,870.34  228,884.25       +13.91
+M4    134,503.51  134,528.15       +24.63
+M5    92,016.20   92,106.14        +89.95
+M6    114,159.88  114,455.84       +295.96
+M7    27,419.07   27,463.49        +44.42
+===== =========== ================ ===========
+
+Via cuts changed on V1 to V6, and V7 to V9 are as they were. The counts are those of the two GDS files
+(``build/eco/saturated/vias.rpt``), cell and supply vias included. The signal wires of the two databases give
+the same change on every layer.
+
+===== ========== =========== ======
+Layer Run 16     Release 1.4 Change
+===== ========== =========== ======
+V1    3,056,006  3,056,026   +20
+V2    525,141    525,213     +72
+V3    136,748    136,820     +72
+V4    73,745     73,809      +64
+V5    21,937     22,023      +86
+V6    44,389     44,411      +22
+V7    55,566     55,566      0
+V8    37,044     37,044      0
+===== ========== =========== ======
+
+The top must load Release 1.4's netlist, the three SPEF files, the four Liberty models and the GDS again. The
+LEF and the SDC files are the same files as Release 1.3's. ``make handoff`` writes Release 1.4's views when
+``HANDOFF_SOURCE`` names the ECO's folder, here ``build/eco/saturated`` into ``build/eco/saturated_handoff``,
+and their manifest is ``runs/handoff_manifest_saturated.txt``. The model check passed at both corners on the
+ECO's views:
+
+====== =========== ============= ================== =======================
+Corner Arc figures Budget slacks Largest difference Verdict
+====== =========== ============= ================== =======================
+SS     904         442           0.26 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.14 ps            ``HANDOFF MODELS PASS``
+====== =========== ============= ================== =======================
+
+The spare registers of the change join existing leaves, two on ``clk_half``, one on ``clk_quarter`` and two
+on ``clk_apb``. The clock table above holds for Release 1.4 to 0.1 ps. Every mean is the same, and the
+earliest ``clk_half`` arrival moves from 334.4 to 334.5 ps at SS and from 223.0 to 223.1 ps at FF. The
+registers counted become 2,972 on ``clk_half``, 2,115 on ``clk_quarter`` and 704 on ``clk_apb``. Five spare
+registers now have a clock, so a top's constraint check should list 229 unclocked spare clock pins, the 234 of
+Release 1.3 less these five.
 
 Open items
 ----------
