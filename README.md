@@ -8,43 +8,43 @@ quarter-rate cycles. It is built on ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) wit
 
 ![routed layout of run 16, cells coloured by unit, spare cells in magenta](runs/final_layout.png)
 
-**Status: signed off, Release 1.3 (spare cells and the metal-only ECO stage).** Run 16 (`runs/16_spares.rst`,
-the flow of commit 5db8e20 from the RTL in a clean clone) puts 78 islands of spare cells on the layout and
-passes sign-off in both modes at SS, TT and FF: `signoff run --release` on its build at commit dae507a ended in
-SIGNOFF PASS with 29 checks passing, `lock` and `record` among them (setup +1.8 ps at SS, hold +0.94 ps at FF, no
-slew, load or clock-pin limit exceeded). `make own-checks` at commit 1cc7bee exits 0 on it, with the new spare-cell
-check: every leaf in its window at SS (`clk_fast` 325.7 to 346.2 ps, `clk_half` 354.7 to 393.1 ps,
-`clk_quarter` 366.7 to 398.5 ps, crossings within 68.3 ps), crossings within 38.6 ps at FF, no clock-tree pin
-over 60 ps in either mode at any corner (worst 43.0 ps at SS), and every register within 22.5 um of a spare of
-each kind. The clean clone's own `make signoff` ended its sign-off in SIGNOFF PASS (28 checks, `record`
-among them) but exited 2, because its scan check, at 5db8e20, still counted the 156 spare scan flops as
-unchained; commit 1cc7bee leaves them out. No file that a flow stage reads has changed since 5db8e20, so in
-that build `make` at the release commit finds every stage database current. The metal-only ECO stage
-(`make eco-metal ECO_CHANGES=...`) re-drove two nets through spare inverter pairs on run 16's database, and
-the trial passed the whole sign-off with `frozen` against the base (no cell added, removed, resized or moved,
-8 nets routed again) and `equiv` (`runs/eco_metal.rst`). The trial is not the release's layout; the release
-is run 16. The pictures in `runs/` are run 16's: the layout above, the clock trees in
-`runs/final_clock_tree.png` and the routing use in `runs/final_congestion.png`.
+**Status: Release 1.4, `STATUS.SATURATED` made in the metal layers alone on Release 1.3's layout.** The
+release layout is run 16's (Release 1.3) with the change in `eco/`: the patch `eco/saturated/saturated.patch`
+adds the bit to a copy of the RTL, model and bench, and the change list `eco/saturated/changes.txt` builds it
+from 19 spare cells of three islands, so every cell and the fill keep their masters and places and the sixteen
+slices keep their front-end masks (`runs/17_saturated.rst`). The ECO's sign-off (`signoff/fhc_slice_saturated.toml`,
+the variant `fhc_slice-saturated`) runs the whole command on it: on run 16's build it ended in SIGNOFF PASS with
+29 checks passing (`record` not applicable, since that run wrote the variant's record), with
+`frozen` (no cell added, removed, resized or moved, 34 nets routed again, the list's own), `equiv` and `rtl`
+against the copy's RTL, and `gatesim` with the new bench run on both netlists (setup +1.8 ps at SS, hold
++0.99 ps at FF). `make own-checks-saturated` exits 0 on it, with every clock window, the clock slew, the scan
+chains (the five ECO registers listed apart) and the spare check, and the new bench run fails on Release 1.3's
+netlists. The release run, `make signoff` in a clean clone that rebuilt Release 1.3 from the RTL, is recorded in
+`runs/17_saturated.rst`. The pictures in `runs/` are run 16's: the change moves no cell, so they show Release
+1.4's layout too.
 
 **RTL freeze** was declared at commit 6845080. The four-state reset check was the reason for one change
 after it (ab45b9d): the divider registers now drive only their clock multiplexers, and the divider stops in
-a long reset so that the ports close from power-up. Releases 1.2 and 1.3 change no RTL.
+a long reset so that the ports close from power-up. Releases 1.2 and 1.3 change no RTL. Release 1.4's change
+is the patch in `eco/`, and `rtl/` stays Release 1.3's so that make still rebuilds Release 1.3's layout.
 
 ## Targets and results
 
 Figures from sign-off name its run; the flow's own figures name the run record in `runs/`. Memory paths rest on the
-typical-only memory views and are estimates. Run 16 is the release run of Release 1.3, run 15 was that of
-Release 1.2 and run 10 that of Releases 1.0 and 1.1.
+typical-only memory views and are estimates. Run 17 is Release 1.4's layout (run 16 with the change in `eco/`,
+signed off by the ECO's configuration), run 16 was the release run of Release 1.3, run 15 that of Release 1.2
+and run 10 that of Releases 1.0 and 1.1.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 9 quarter cycles a word | 9 | sign-off `bench`, run 16 | met |
+| Throughput | 9 quarter cycles a word | 9 | sign-off `bench`, run 17 | met |
+| `STATUS.SATURATED` | set by a limited value of a word that leaves, by nothing else; cleared by `rst_n` alone | bench run `saturated` passes on the copy's RTL, synthesized and routed netlists, and fails on Release 1.3's | sign-off `bench` and `gatesim`, run 17 | met |
 | Egress strobe after the frame strobe | one fixed fast edge | E0 + 2308 in all release phases, on the RTL and at gate level | bench runs `reset_phase`; `make reset-phase-gl` on run 16's routed netlist | met |
-| Bench, gate-level simulation | every run passes | 14 runs on RTL, 20 of 20 on the synthesized and routed netlists | sign-off run 16 | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% (99.3% and 98.4% by the main bench alone) | sign-off `coverage`, run 16 | met |
-| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | sign-off `mutants`, run 16 | met |
-| Setup, slow corner | slack >= 0 | +1.8 ps at SS (run 15: +9.0 ps) | sign-off `slack`, run 16 | met |
-| Hold, all corners and modes | slack >= 0 | +0.94 ps at FF in both modes (run 15: +0.35 ps) | sign-off `slack`, run 16 | met |
+| Bench, gate-level simulation | every run passes | 11 bench and 3 corner runs on RTL, 22 of 22 on the synthesized and routed netlists (run 16: 20 of 20) | sign-off run 17 | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% of the copy's RTL (99.8% and 99.3% by the main bench alone) | sign-off `coverage`, run 17 | met |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | sign-off `mutants`, run 17 | met |
+| Setup, slow corner | slack >= 0 | +1.8 ps at SS (run 16: +1.8 ps) | sign-off `slack`, run 17 | met |
+| Hold, all corners and modes | slack >= 0 | +0.99 ps at FF (run 16: +0.94 ps) | sign-off `slack`, run 17 | met |
 | Clock-pin slew | 60 ps at TT | 30.0 ps at most on 8,941 clock pins (run 15: 29.5 ps) | sign-off `clocks`, run 16 | met |
 | Clock-tree slew, every pin | 60 ps in both modes at SS, TT and FF | 43.0 ps at SS, 39.7 ps at TT, 38.6 ps at FF on 11,558 pins, none over (run 15: 49.9 ps at SS; run 10: 172.2 ps, 94 pins over) | `make check-clock-slew-*` on run 16's final database (`runs/16_spares.rst`) | met |
 | Data slew and capacitance | Liberty limits (320 ps at SS) | none over, worst 303.1 ps at SS | sign-off `electrical`, run 16 | met |
@@ -65,10 +65,44 @@ Release 1.2 and run 10 that of Releases 1.0 and 1.1.
 | Scan chains | 8 chains shift in the netlist | 8 chains, 8,939 flops, every bit after exactly its chain length; 156 spare scan flops left out by name | `make check-scan-chains` on run 16's routed netlist | met |
 | Crossing table | every cell >= 0 | every cell non-negative, tightest quarter to fast (+47.7 ps setup at SS, +27.9 ps hold at FF) | `runs/crossing_table.rst`, run 16 | met |
 | Power | recorded | 46.48 mW at TT over the workload bench, 35.0 mW of it in the memories (run 15: 46.65 mW) | sign-off `power`, run 16, within `record`'s 2% of `runs/signoff.csv` | recorded |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks pass | sign-off run 16 at commit dae507a (flow of 5db8e20) | met |
+| Sign-off | SIGNOFF PASS | the ECO's configuration on run 17: see `runs/17_saturated.rst`; run 16: SIGNOFF PASS with `--release`, 29 checks | sign-off runs 17 and 16 | met on run 16 |
 | Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff` from run 16's database; every arc within 0.26 ps of flat timing at SS and 0.14 ps at FF; the LEF has Release 1.2's checksum; the three bad inputs fail on run 16's models | `make handoff`, `make check-handoff-models` (`runs/handoff_models.rst`) | met |
 | Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%); worst 22.46 um against 25 um; every spare as placed, tied and open | `make check-spares` on run 16's final database (`runs/spare_check.rst`) | met |
-| Metal-only ECO | a change in metal alone, proven | trial of two inverter pairs: `frozen` (base layers) and `equiv` pass, 0 cells moved, 8 nets rerouted, +19 vias, whole sign-off SIGNOFF PASS | `make eco-metal`, sign-off of the trial (`runs/eco_metal.rst`) | met |
+| Metal-only ECO | a change in metal alone, proven | Release 1.4: `frozen` (base layers) and `equiv` pass, 0 cells added, removed, resized or moved, 34 nets rerouted (the list's), +336 vias on V1 to V6; the Release 1.3 trial: 8 nets, +19 vias | `make signoff-saturated` (`runs/17_saturated.rst`), trial (`runs/eco_metal.rst`) | met |
+
+## Release 1.4
+
+Release 1.4 adds `STATUS.SATURATED`, a change of the specification after Release 1.3: a sticky bit, set when
+the combiner limits an I or Q value of a word that leaves the egress port, cleared by `rst_n` alone and read
+through a two-stage synchronizer (`doc/interface.rst`). It is made in the metal layers alone on Release 1.3's
+layout, so `rtl/`, `tb/`, `model/`, `constraints/` and `flow/` stay Release 1.3's and make still rebuilds that
+layout. Everything of the change is in `eco/saturated/`: the patch of the RTL, model, benches and cases, which
+make applies to a copy under `build/eco/saturated/copy` and synthesizes alone, and the change list, which the
+metal-only ECO stage plays on the base's final database after checking that `final.odb` and `final.v` have the
+checksums of Release 1.3's manifest. The list uses 19 spares of islands `i77`, `i11` and `i22`: two half-rate
+flag registers, the quarter-rate sticky register, the two synchronizer stages, 14 gates and inverters, and one
+new input of `apb_prdata[5]`'s logic. Each clock leaf was chosen for its window and hold margin near its island
+(`doc/plan.rst`, Release 1.4 on the spares).
+
+| Figure (sign-off unless named) | Run 16 (Release 1.3) | Run 17 (Release 1.4) |
+|---|---|---|
+| Setup at SS, hold at FF | +1.80 ps, +0.94 ps | +1.80 ps, +0.99 ps |
+| Bench runs, gate-level items | 10 runs and 3 corner runs, 20 | 11 runs and 3 corner runs, 22 |
+| Cells moved, added, removed, resized; nets routed again | (base) | 0, 0, 0, 0; 34 |
+| Via cuts of the GDS | 3,950,576 | 3,950,912 (+336 on V1 to V6) |
+| `clk_half` and `clk_quarter` leaves at SS (own check) | 354.7 to 393.1, 366.7 to 398.5 ps | 354.8 to 393.1, 366.7 to 398.5 ps |
+| Worst crossing skew, SS and FF (own check) | 68.3 and 38.6 ps | 68.3 and 38.6 ps |
+| Half-to-quarter hold at SS and FF (crossing table) | +155.5 and +67.5 ps | +63.8 and +25.3 ps (the new path) |
+| Power at TT | 46.48 mW | 46.48 mW |
+| Excepted endpoints | 10,045 | 10,050 |
+| Spare coverage left, worst kind (reported) | 22.46 um | 27.22 um (DFFHQNx1) |
+
+The figures of run 17 in this table come from the ECO on run 16's own build; the release run's are in
+`runs/17_saturated.rst`. The ECO's sign-off is the variant `fhc_slice-saturated`, with rows of its own in
+`runs/signoff.csv`, because its excepted endpoints, a count that `record` holds exactly, can't equal the
+base's. Both sign-offs run in `make signoff`, the base's first. For the integrator, Release 1.4 keeps the LEF and
+the SDC files of Release 1.3 and changes the netlist, the SPEF, the Liberty models and the GDS
+(`doc/integration.rst`, Release 1.4).
 
 ## Release 1.3
 
@@ -136,6 +170,7 @@ without releasing it (`runs/11_designed_tree.rst`, `runs/13_designed_tree.rst`).
 | `rtl/` | SystemVerilog, one module per file; `fhc_slice.sv` is the top |
 | `tb/` | the self-checking top-level testbench and its runs |
 | `model/` | bit-exact Python reference model, vector generator, half-band coefficient script |
+| `eco/` | Release 1.4's change: the patch of the RTL, model and benches, the change list on spares, and their make rules |
 | `tests/` | generated vectors, the hand-off check's and the spare check's bad inputs and the ECO change lists (`cases/`), model tests (`model/`), unit benches (`unit/`), extra sign-off benches (`bench/`), the own checks (`scan/`, `xcheck/`, `latency/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their make rules |
@@ -152,8 +187,8 @@ pytest. `.ci/run` installs make and the Python packages.
 
 The test command is `make ci`: the model tests, the vector check, the unit benches, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
-floorplan and scan check, `signoff run --early` on the placed database, and the spare stage with the
-utilization check. A clean clone ran it in 17
+floorplan and scan check, `signoff run --early` on the placed database, the spare stage with the
+utilization check, and `signoff run --only lock,design,bench` on Release 1.4's patched copy. A clean clone ran it in 17
 minutes with an empty HOME (commit ddcfe3e, Release 1.0), in 17 minutes at commit 41fc239 (Release 1.2's
 layout and records), and in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage).
 
@@ -165,6 +200,12 @@ timing-final`), runs the whole sign-off and then the project's own checks (`make
 clock nets at a stage. `make CLOCK_TREE=builder signoff` builds the builder's clock tree of Releases 1.0 and
 1.1 instead, without the two clock stages; the variable is in the key of every stage whose script reads it, so
 the two trees never share a database.
+After the base's sign-off and own checks, `make signoff` runs `make signoff-saturated`: the patched copy and its
+synthesis, the ECO stage with `eco/saturated/changes.txt` into `build/eco/saturated/`, the ECO's sign-off
+(`signoff/fhc_slice_saturated.toml`) and `make own-checks-saturated`, the own checks and the crossing table on
+the ECO's database. `make handoff-saturated` writes Release 1.4's hand-off views into
+`build/eco/saturated_handoff/` (manifest `runs/handoff_manifest_saturated.txt`), and `make ci` also runs the
+ECO's `lock`, `design` and `bench`.
 `make eco-metal ECO_CHANGES=FILE` applies a change list to the final database with metal changes only, in
 `build/eco_metal/NAME/`, and `signoff run signoff/fhc_slice_eco.toml -D trial=build/eco_metal/NAME` judges the
 result with `frozen` against the base (the two must not run beside the base's own sign-off, whose work folder
