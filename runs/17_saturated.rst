@@ -65,6 +65,12 @@ limit by ``_053781_`` and to its lower by a low ``_053778_``, the Q half by a lo
 copy's synthesis. The stage routed 34 nets again: the 19 new ones, the tie nets of the three islands, the nine
 existing signal nets that gained a spare input or lost ``apb_prdata[5]``'s D pin, and the three clock leaves.
 
+.. image:: 17_saturated.png
+
+The picture (``make picture-saturated``, ``scripts/eco_picture.py``) shows every island in grey, the used
+spares by clock domain, ``apb_prdata[5]`` as the one base cell with a rewired pin, and the routed wires of the
+34 nets.
+
 Clock leaves
 ------------
 

@@ -524,6 +524,5 @@ def main():
                  "       python3 layout_picture.py draw DATA.json LAYOUT.png CONGESTION.png")
 
 
-
-
-main()
+if __name__ == "__main__":
+    main()

@@ -7,7 +7,8 @@ SATURATED_CHANGES := eco/saturated/changes.txt
 SATURATED_CONFIG := signoff/fhc_slice_saturated.toml
 SATURATED_SOURCES := $(shell git ls-files rtl tb model tests design.json)
 
-.PHONY: eco-saturated signoff-saturated own-checks-saturated crossing-table-saturated handoff-saturated ci-saturated
+.PHONY: eco-saturated signoff-saturated own-checks-saturated crossing-table-saturated handoff-saturated picture-saturated \
+  ci-saturated
 
 # The copy is remade whenever the patch or a file that it starts from changes.
 $(SATURATED_DIR)/copy.key: FORCE
@@ -48,6 +49,13 @@ crossing-table-saturated:
 handoff-saturated:
 	$(MAKE) handoff HANDOFF_SOURCE=$(SATURATED_DIR) HANDOFF_DIR=$(SATURATED_DIR)_handoff \
 	  HANDOFF_RECORD=runs/handoff_manifest_saturated.txt ECO_DIR=$(SATURATED_DIR) ECO_CHANGES=$(SATURATED_CHANGES)
+
+# spares, cells and routed nets of the change list on the ECO's database
+picture-saturated:
+	@mkdir -p $(PICTURE_DIR)
+	$(OPENROAD) -python scripts/eco_picture.py dump $(SATURATED_DIR)/final.odb $(SATURATED_CHANGES) \
+	  $(PICTURE_DIR)/saturated.json
+	$(PYTHON) scripts/eco_picture.py draw $(PICTURE_DIR)/saturated.json runs/17_saturated.png
 
 ci-saturated: $(SATURATED_COPY)/design.json
 	signoff run $(SATURATED_CONFIG) --only lock,design,bench --out build/signoff/ci_saturated

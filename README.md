@@ -84,6 +84,8 @@ flag registers, the quarter-rate sticky register, the two synchronizer stages, 1
 new input of `apb_prdata[5]`'s logic. Each clock leaf was chosen for its window and hold margin near its island
 (`doc/plan.rst`, Release 1.4 on the spares).
 
+![the spares, the rewired base register and the routed nets of Release 1.4's change list](runs/17_saturated.png)
+
 | Figure (sign-off unless named) | Run 16 (Release 1.3) | Run 17 (Release 1.4) |
 |---|---|---|
 | Setup at SS, hold at FF | +1.80 ps, +0.94 ps | +1.80 ps, +0.99 ps |
