@@ -192,7 +192,8 @@ lock,design,bench,mutants` and `--only coverage`, the flow through placement wit
 floorplan and scan check, `signoff run --early` on the placed database, the spare stage with the
 utilization check, and `signoff run --only lock,design,bench` on Release 1.4's patched copy. A clean clone ran it in 17
 minutes with an empty HOME (commit ddcfe3e, Release 1.0), in 17 minutes at commit 41fc239 (Release 1.2's
-layout and records), and in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage).
+layout and records), in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage), and in 19 minutes at
+commit bff5261 (Release 1.4, with the ECO's patched copy).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `spares`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `clock_repair`,
