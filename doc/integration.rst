@@ -383,7 +383,8 @@ Release 1.4
 
 Release 1.4 adds ``STATUS.SATURATED`` (``interface.rst``) to run 16's layout with a metal-only change
 (``eco/saturated/changes.txt``, ``doc/plan.rst``). The figures in this section come from Release 1.4's ECO on
-run 16, whose ``final.odb`` has sha256 ``4b47f4fe...``, compared with run 16's own database. Sign-off's power
+run 16, whose ``final.odb`` has sha256 ``4b47f4fe...``, compared with run 16's own database. The release run
+(run 17, ``runs/17_saturated.rst``) built the same ``final.odb`` and ``final.v`` from a rebuilt base. Sign-off's power
 and IR drop figures, the scan chain trace and the reset-phase simulation above are run 16's.
 
 The front-end layers are Release 1.3's. Each of the 618,079 instances, the 531,478 fill cells and 5,557 taps

@@ -5,7 +5,8 @@ Run 17 is Release 1.4's layout: run 16's final database with the change list ``e
 played on it by the metal-only ECO stage. The change adds ``STATUS.SATURATED`` (``doc/interface.rst``). Its RTL,
 model and bench are the patch ``eco/saturated/saturated.patch``, applied by make to a copy under
 ``build/eco/saturated/copy``. The list was first played on run 16's own build, where every check below was
-run, and then by ``make signoff`` in a clean clone (see the last section).
+run, and then by ``make signoff`` of the release commit in a clean clone, which gave the same database
+(see Release run).
 
 Base
 ----
@@ -239,6 +240,42 @@ its tie net, so that the sticky register is set by ``sat_combined`` alone::
     FAIL  equiv        5 of 6 items passed, 88 s
             fail registers: 1 of 8958 registers' next states differ from the synthesised netlist: saturated
             note: 1 registers of the synthesised netlist have no partner: u_combiner.sat_ac0
+
+Release run
+-----------
+
+The release run is ``make signoff`` in the clean clone of the early rebuild, at the release commit bff5261
+(``git pull`` in the clone, with no local change, and ``../shared`` in reach for the lock). No stage input
+of the base had changed, so make found every base stage current by its key and rebuilt none. The whole target
+took 2 hours 5 minutes and exited 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - base sign-off (``signoff/fhc_slice.toml``), 42 minutes
+     - SIGNOFF PASS, 29 checks passed, ``lock`` (2 items) and ``record`` among them; setup +1.797 ps at SS,
+       hold +0.937 ps at FF, power 46.477 mW
+   * - ``make own-checks`` on the base
+     - exit 0, the figures of run 16
+   * - ECO stage, 12 minutes, then extraction, GDS, via count and clock checks, 7 minutes
+     - both base checksums as above; 34 nets routed again, 0 violations; ``final.odb`` sha256 ``4b47f4fe...``
+       and ``final.v`` ``f0705e75...``, the same files as the ECO on run 16's build
+   * - copy and its synthesis, 1 minute
+     - ``synth.v`` the same file as on run 16's build (68,850 cells)
+   * - ECO sign-off (``signoff/fhc_slice_saturated.toml``), 42 minutes
+     - SIGNOFF PASS ``fhc_slice-saturated``, 30 checks passed: ``lock``, ``design``, ``bench`` (15 items),
+       ``coverage``, ``mutants``, ``gatesim`` (22 items), ``size``, ``equiv``, ``rtl``, ``structure``,
+       ``crossings`` (8 items), ``frozen``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``,
+       ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
+       ``constrained``, ``exceptions``, ``goals`` (9 items) and ``record`` (18 items); setup +1.802 ps, hold
+       +0.992 ps, power 46.48 mW; ``frozen``: 0 cells added, removed, resized or moved, 34 nets rerouted
+   * - ``make own-checks-saturated``
+     - exit 0: scan (8 chains, the five ECO registers apart), reset, latency, utilization, SLVT, spares (19
+       used), clock trees and clock slew as above; the crossing table the same file as above
+
+``signoff run --release`` of the ECO's configuration is recorded in the README.
 
 Not run
 -------

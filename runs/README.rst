@@ -183,10 +183,10 @@ includes a memory path is an estimate.
      - 81,036
      - 10,650
    * - `17 <17_saturated.rst>`_
-     - e907d58 (change list ``eco/saturated/changes.txt``) on run 16's final database
-     - Release 1.4's layout: ``STATUS.SATURATED`` from 19 spares in metal alone; ECO sign-off with ``frozen``
-       (0 cells changed, 34 nets routed again), ``equiv`` and ``gatesim``; ``make own-checks-saturated``
-       (exit 0); both failing runs
+     - bff5261, ``make signoff`` in a clean clone whose base was rebuilt from the RTL (run 16's checksums)
+     - release run of Release 1.4: ``STATUS.SATURATED`` from 19 spares in metal alone; base sign-off (SIGNOFF
+       PASS, 29 checks), ECO sign-off (SIGNOFF PASS, 30 checks, with ``frozen``: 0 cells changed, 34 nets
+       routed again, ``equiv`` and ``gatesim``), own checks on both (exit 0); both failing runs
      - +1.8 (SS, met)
      - 0
      - +0.99 (FF, met)

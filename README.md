@@ -8,20 +8,22 @@ quarter-rate cycles. It is built on ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) wit
 
 ![routed layout of run 16, cells coloured by unit, spare cells in magenta](runs/final_layout.png)
 
-**Status: Release 1.4, `STATUS.SATURATED` made in the metal layers alone on Release 1.3's layout.** The
-release layout is run 16's (Release 1.3) with the change in `eco/`: the patch `eco/saturated/saturated.patch`
-adds the bit to a copy of the RTL, model and bench, and the change list `eco/saturated/changes.txt` builds it
-from 19 spare cells of three islands, so every cell and the fill keep their masters and places and the sixteen
-slices keep their front-end masks (`runs/17_saturated.rst`). The ECO's sign-off (`signoff/fhc_slice_saturated.toml`,
-the variant `fhc_slice-saturated`) runs the whole command on it: on run 16's build it ended in SIGNOFF PASS with
-29 checks passing (`record` not applicable, since that run wrote the variant's record), with
-`frozen` (no cell added, removed, resized or moved, 34 nets routed again, the list's own), `equiv` and `rtl`
-against the copy's RTL, and `gatesim` with the new bench run on both netlists (setup +1.8 ps at SS, hold
-+0.99 ps at FF). `make own-checks-saturated` exits 0 on it, with every clock window, the clock slew, the scan
-chains (the five ECO registers listed apart) and the spare check, and the new bench run fails on Release 1.3's
-netlists. The release run, `make signoff` in a clean clone that rebuilt Release 1.3 from the RTL, is recorded in
-`runs/17_saturated.rst`. The pictures in `runs/` are run 16's: the change moves no cell, so they show Release
-1.4's layout too.
+**Status: signed off, Release 1.4 (`STATUS.SATURATED` made in the metal layers alone on Release 1.3's
+layout).** The release layout is run 16's (Release 1.3) with the change in `eco/`: the patch
+`eco/saturated/saturated.patch` adds the bit to a copy of the RTL, model and bench, and the change list
+`eco/saturated/changes.txt` builds it from 19 spare cells of three islands, so every cell and the fill keep
+their masters and places and the sixteen slices keep their front-end masks. The release run (run 17,
+`runs/17_saturated.rst`) is `make signoff` of the release commit bff5261 in a clean clone that had rebuilt
+Release 1.3 from the RTL with the checksums of its manifest. It exited 0 after 2 hours 5 minutes: the base's
+sign-off ended in SIGNOFF PASS (29 checks, `lock` and `record` among them) and its own checks passed; the ECO
+stage checked the base's checksums and routed the list's 34 nets again; the ECO's sign-off
+(`signoff/fhc_slice_saturated.toml`, the variant `fhc_slice-saturated`) ended in SIGNOFF PASS with 30 checks,
+among them `frozen` (no cell added, removed, resized or moved), `equiv` and `rtl` against the copy's RTL,
+`gatesim` with the new bench run on both netlists, `crossings` with the new synchronizer, `drc`, `lvs`,
+`routing` and `record` (setup +1.8 ps at SS, hold +0.99 ps at FF); and `make own-checks-saturated` exited 0 with
+every clock window, the clock slew, the scan chains (the five ECO registers listed apart) and the spare check.
+The new bench run fails on Release 1.3's netlists, and `equiv` fails on a list with one wrong connection. The
+pictures in `runs/` are run 16's, since the change moves no cell, and `runs/17_saturated.png` shows the change.
 
 **RTL freeze** was declared at commit 6845080. The four-state reset check was the reason for one change
 after it (ab45b9d): the divider registers now drive only their clock multiplexers, and the divider stops in
@@ -45,29 +47,29 @@ and run 10 that of Releases 1.0 and 1.1.
 | Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | sign-off `mutants`, run 17 | met |
 | Setup, slow corner | slack >= 0 | +1.8 ps at SS (run 16: +1.8 ps) | sign-off `slack`, run 17 | met |
 | Hold, all corners and modes | slack >= 0 | +0.99 ps at FF (run 16: +0.94 ps) | sign-off `slack`, run 17 | met |
-| Clock-pin slew | 60 ps at TT | 30.0 ps at most on 8,941 clock pins (run 15: 29.5 ps) | sign-off `clocks`, run 16 | met |
-| Clock-tree slew, every pin | 60 ps in both modes at SS, TT and FF | 43.0 ps at SS, 39.7 ps at TT, 38.6 ps at FF on 11,558 pins, none over (run 15: 49.9 ps at SS; run 10: 172.2 ps, 94 pins over) | `make check-clock-slew-*` on run 16's final database (`runs/16_spares.rst`) | met |
-| Data slew and capacitance | Liberty limits (320 ps at SS) | none over, worst 303.1 ps at SS | sign-off `electrical`, run 16 | met |
-| Shift-mode bounds | every path bounded | pass | sign-off `constrained`, run 16 | met |
+| Clock-pin slew | 60 ps at TT | 30.0 ps at most on 8,946 clock pins (run 16: 30.0 ps on 8,941) | sign-off `clocks`, run 17 | met |
+| Clock-tree slew, every pin | 60 ps in both modes at SS, TT and FF | 43.0 ps at SS, 39.7 ps at TT, 38.6 ps at FF on 11,563 pins, none over (run 16: the same on 11,558 pins; run 10: 172.2 ps, 94 pins over) | `make own-checks-saturated` on run 17's database (`runs/17_saturated.rst`) | met |
+| Data slew and capacitance | Liberty limits (320 ps at SS) | none over, worst 303.1 ps at SS | sign-off `electrical`, run 17 | met |
+| Shift-mode bounds | every path bounded | pass | sign-off `constrained`, run 17 | met |
 | Size | at most 138,000 cells (about 69,000 planned) | 68,977 synthesized, 70,596 placed, 1,326 spares, 81,036 after routing with the spares (fill cells not counted) | sign-off `size` and `placement`, run 16 | met |
 | Starting utilization | 54% | 55.86% placed without the spares, 56.34% with them | `make check-utilisation` on run 16's spare database | met |
 | Outline | about 2:1, die 41,000 to 44,000 um2 | core 285.1 x 142.6 um, die 289.44 x 146.88 um (42,513 um2) | run 16 floorplan (the same since run 06) | met |
-| SLVT share | at most 28% of cells | 10.6% routed | `make check-slvt`, run 16 | met |
+| SLVT share | at most 28% of cells | 10.6% routed | `make check-slvt`, runs 16 and 17 | met |
 | Global-route overflow | none | 0 in the global route that the router follows; an overflow of 102 (101 on M6) in an intermediate route of the repair, gone in the next (`runs/16_spares.rst`) | run 16 | met |
-| Router violations | none | 0 | sign-off `routing`, run 16 | met |
-| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 325.7 to 346.2 ps, half 354.7 to 393.1 ps, quarter 366.7 to 398.5 ps at SS (run 15: 326.6 to 345.4, 353.8 to 391.4 and 361.4 to 398.8 ps) | `make check-clock-tree-slow` on run 16's final database | met |
-| Clock skew in each tree and across crossings | 80 ps | trees 20.4, 38.4 and 31.8 ps and crossings within 68.3 ps at SS; trees within 25.7 ps and crossings within 38.6 ps at FF (run 15: crossings 67.0 and 46.0 ps) | `make check-clock-tree-slow` and `-fast` on run 16's final database | met |
+| Router violations | none | 0 | sign-off `routing`, run 17 | met |
+| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 325.7 to 346.2 ps, half 354.8 to 393.1 ps, quarter 366.7 to 398.5 ps at SS (run 16: half from 354.7 ps, the rest the same) | `make check-clock-tree-slow` on run 17's database | met |
+| Clock skew in each tree and across crossings | 80 ps | crossings within 68.3 ps at SS and 38.6 ps at FF, trees within 38.3 ps at SS (run 16: the same crossings) | `make check-clock-tree-slow` and `-fast` on run 17's database | met |
 | 30 kHz latency, memory read to port | at most 4 quarter cycles | 3.5 to 4.0 | `make check-latency` on the RTL of ab45b9d | met on RTL |
-| Static IR drop | 3% per rail | 0.55% (3.9 mV) on VDD, 0.57% (4.0 mV) on VSS | sign-off `ir`, run 16 | met (memory power from its stated figure, an estimate) |
-| LVS, DRC | clean | LVS clean, DRC deck clean (memories as black boxes) | sign-off run 16 | met |
+| Static IR drop | 3% per rail | 0.55% (3.9 mV) on VDD, 0.57% (4.0 mV) on VSS | sign-off `ir`, run 17 | met (memory power from its stated figure, an estimate) |
+| LVS, DRC | clean | LVS clean, DRC deck clean (memories as black boxes) | sign-off run 17 | met |
 | No unknown control output after reset | none | none in 6,024 sampled fast cycles after power-up and after a second reset | `make check-reset-x` on the RTL of ab45b9d | met on RTL |
 | Frame and subframe boundaries | every word as the model | 311,900 words of one frame and the start of the next match | `make long-run` (`runs/long_run.rst`) | met on RTL |
-| Scan chains | 8 chains shift in the netlist | 8 chains, 8,939 flops, every bit after exactly its chain length; 156 spare scan flops left out by name | `make check-scan-chains` on run 16's routed netlist | met |
-| Crossing table | every cell >= 0 | every cell non-negative, tightest quarter to fast (+47.7 ps setup at SS, +27.9 ps hold at FF) | `runs/crossing_table.rst`, run 16 | met |
-| Power | recorded | 46.48 mW at TT over the workload bench, 35.0 mW of it in the memories (run 15: 46.65 mW) | sign-off `power`, run 16, within `record`'s 2% of `runs/signoff.csv` | recorded |
-| Sign-off | SIGNOFF PASS | the ECO's configuration on run 17: see `runs/17_saturated.rst`; run 16: SIGNOFF PASS with `--release`, 29 checks | sign-off runs 17 and 16 | met on run 16 |
+| Scan chains | 8 chains shift in the netlist | 8 chains, 8,939 flops, every bit after exactly its chain length; the five ECO registers on no chain, listed apart, and 153 unused spare scan flops left out | `make check-scan-chains` on run 17's routed netlist | met (the ECO registers are not scan-tested) |
+| Crossing table | every cell >= 0 | every cell non-negative; tightest hold now half to quarter, the new path (+63.8 ps at SS, +25.3 ps at FF), tightest setup quarter to fast (+47.7 ps at SS) | `runs/crossing_table_saturated.rst`, run 17 | met |
+| Power | recorded | 46.48 mW at TT over the workload bench, 35.0 mW of it in the memories (run 16: 46.48 mW) | sign-off `power`, run 17, within `record`'s 2% of the variant's rows in `runs/signoff.csv` | recorded |
+| Sign-off | SIGNOFF PASS | run 17: the base's configuration SIGNOFF PASS with 29 checks, the ECO's SIGNOFF PASS with 30; run 16: SIGNOFF PASS with `--release`, 29 checks | sign-off of the release run (bff5261) | met |
 | Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff` from run 16's database; every arc within 0.26 ps of flat timing at SS and 0.14 ps at FF; the LEF has Release 1.2's checksum; the three bad inputs fail on run 16's models | `make handoff`, `make check-handoff-models` (`runs/handoff_models.rst`) | met |
-| Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%); worst 22.46 um against 25 um; every spare as placed, tied and open | `make check-spares` on run 16's final database (`runs/spare_check.rst`) | met |
+| Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%); 19 used by Release 1.4, every other as placed, tied and open; coverage left 27.22 um for the DFFHQNx1 (14 registers over 25 um), reported and not judged (run 16: 22.46 um) | `make check-spares --changes` on run 17's database (`runs/17_saturated.rst`) | met |
 | Metal-only ECO | a change in metal alone, proven | Release 1.4: `frozen` (base layers) and `equiv` pass, 0 cells added, removed, resized or moved, 34 nets rerouted (the list's), +336 vias on V1 to V6; the Release 1.3 trial: 8 nets, +19 vias | `make signoff-saturated` (`runs/17_saturated.rst`), trial (`runs/eco_metal.rst`) | met |
 
 ## Release 1.4
@@ -99,8 +101,8 @@ new input of `apb_prdata[5]`'s logic. Each clock leaf was chosen for its window 
 | Excepted endpoints | 10,045 | 10,050 |
 | Spare coverage left, worst kind (reported) | 22.46 um | 27.22 um (DFFHQNx1) |
 
-The figures of run 17 in this table come from the ECO on run 16's own build; the release run's are in
-`runs/17_saturated.rst`. The ECO's sign-off is the variant `fhc_slice-saturated`, with rows of its own in
+The release run's ECO database is the same file as that of the ECO on run 16's own build (`final.odb` sha256
+`4b47f4fe...`), on which the leaves, clock, spare and hand-off figures were first read. The ECO's sign-off is the variant `fhc_slice-saturated`, with rows of its own in
 `runs/signoff.csv`, because its excepted endpoints, a count that `record` holds exactly, can't equal the
 base's. Both sign-offs run in `make signoff`, the base's first. For the integrator, Release 1.4 keeps the LEF and
 the SDC files of Release 1.3 and changes the netlist, the SPEF, the Liberty models and the GDS
