@@ -68,7 +68,7 @@ and run 10 that of Releases 1.0 and 1.1.
 | Crossing table | every cell >= 0 | every cell non-negative; tightest hold now half to quarter, the new path (+63.8 ps at SS, +25.3 ps at FF), tightest setup quarter to fast (+47.7 ps at SS) | `runs/crossing_table_saturated.rst`, run 17 | met |
 | Power | recorded | 46.48 mW at TT over the workload bench, 35.0 mW of it in the memories (run 16: 46.48 mW) | sign-off `power`, run 17, within `record`'s 2% of the variant's rows in `runs/signoff.csv` | recorded |
 | Sign-off | SIGNOFF PASS | run 17: the base's configuration SIGNOFF PASS with 29 checks, the ECO's SIGNOFF PASS with 30; run 16: SIGNOFF PASS with `--release`, 29 checks | sign-off of the release run (bff5261) | met |
-| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff` from run 16's database; every arc within 0.26 ps of flat timing at SS and 0.14 ps at FF; the LEF has Release 1.2's checksum; the three bad inputs fail on run 16's models | `make handoff`, `make check-handoff-models` (`runs/handoff_models.rst`) | met |
+| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff-saturated` from run 17's database (`runs/handoff_manifest_saturated.txt`); every arc within 0.26 ps of flat timing at SS and 0.14 ps at FF; the LEF and the SDC files have Release 1.3's checksums; the three bad inputs failed on run 16's models (Release 1.3) and were not run on run 17's | `make handoff-saturated` in the release run, `make check-handoff-models` | met |
 | Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%); 19 used by Release 1.4, every other as placed, tied and open; coverage left 27.22 um for the DFFHQNx1 (14 registers over 25 um), reported and not judged (run 16: 22.46 um) | `make check-spares --changes` on run 17's database (`runs/17_saturated.rst`) | met |
 | Metal-only ECO | a change in metal alone, proven | Release 1.4: `frozen` (base layers) and `equiv` pass, 0 cells added, removed, resized or moved, 34 nets rerouted (the list's), +336 vias on V1 to V6; the Release 1.3 trial: 8 nets, +19 vias | `make signoff-saturated` (`runs/17_saturated.rst`), trial (`runs/eco_metal.rst`) | met |
 
