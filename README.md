@@ -108,6 +108,11 @@ base's. Both sign-offs run in `make signoff`, the base's first. For the integrat
 the SDC files of Release 1.3 and changes the netlist, the SPEF, the Liberty models and the GDS
 (`doc/integration.rst`, Release 1.4).
 
+To rebuild from a clean clone: `make signoff`, then `make handoff-saturated`. In the release run's clone the
+base took about 2 hours from the RTL (beside other work, with one resumed stop), and `make signoff` at the
+release commit, with the base current, 2 hours 5 minutes, of which each sign-off took 42 minutes; the hand-off
+took 17 minutes.
+
 ## Release 1.3
 
 Release 1.3 hands over Release 1.2's design with spare cells in the layout, and a flow that makes a functional
