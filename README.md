@@ -22,6 +22,7 @@ among them `frozen` (no cell added, removed, resized or moved), `equiv` and `rtl
 `gatesim` with the new bench run on both netlists, `crossings` with the new synchronizer, `drc`, `lvs`,
 `routing` and `record` (setup +1.8 ps at SS, hold +0.99 ps at FF); and `make own-checks-saturated` exited 0 with
 every clock window, the clock slew, the scan chains (the five ECO registers listed apart) and the spare check.
+`signoff run --release` of the ECO's configuration on the same database ended in SIGNOFF PASS with 30 checks.
 The new bench run fails on Release 1.3's netlists, and `equiv` fails on a list with one wrong connection. The
 pictures in `runs/` are run 16's, since the change moves no cell, and `runs/17_saturated.png` shows the change.
 
@@ -200,7 +201,7 @@ floorplan and scan check, `signoff run --early` on the placed database, the spar
 utilization check, and `signoff run --only lock,design,bench` on Release 1.4's patched copy. A clean clone ran it in 17
 minutes with an empty HOME (commit ddcfe3e, Release 1.0), in 17 minutes at commit 41fc239 (Release 1.2's
 layout and records), in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage), and in 19 minutes at
-commit bff5261 (Release 1.4, with the ECO's patched copy).
+commit bff5261 (Release 1.4, with the ECO's patched copy) and in 17 minutes at commit cadcf3a (its records).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `spares`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `clock_repair`,
