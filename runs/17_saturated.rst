@@ -276,7 +276,7 @@ took 2 hours 5 minutes and exited 0:
        used), clock trees and clock slew as above; the crossing table the same file as above
 
 ``signoff run signoff/fhc_slice_saturated.toml --release`` on the same ECO database (run 16's build, whose ECO
-``final.odb`` is the same file, at commit cadcf3a, which changes no input of the ECO after bff5261) ended in
+``final.odb`` is the same file, at commit 382285d, which changes no input of the ECO after bff5261) ended in
 SIGNOFF PASS ``fhc_slice-saturated`` with 30 checks passing under the release bars, ``record`` among them.
 
 Not run
