@@ -79,7 +79,8 @@
       "+test=strobes +fault=missing",
       "+test=strobes +fault=early",
       "+test=ingress +gaps=1",
-      "+test=apb"
+      "+test=apb",
+      "+test=saturated"
     ]
   },
   "spec": "doc/interface.rst",

@@ -575,11 +575,9 @@ is, of a word with ``egress_strobe`` high. It is set at the quarter-rate edge th
 for that word and reads 1 in ``STATUS`` at most four rising edges of ``apb_pclk`` later. A value limited
 between words, which never leaves the port, does not set it. Like ``FRAME_ERR`` and ``SYMBOL_ERR`` it is
 cleared by ``rst_n`` alone: APB can't clear it, since that would need a request handshake into the quarter
-domain, and ``apb_presetn`` leaves it as it is. ``SATURATED`` is new in Release 1.4, a change of the
-specification after Release 1.3 that lets the DU see when its gain setting drives the combiner into its
-limits. Release 1.4 builds it on Release 1.3's layout in the metal layers alone, by the ECO in
-``eco/saturated/``, so ``rtl/`` stays Release 1.3's RTL and Release 1.4's RTL is that RTL with the patch
-``eco/saturated/saturated.patch``.
+domain, and ``apb_presetn`` leaves it as it is. It lets the DU see when its gain setting drives the combiner
+into its limits. ``SATURATED`` came after Release 1.3, was built in the metal layers alone on that layout as
+Release 1.4, and is part of the RTL from Release 2.0.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~

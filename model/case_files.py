@@ -1,14 +1,20 @@
 """Reading and writing the hex files of a test case."""
 import os
 
-from fhc_model import PRE_FRAME, ApbOp
+from fhc_model import PRE_FRAME, ApbOp, SliceModel
 from fhc_packets import Beat
 
-META_FIELDS = ("beats", "apb", "words", "malformed", "eaxc", "early", "late", "hb1_taps", "last_cycle")
+META_FIELDS = ("beats", "apb", "words", "malformed", "eaxc", "early", "late", "hb1_taps", "last_cycle",
+               "first_limited", "last_limited")
+NO_WORD = 0xFFFFFFFF
 
 
-def write_case(folder, beats, apb_ops, words, counters, hb1_taps, last_cycle):
+def write_case(folder, beats, apb_ops, words, counters, hb1_taps, last_cycle, limited=None):
+    """limited holds the combiner limits of each word; without it the model is run again to find them."""
     os.makedirs(folder, exist_ok=True)
+    if limited is None:
+        limited = SliceModel(hb1_taps=hb1_taps).run(beats, apb_ops, len(words)).limited
+    hits = [j for j, lanes in enumerate(limited) if lanes]
     beat_lines = [f"{beat.cycle:08x}{int(beat.last):01x}{beat.keep:02x}{beat.data:016x}" for beat in beats]
     apb_lines = []
     for op in apb_ops:
@@ -16,7 +22,8 @@ def write_case(folder, beats, apb_ops, words, counters, hb1_taps, last_cycle):
         apb_lines.append(f"{cycle:08x}{op.op:01x}{op.address & 0xFFF:03x}{op.data & 0xFFFFFFFF:08x}")
     word_lines = [f"{word:016x}" for word in words]
     meta = [len(beat_lines), len(apb_lines), len(word_lines), counters["malformed"], counters["eaxc"],
-            counters["early"], counters["late"], hb1_taps, last_cycle]
+            counters["early"], counters["late"], hb1_taps, last_cycle,
+            hits[0] if hits else NO_WORD, hits[-1] if hits else NO_WORD]
     files = {"meta.hex": [f"{value:08x}" for value in meta], "beats.hex": beat_lines,
              "apb.hex": apb_lines, "expect.hex": word_lines}
     for name, lines in files.items():

@@ -161,3 +161,10 @@ def nco_phasor(theta):
 def combine(sample_30, sample_15, stats=None):
     total = np.asarray(sample_30, dtype=np.int64) + np.asarray(sample_15, dtype=np.int64)
     return saturate_array((total + 1) >> 1, 15, stats, "combiner")
+
+
+def combine_limited(sample_30, sample_15):
+    """True where combine() limits the value."""
+    total = np.asarray(sample_30, dtype=np.int64) + np.asarray(sample_15, dtype=np.int64)
+    halved = (total + 1) >> 1
+    return (halved < -(1 << 14)) | (halved > (1 << 14) - 1)

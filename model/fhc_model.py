@@ -262,6 +262,10 @@ class Result:
     stats: dict
     packets: list
     configs: dict
+    # per egress word: bit 0 AC0 I, 1 AC0 Q, 2 AC1 I, 3 AC1 Q limited by the combiner
+    limited: list = field(default_factory=list)
+    # STATUS.SATURATED once each word has left, from the last rst_n
+    saturated: list = field(default_factory=list)
 
 
 class SliceModel:
@@ -314,16 +318,24 @@ class SliceModel:
         words = []
         marks = self.marks(word_count)
         combined = {}
+        limited = np.zeros(word_count, dtype=np.int64)
         for antenna in range(2):
             for lane in range(2):
                 combined[antenna, lane] = dsp.combine(samples_30[antenna][lane], samples_15[antenna][lane], stats)
+                hits = dsp.combine_limited(samples_30[antenna][lane], samples_15[antenna][lane])
+                limited |= hits.astype(np.int64) << (2 * antenna + lane)
         for j in range(word_count):
             word = marks[j] << 60
             for antenna in range(2):
                 for lane in range(2):
                     word |= (int(combined[antenna, lane][j]) & 0x7FFF) << (30 * antenna + 15 * lane)
             words.append(word)
-        return Result(words, counters, {PART_30: samples_30, PART_15: samples_15}, stats, packets, configs)
+
+        # sticky from the reset that starts the run
+        saturated = np.logical_or.accumulate(limited != 0).tolist()
+        limited = [int(lanes) for lanes in limited]
+        return Result(words, counters, {PART_30: samples_30, PART_15: samples_15}, stats, packets, configs,
+                      limited, saturated)
 
     @staticmethod
     def _write_prb(grid, part, antenna, prb_index, prb, stats):

@@ -8,14 +8,14 @@ import sys
 import numpy as np
 
 import fhc_dsp as dsp
-from case_files import read_case, write_case
-from fhc_model import (ADDRESS_CONTROL, ADDRESS_TWIDDLE15, ADDRESS_TWIDDLE30, DEFAULT_HB1_TAPS, DEFAULT_L15,
-                       EGRESS_DELAY, OP_READ, OP_WRITE, PRE_FRAME, ApbOp, SliceModel, part_instant,
+from case_files import NO_WORD, read_case, write_case
+from fhc_model import (ADDRESS_CONTROL, ADDRESS_TWIDDLE15, ADDRESS_TWIDDLE30, CENTRE, DEFAULT_HB1_TAPS,
+                       DEFAULT_L15, EGRESS_DELAY, OP_READ, OP_WRITE, PRE_FRAME, ApbOp, SliceModel, part_instant,
                        symbol_word, transform_start, window_margin, word_cycle)
 from fhc_packets import PART_15, PART_30, PRBS, Prb, Section, build_packet, to_beats
 
-CASES = ("workload", "errors", "commit")
-SEEDS = {"workload": 101, "errors": 202, "commit": 303}
+CASES = ("workload", "errors", "commit", "limited_lane")
+SEEDS = {"workload": 101, "errors": 202, "commit": 303, "limited_lane": 404}
 EAXC_IDS = (0x1100, 0x1101, 0x2100, 0x2101)
 # 30 us before air time, in quarter cycles
 ADVANCE = 8294
@@ -24,6 +24,9 @@ WINDOW_MARGIN = 500
 COMMIT_MARGIN = 2000
 L15_CHECK = (0, DEFAULT_L15, 1000, 2000)
 SATURATION_FREE = ("transform", "rotation", "nco", "combiner")
+MAY_SATURATE = {"errors": SATURATION_FREE, "limited_lane": ("combiner",)}
+# words that leave after the last compared one before the testbench reads STATUS at the end of a case
+STATUS_TAIL = 256
 
 
 def air_time(part, symbol):
@@ -231,7 +234,77 @@ def case_errors(rng):
     return schedule, ops, symbol_word(4)
 
 
-BUILDERS = {"workload": case_workload, "errors": case_errors, "commit": case_commit}
+# Bin 0 of each grid alone, so that every time sample carries the same value, less a count or so for the
+# twiddle products on its way through the transform. Time sample 0 takes no product.
+def dc_packet(part, antenna, symbol, exponent, value_i, value_q):
+    prb, offset = divmod(CENTRE[part], 12)
+    mantissas = [0] * 24
+    mantissas[2 * offset] = value_i
+    mantissas[2 * offset + 1] = value_q
+    entry = antenna + (0 if part == PART_30 else 2)
+    return build_packet(EAXC_IDS[entry], part, symbol, [Section(prb, [Prb(exponent, mantissas)], 1)],
+                        sequence=symbol)
+
+
+# AC0 has no 15 kHz part and meets the combiner's limits exactly at time sample 0 of 30 kHz symbols 1
+# and 2. At phase 0 (cos 32767, sin -1) the bin (32767, -32768) of symbol 1 rotates to (32765, -32768),
+# which halves to (16383, -16384), and the bin (0, 32767) of symbol 2 to (1, 32766).
+# AC1's 30 kHz part is turned by half a turn and cancels its 15 kHz part in every word. Between words
+# the combiner also adds that 30 kHz sample at AC0's phase to AC1's 15 kHz sample, about -2 x 19968,
+# and such a sum must never count. In 30 kHz symbol 3 the Q value of AC1 alone is limited.
+LIMITED_LANE_PACKETS = (
+    (PART_30, 0, 1, 8, 255, -128),
+    (PART_30, 0, 2, 8, 0, 255),
+    (PART_30, 1, 2, 7, -156, 0),
+    (PART_30, 1, 3, 7, -156, -256),
+    (PART_15, 1, 1, 7, -156, 100),
+)
+LIMITED_LANE_TAIL = 400
+
+
+def case_limited_lane(rng):
+    config = base_config(rng, 0x000, 0x000, (0, 0))
+    for rotation in range(4):
+        for offset in (0x0, 0x4, 0x8):
+            config[0x080 + 16 * rotation + offset] = 0
+    config[0x090] = 0x8000
+    ops = pre_frame_ops(config)
+    requests = [(air_time(part, symbol) - ADVANCE, part, dc_packet(part, antenna, symbol, *values))
+                for part, antenna, symbol, *values in LIMITED_LANE_PACKETS]
+    schedule = Schedule()
+    for cycle, part, message in sorted(requests, key=lambda request: request[0]):
+        schedule.add(message, cycle, part, filler=int(rng.integers(0, 1 << 63)))
+    return schedule, ops, symbol_word(4) + LIMITED_LANE_TAIL
+
+
+def check_limited_lane(result):
+    """The case must do what its comment says, or the testbench's SATURATED checks prove nothing."""
+    first = symbol_word(3)
+    hits = [j for j, lanes in enumerate(result.limited) if lanes]
+    if not hits or hits[0] != first or any(result.limited[j] != 0b1000 for j in hits):
+        raise RuntimeError("limited_lane: AC1 Q must be the only value limited, from 30 kHz symbol 3 on")
+    if result.saturated[first - 1] or not all(result.saturated[first:]):
+        raise RuntimeError("limited_lane: SATURATED must rise at the first word of 30 kHz symbol 3 and stay")
+    if len(result.words) - 1 - hits[-1] < LIMITED_LANE_TAIL // 2:
+        raise RuntimeError("limited_lane: too few clean words after the last limited one")
+
+    halved = {}
+    for antenna in range(2):
+        for lane in range(2):
+            total = result.part_samples[PART_30][antenna][lane][:first] + \
+                result.part_samples[PART_15][antenna][lane][:first]
+            halved[antenna, lane] = (total + 1) >> 1
+    if (halved[0, 0].max(), halved[0, 1].max(), halved[0, 1].min()) != (16383, 16383, -16384):
+        raise RuntimeError("limited_lane: AC0 does not reach the limits exactly before the first limited word")
+
+    # AC1's 30 kHz sample at AC0's phase 0 is the negated sample of the half turn
+    between = dsp.combine_limited(-result.part_samples[PART_30][1][0], result.part_samples[PART_15][1][0])
+    if not between[symbol_word(2):first].mean() > 0.9:
+        raise RuntimeError("limited_lane: the sum between words is not limited in 30 kHz symbol 2")
+
+
+BUILDERS = {"workload": case_workload, "errors": case_errors, "commit": case_commit,
+            "limited_lane": case_limited_lane}
 
 
 def check_timing(name, schedule, ops):
@@ -258,14 +331,17 @@ def generate(name, hb1_taps, output_root):
     model = SliceModel(hb1_taps=hb1_taps)
     margin = check_timing(name, schedule, ops)
     result = model.run(schedule.beats, ops, word_count)
-    if name != "errors":
-        for key in SATURATION_FREE:
-            if result.stats.get(key, 0):
-                raise RuntimeError(f"{name}: {result.stats[key]} saturations in {key}")
+    for key in SATURATION_FREE:
+        if key not in MAY_SATURATE.get(name, ()) and result.stats.get(key, 0):
+            raise RuntimeError(f"{name}: {result.stats[key]} saturations in {key}")
+    if name == "limited_lane":
+        check_limited_lane(result)
+    if not any(result.limited) and any(model.run(schedule.beats, ops, word_count + STATUS_TAIL).limited):
+        raise RuntimeError(f"{name}: a word limited by the combiner leaves before STATUS is read")
     last_runtime = max([op.cycle for op in ops if op.cycle is not PRE_FRAME] + [0])
     last_cycle = max(word_cycle(word_count - 1) + 2 * 9, schedule.beats[-1].cycle + 1000, last_runtime + 3000)
     write_case(os.path.join(output_root, name), schedule.beats, ops, result.words, result.counters,
-               hb1_taps, last_cycle)
+               hb1_taps, last_cycle, result.limited)
     return {"beats": len(schedule.beats), "apb": len(ops), "words": word_count, "last_cycle": last_cycle,
             "counters": result.counters, "margin": margin, "stats": result.stats}
 
@@ -287,6 +363,11 @@ def check(name, folder):
         if result.counters[key] != meta[key]:
             print(f"{name}: counter {key} is {meta[key]} in the file, {result.counters[key]} in the model")
             failures += 1
+    hits = [j for j, lanes in enumerate(result.limited) if lanes] or [NO_WORD]
+    if (meta.get("first_limited"), meta.get("last_limited")) != (hits[0], hits[-1]):
+        print(f"{name}: limited words {meta.get('first_limited')} to {meta.get('last_limited')} in the file, "
+              f"{hits[0]} to {hits[-1]} in the model")
+        failures += 1
     for j, (expected, modelled) in enumerate(zip(words, result.words)):
         if expected != modelled:
             if failures < 10:

@@ -21,6 +21,7 @@ module apb_regs (
   input  logic         quarter_in_reset,
   input  logic         frame_err,
   input  logic         symbol_err,
+  input  logic         saturated,
 
   output logic         cfg_req,
   input  logic         cfg_ack,
@@ -71,13 +72,14 @@ module apb_regs (
   logic quarter_reset_sync;
   logic frame_err_sync;
   logic symbol_err_sync;
+  logic saturated_sync;
 
   cdc_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_status_sync (
     .clk (apb_pclk),
-    .d   ({symbol_err, frame_err, quarter_in_reset, fast_in_reset}),
-    .q   ({symbol_err_sync, frame_err_sync, quarter_reset_sync, fast_reset_sync})
+    .d   ({saturated, symbol_err, frame_err, quarter_in_reset, fast_in_reset}),
+    .q   ({saturated_sync, symbol_err_sync, frame_err_sync, quarter_reset_sync, fast_reset_sync})
   );
 
   // acknowledges
@@ -207,8 +209,8 @@ module apb_regs (
       CONTROL_WORD:
         register_value[0] = commit_pending;
       STATUS_WORD:
-        register_value[4:0] = {commit_pending, symbol_err_sync, frame_err_sync, ~quarter_reset_sync,
-                               fast_reset_sync};
+        register_value[5:0] = {saturated_sync, commit_pending, symbol_err_sync, frame_err_sync,
+                               ~quarter_reset_sync, fast_reset_sync};
       SCALE30_WORD:
         register_value[9:0] = scale30;
       SCALE15_WORD:

@@ -78,6 +78,7 @@ module fhc_slice #(
   logic         cnt_ack;
   logic [15:0]  cnt_data;
   logic         symbol_err;
+  logic         saturated;
 
   apb_regs u_apb_regs (
     .apb_pclk         (apb_pclk),
@@ -94,6 +95,7 @@ module fhc_slice #(
     .quarter_in_reset (quarter_in_reset),
     .frame_err        (frame_err),
     .symbol_err       (symbol_err),
+    .saturated        (saturated),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
     .cfg_want         (cfg_want),
@@ -683,7 +685,8 @@ module fhc_slice #(
     .word_load     (word_load),
     .word_marks    (word_marks),
     .egress_data   (egress_data),
-    .egress_strobe (egress_strobe)
+    .egress_strobe (egress_strobe),
+    .saturated     (saturated)
   );
 
   // Scan chains are stitched in the layout; until then the outputs stay low.

@@ -21,6 +21,9 @@ module fhc_slice_tb;
   localparam longint FRAME_STROBE_GAP = 8;
   localparam longint TWIDDLE_WAIT_QUARTERS = 2600;
 
+  // A datapath bit of STATUS passes two APB flops and the read register, at most 45 ns after its quarter edge.
+  localparam longint STATUS_LAG_QUARTERS = 16;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -40,6 +43,7 @@ module fhc_slice_tb;
   localparam int STATUS_FRAME_ERR = 2;
   localparam int STATUS_SYMBOL_ERR = 3;
   localparam int STATUS_COMMIT_PENDING = 4;
+  localparam int STATUS_SATURATED = 5;
 
   localparam int CLASS_REGISTER = 0;
   localparam int CLASS_COUNTER = 1;
@@ -190,6 +194,9 @@ module fhc_slice_tb;
   longint quiet_from = -1;
   bit random_idle = 1'b0;
 
+  // First word of this alignment with a limited value, -1 for none; rst_n clears SATURATED
+  longint limited_from = -1;
+
   function automatic longint floor_div(longint value, longint divisor);
     if (value >= 0)
       return value / divisor;
@@ -277,6 +284,10 @@ module fhc_slice_tb;
   int apb_count = 0;
   int expect_count = 0;
   bit case_loaded = 1'b0;
+
+  // First and last word of the case that the combiner limits, -1 for none, as the model predicts them
+  longint case_first_limited = -1;
+  longint case_last_limited = -1;
 
   // Egress checking per alignment
   bit compare_case = 1'b0;
@@ -642,6 +653,7 @@ module fhc_slice_tb;
     @(negedge clk_fast);
     rst_n = 1'b0;
     rst_fall_edge = fast_edge + 1;
+    limited_from = -1;
     quiet_from = rst_fall_edge + QUIET_WITHIN_FAST;
     aligned = 1'b0;
     held_valid = 1'b0;
@@ -721,7 +733,8 @@ module fhc_slice_tb;
 
   task automatic load_case(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    // The copy runs from the project's root, so its own cases are named by the copy's path.
+    folder = {"build/eco/saturated/copy/tests/cases/", name, "/"};
     foreach (meta[i])
       meta[i] = '0;
     if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "expect.hex"})) begin
@@ -752,6 +765,14 @@ module fhc_slice_tb;
     end
     if (expect_count > 0)
       $readmemh({folder, "expect.hex"}, expect_file, 0, expect_count - 1);
+
+    // Word 0 always carries zero samples, so a 0 here is a meta.hex written without the prediction.
+    if (meta[9] == 32'h0 || meta[10] == 32'h0) begin
+      fail($sformatf("case %s has no prediction of STATUS.SATURATED in meta.hex", name));
+      finish_run();
+    end
+    case_first_limited = (meta[9] == 32'hFFFF_FFFF) ? -1 : longint'(meta[9]);
+    case_last_limited = (meta[10] == 32'hFFFF_FFFF) ? -1 : longint'(meta[10]);
     case_loaded = 1'b1;
     $display("case %s: %0d beats, %0d APB operations, %0d words, HB1_TAPS %0d, end at Q_%0d", name, beat_count,
              apb_count, expect_count, meta[7], meta[8]);
@@ -889,6 +910,7 @@ module fhc_slice_tb;
     beat_queue.delete();
     queue_case_beats();
     compare_case = 1'b1;
+    limited_from = case_first_limited;
     words_compared = 0;
     send_frame_strobe(1'b1);
     fork
@@ -923,11 +945,29 @@ module fhc_slice_tb;
       fail($sformatf("egress strobe spacing %0d to %0d fast cycles, expected 36", spacing_min, spacing_max));
   endtask
 
+  // SATURATED for a read that ends now: 0 before the first limited word leaves, 1 once the lag has passed
+  // after it, and -1 where either value is right
+  function automatic int saturated_wanted();
+    longint strobe_q;
+    if (!aligned || limited_from < 0)
+      return 0;
+    strobe_q = EGRESS_DELAY + QUARTERS_PER_WORD * limited_from;
+    if (quarter_now() < strobe_q)
+      return 0;
+    if (quarter_now() >= strobe_q + STATUS_LAG_QUARTERS)
+      return 1;
+    return -1;
+  endfunction
+
   task automatic expect_status_clean();
     logic [31:0] status;
+    int saturated;
     read_status(status);
+    saturated = saturated_wanted();
     if (status[4:0] !== 5'b00010)
-      fail($sformatf("STATUS %h at the end, expected ALIGNED alone", status));
+      fail($sformatf("STATUS %h at the end, expected 00010 in bits 4 to 0", status));
+    if (saturated >= 0 && status[STATUS_SATURATED] !== 1'(saturated))
+      fail($sformatf("STATUS %h at the end, expected SATURATED %0d", status, saturated));
   endtask
 
   // Run 1: sustained workload
@@ -1532,7 +1572,9 @@ module fhc_slice_tb;
       fail($sformatf("only %0d nonzero samples in symbol 2", nonzero));
     $display("saturated symbol: %0d of %0d samples nonzero, %0d differ from the exact one", nonzero,
              SAMPLES_NORMAL, mismatches);
-  expect_status_clean();
+
+    // 24 bins of -32768 through ten scaled stages stay below 800, far from the combiner's limits
+    expect_status_clean();
   endtask
 
   // Run 9: malformed, unknown, early and late traffic with tvalid gaps
@@ -1571,7 +1613,7 @@ module fhc_slice_tb;
         reset_apb_then_read_id(PRESET_MIN_PCLK);
         repeat (8) @(negedge apb_pclk);
         read_status(data);
-        if (data[4:0] !== 5'b00001)
+        if (data[5:0] !== 6'b000001)
           fail($sformatf("STATUS %h during rst_n, expected FAST_RESET alone", data));
         apb_expect_error(1'b0, ADDR_TWIDDLE30, 32'h0, apb_in_reset_limit);
         apb_expect_error(1'b1, ADDR_TWIDDLE15 + 12'h004, 32'h0, apb_in_reset_limit);
@@ -1582,7 +1624,7 @@ module fhc_slice_tb;
     join
     wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
     read_status(data);
-    if (data[4:0] !== 5'b00000)
+    if (data[5:0] !== 6'b000000)
       fail($sformatf("STATUS %h before the frame strobe, expected 0", data));
 
     // Reset values, read-back and decoding
@@ -1661,6 +1703,7 @@ module fhc_slice_tb;
     beat_queue.delete();
     queue_case_beats();
     compare_case = 1'b1;
+    limited_from = case_first_limited;
     words_compared = 0;
     send_frame_strobe(1'b1);
     wait_status_bit(STATUS_ALIGNED, 1'b1, "ALIGNED", 20);
@@ -1688,6 +1731,105 @@ module fhc_slice_tb;
     end
     case_finish(word_limit == 0);
     expect_status_clean();
+  endtask
+
+  // Run 11: STATUS.SATURATED, polled through two cases, each after rst_n
+  longint saturated_zero_reads = 0;
+  longint saturated_one_reads = 0;
+  longint saturated_clean_reads = 0;
+
+  function automatic longint word_quarter(longint j);
+    return EGRESS_DELAY + QUARTERS_PER_WORD * j;
+  endfunction
+
+  // Reads of 0 count only in the symbol before the first limited word, where the stimulus is closest to it.
+  task automatic poll_saturated(longint until_q);
+    logic [31:0] status;
+    int wanted;
+    while (quarter_now() < until_q) begin
+      read_status(status);
+      wanted = saturated_wanted();
+      if (wanted >= 0 && status[STATUS_SATURATED] !== 1'(wanted))
+        fail($sformatf("STATUS.SATURATED is %b in quarter cycle Q_%0d, expected %0d (first limited word %0d)",
+                       status[STATUS_SATURATED], quarter_now(), wanted, limited_from));
+      if (wanted == 0 && quarter_now() >= word_quarter(limited_from) - SYMBOL_NORMAL_QUARTERS)
+        saturated_zero_reads++;
+      if (wanted == 1)
+        saturated_one_reads++;
+      if (wanted == 1 && quarter_now() >= word_quarter(case_last_limited + 1) + STATUS_LAG_QUARTERS)
+        saturated_clean_reads++;
+    end
+  endtask
+
+  task automatic saturated_case_start(string name);
+    case_name = name;
+    load_case(name);
+    if (case_first_limited < 0) begin
+      fail($sformatf("case %s limits no value, so SATURATED would never be set", name));
+      finish_run();
+    end
+    compare_words = longint'(expect_count);
+    case_end_q = longint'(meta[8]);
+    watchdog_edges = fast_edge + 4 * case_end_q + 200000;
+    saturated_zero_reads = 0;
+    saturated_one_reads = 0;
+    saturated_clean_reads = 0;
+    case_preops(PREOPS_ALL);
+    case_start();
+  endtask
+
+  task automatic saturated_case_finish();
+    poll_saturated(case_end_q);
+    case_finish(1'b1);
+    expect_status_bit(STATUS_SATURATED, 1'b1, "SATURATED");
+    $display("case %s: SATURATED read 0 %0d times in the symbol before word %0d, then 1 %0d times",
+             case_name, saturated_zero_reads, case_first_limited, saturated_one_reads);
+    $display("case %s: %0d of those reads after the clean words from word %0d", case_name, saturated_clean_reads,
+             case_last_limited + 1);
+    if (saturated_zero_reads == 0 || saturated_one_reads == 0)
+      fail($sformatf("case %s: SATURATED was not read on both sides of word %0d", case_name, case_first_limited));
+  endtask
+
+  // The datapath leaving reset asks for the last commit again, so COMMIT_PENDING is 1 if there was one.
+  task automatic cleared_by_rst_n(bit commit_pending);
+    reset_fast(RST_MIN_FAST);
+    wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
+    apb_expect(ADDR_STATUS, 32'(commit_pending) << STATUS_COMMIT_PENDING, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic run_saturated();
+    logic [31:0] rdata;
+    bit err;
+    int waits;
+
+    // Both resets from random inputs
+    power_up(1'b1, RST_MIN_FAST);
+    random_idle = 1'b0;
+    wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // AC1 Q alone from 30 kHz symbol 3, limited sums between words in symbol 2
+    saturated_case_start("limited_lane");
+    poll_saturated(word_quarter(case_last_limited + 40) + STATUS_LAG_QUARTERS);
+    if (saturated_clean_reads == 0)
+      fail("SATURATED was not read after the clean words of limited_lane");
+
+    // Neither a write nor apb_presetn clears it
+    apb_xfer(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, rdata, err, waits);
+    expect_status_bit(STATUS_SATURATED, 1'b1, "SATURATED");
+    reset_apb_then_read_id(PRESET_MIN_PCLK);
+
+    // STATUS may lag apb_presetn as it lags the datapath
+    wait_quarter(quarter_now() + STATUS_LAG_QUARTERS);
+    saturated_case_finish();
+
+    // rst_n alone clears it, and apb_presetn has dropped the commit
+    cleared_by_rst_n(1'b0);
+
+    // Large gains, so that every stage clips
+    saturated_case_start("saturation");
+    saturated_case_finish();
+    cleared_by_rst_n(1'b1);
   endtask
 
   // Run selection
@@ -1722,6 +1864,7 @@ module fhc_slice_tb;
       "strobes": run_strobes();
       "ingress": run_ingress();
       "apb": run_apb();
+      "saturated": run_saturated();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", fast_edge);

@@ -28,6 +28,7 @@ module fhc_slice_corner_tb;
   localparam logic [11:0] ADDR_TWIDDLE30 = 12'h400;
   localparam logic [31:0] ID_VALUE = 32'h4648_4331;
   localparam logic [31:0] STATUS_ALIGNED = 32'h02;
+  localparam logic [31:0] STATUS_SATURATED = 32'h20;
 
   // Case storage
   localparam int MAX_BEATS = 4096;
@@ -465,7 +466,8 @@ module fhc_slice_corner_tb;
   task automatic load_case(string name);
     string folder;
     int fd;
-    folder = {"tests/cases/", name, "/"};
+    // The copy runs from the project's root, so its own cases are named by the copy's path.
+    folder = {"build/eco/saturated/copy/tests/cases/", name, "/"};
     fd = $fopen({folder, "meta.hex"}, "r");
     if (fd == 0) begin
       fail($sformatf("no case files under %s", folder));
@@ -552,7 +554,7 @@ module fhc_slice_corner_tb;
     if (beats.size() != 0)
       fail($sformatf("%0d beats never taken", beats.size()));
     expect_counters(meta[3][15:0], meta[4][15:0], meta[5][15:0], meta[6][15:0]);
-    expect_status(STATUS_ALIGNED);
+    expect_status(STATUS_ALIGNED | ((meta[9] == 32'hFFFF_FFFF) ? 32'h0 : STATUS_SATURATED));
     $display("compared %0d words, %0d beats taken", words_compared, beats_taken);
   endtask
 
