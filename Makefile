@@ -15,7 +15,6 @@ include flow/pictures.mk
 include flow/handoff.mk
 include tests/long/long.mk
 include tests/reset_phase/reset_phase.mk
-include eco/saturated/eco.mk
 
 # generated sources
 rtl/hb_coeffs_pkg.sv: model/hb_coeffs.py
@@ -43,10 +42,10 @@ coverage:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb
 
-# The whole sign-off run: the base from the RTL to the GDS with its own checks, then the ECO of Release 1.4 on it.
+# The whole sign-off run: the layout from the RTL to the GDS, its sign-off and its own checks.
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.timing
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fhc_slice; status=$$?; $(MAKE) own-checks || status=1; \
-	  $(MAKE) signoff-saturated || status=1; exit $$status
+	  exit $$status
 
 # what CI runs on every landing
-ci: check-vectors model-test unit bench coverage place flow-checks early spares check-utilisation ci-saturated
+ci: check-vectors model-test unit bench coverage place flow-checks early spares check-utilisation
