@@ -30,6 +30,7 @@ module tb_control;
   logic [11:0] apb_paddr = '0;
   logic [31:0] apb_pwdata = '0;
   logic        symbol_err = 1'b0;
+  logic        saturated = 1'b0;
   logic        tw30_busy = 1'b0;
   logic        tw15_busy = 1'b0;
   logic [15:0] drop_malformed = 16'h1111;
@@ -106,6 +107,7 @@ module tb_control;
     .quarter_in_reset (quarter_in_reset),
     .frame_err        (frame_err),
     .symbol_err       (symbol_err),
+    .saturated        (saturated),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
     .cfg_want         (cfg_want),
@@ -284,14 +286,14 @@ module tb_control;
   endtask
 
   // STATUS bits until a condition holds
-  task automatic wait_status(input logic [4:0] mask, input logic [4:0] value, input string what);
+  task automatic wait_status(input logic [5:0] mask, input logic [5:0] value, input string what);
     int polls = 0;
     do begin
       apb_access(1'b0, 12'h008, '0, read_data, read_error, read_waits, read_aborted);
       polls++;
       if (polls > 2000)
         $fatal(1, "STATUS never shows %s", what);
-    end while ((read_data[4:0] & mask) != value);
+    end while ((read_data[5:0] & mask) != value);
   endtask
 
   // resets and frame strobe
@@ -435,13 +437,13 @@ module tb_control;
     check(cfg_want == 1'b1, "cfg_want low while the datapath is in reset");
     check_datapath_reset("before alignment");
     frame_strobe_after(20);
-    wait_status(5'b10011, 5'b00010, "ALIGNED with no commit pending");
+    wait_status(6'b010011, 6'b000010, "ALIGNED with no commit pending");
     check_datapath(1, "commit accepted in reset");
     check(cfg_want == 1'b0, "cfg_want high after the load");
 
     // new commit while running
     apb_write(12'h004, 32'h1, 1'b0, 1);
-    wait_status(5'b10000, 5'b00000, "the second commit loaded");
+    wait_status(6'b010000, 6'b000000, "the second commit loaded");
     check_datapath(2, "commit while running");
 
     // counters
@@ -497,15 +499,19 @@ module tb_control;
 
     // status bits
     symbol_err = 1'b1;
-    wait_status(5'b01000, 5'b01000, "SYMBOL_ERR");
+    wait_status(6'b001000, 6'b001000, "SYMBOL_ERR");
     symbol_err = 1'b0;
+    saturated = 1'b1;
+    wait_status(6'b100000, 6'b100000, "SATURATED");
+    saturated = 1'b0;
+    wait_status(6'b100000, 6'b000000, "SATURATED cleared with its level");
     frame_strobe_after(100);
-    wait_status(5'b00100, 5'b00100, "FRAME_ERR");
+    wait_status(6'b000100, 6'b000100, "FRAME_ERR");
 
     // rst_n: accesses into the datapath end at once with pslverr
     @(negedge clk_fast);
     rst_n = 1'b0;
-    wait_status(5'b00011, 5'b00001, "FAST_RESET and not ALIGNED");
+    wait_status(6'b000011, 6'b000001, "FAST_RESET and not ALIGNED");
     apb_read(12'h400, 32'h0, 1'b1, 1);
     apb_write(12'h800, 32'h1234_5678, 1'b1, 1);
     apb_read(12'h04C, 32'h0, 1'b1, 1);
@@ -513,10 +519,10 @@ module tb_control;
     fast_cycles(RESET_CYCLES);
     @(negedge clk_fast);
     rst_n = 1'b1;
-    wait_status(5'b00101, 5'b00000, "fast domain out of reset, FRAME_ERR cleared");
+    wait_status(6'b000101, 6'b000000, "fast domain out of reset, FRAME_ERR cleared");
     apb_read(12'h04C, 32'h0, 1'b1, 1);
     frame_strobe_after(20);
-    wait_status(5'b00010, 5'b00010, "ALIGNED");
+    wait_status(6'b000010, 6'b000010, "ALIGNED");
     check_datapath(2, "reload after rst_n");
 
     // rst_n during a waiting twiddle write
@@ -534,12 +540,12 @@ module tb_control;
     check(u_twiddle15.accesses == accesses_before, "twiddle write done after it ended with pslverr");
     check(tw15_req == 1'b0, "twiddle request left high after pslverr");
     frame_strobe_after(20);
-    wait_status(5'b00010, 5'b00010, "ALIGNED");
+    wait_status(6'b000010, 6'b000010, "ALIGNED");
 
     // commit +100, working -200, rst_n pulse: the datapath reloads +100
     apb_write(12'h080, 32'd100, 1'b0, 1);
     apb_write(12'h004, 32'h1, 1'b0, 1);
-    wait_status(5'b10000, 5'b00000, "commit of +100 loaded");
+    wait_status(6'b010000, 6'b000000, "commit of +100 loaded");
     check(cfg_rot_start[15:0] == 16'd100, "START0 not loaded");
     apb_write(12'h080, 32'(-200), 1'b0, 1);
     apb_read(12'h080, 32'h0000_FF38, 1'b0, 1);
@@ -547,7 +553,7 @@ module tb_control;
     fast_cycles(20);
     check(cfg_want == 1'b1 && cfg_rot_start[15:0] == 16'd0, "datapath not at reset values after rst_n");
     frame_strobe_after(20);
-    wait_status(5'b10010, 5'b00010, "ALIGNED and the committed set loaded again");
+    wait_status(6'b010010, 6'b000010, "ALIGNED and the committed set loaded again");
     check(cfg_rot_start[15:0] == 16'd100, $sformatf("START0 after rst_n is %0d, expected 100",
                                                     $signed(cfg_rot_start[15:0])));
     check(cfg_want == 1'b0, "cfg_want high after the reload");
@@ -562,7 +568,7 @@ module tb_control;
     // no commit since apb_presetn: after rst_n the datapath keeps its reset values
     pulse_rst_n();
     frame_strobe_after(20);
-    wait_status(5'b00010, 5'b00010, "ALIGNED");
+    wait_status(6'b000010, 6'b000010, "ALIGNED");
     repeat (20) @(posedge apb_pclk);
     check_datapath_reset("no commit since apb_presetn");
     check(cfg_want == 1'b1 && cfg_req == 1'b0, "configuration offered with no commit since apb_presetn");

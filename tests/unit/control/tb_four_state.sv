@@ -95,6 +95,7 @@ module tb_four_state;
     .quarter_in_reset (quarter_in_reset),
     .frame_err        (frame_err),
     .symbol_err       (1'b0),
+    .saturated        (1'b0),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
     .cfg_want         (cfg_want),
