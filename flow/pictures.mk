@@ -26,3 +26,19 @@ clock-picture:
 	$(OPENROAD) -python scripts/clock_tree_picture.py dump $(PICTURE_ODB) \
 	  $(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.json
 	$(PYTHON) scripts/clock_tree_picture.py draw $(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.json $(CLOCK_PICTURE)
+
+# Power baseline of a sign-off report, for example make power-baseline POWER_NAME='Release 1.5'
+# POWER_RUN='run 18' with the report and final netlist of this build, and optionally a baseline column
+# given by the same four variables with POWER_BASELINE_ in front.
+POWER_REPORT ?= build/signoff/fhc_slice
+POWER_NETLIST ?= $(POWER_REPORT)/layout/final.v
+POWER_TABLE ?= runs/power_baseline.rst
+POWER_BASELINE_COLUMN = $(if $(POWER_BASELINE_REPORT),--column '$(POWER_BASELINE_NAME)' '$(POWER_BASELINE_RUN)' \
+  $(POWER_BASELINE_REPORT) $(POWER_BASELINE_NETLIST))
+
+.PHONY: power-baseline
+
+power-baseline:
+	$(if $(and $(POWER_NAME),$(POWER_RUN)),,$(error power-baseline needs POWER_NAME and POWER_RUN))
+	$(PYTHON) scripts/power_baseline.py $(POWER_BASELINE_COLUMN) \
+	  --column '$(POWER_NAME)' '$(POWER_RUN)' $(POWER_REPORT) $(POWER_NETLIST) --output $(POWER_TABLE)
