@@ -351,6 +351,11 @@ def cells_left(count):
     return {0: "No cell was", 1: "One cell was"}.get(count, f"{count:,} cells were")
 
 
+def idle_text(gates):
+    spares = sum(1 for gate in gates if gate.startswith("spare_"))
+    return " (all of them spares)" if gates and spares == len(gates) else f" ({spares} of them spares)"
+
+
 def unit_text(group):
     unit = f"``{group['unit']}``" if group["unit"].startswith("u_") else group["unit"]
     return unit if group["units"] <= 1 else f"{unit} and {group['units'] - 1} more"
@@ -504,7 +509,7 @@ class Column:
         self.families.sort(key=lambda family: (-family["registers"], -family["memories"], family["gate"]))
         self.other_sinks = sorted(sink for group in used for sink in group["other"])
         self.gates = used
-        self.spare_gates = [group for group in groups if group["gate"].startswith("spare_")]
+        self.idle_gates = [group["gate"] for group in groups if not group["registers"] and not group["memories"]]
         self.largest = sorted((group for group in used if group["registers"]),
                               key=lambda group: (-len(group["registers"]), group["gate"]))[:10]
 
@@ -668,8 +673,8 @@ def describe(columns):
         memories = sum(family["memories"] for family in column.families)
         lines += [
             f"In {column.label}, {len(column.gates)} clock gates hold {registers:,} registers and {memories} "
-            f"memories, and {len(column.spare_gates)} spare gates clock nothing. The rows of the power tables "
-            f"agree with the report's totals to within {column.worst_difference:.1e} mW.",
+            f"memories, and {len(column.idle_gates)} gates clock nothing{idle_text(column.idle_gates)}. The rows "
+            f"of the power tables agree with the report's totals to within {column.worst_difference:.1e} mW.",
             "",
         ]
         if column.other_sinks:
