@@ -33,6 +33,7 @@ clock-picture:
 POWER_REPORT ?= build/signoff/fhc_slice
 POWER_NETLIST ?= $(POWER_REPORT)/layout/final.v
 POWER_TABLE ?= runs/power_baseline.rst
+POWER_BASELINE_NETLIST ?= $(POWER_BASELINE_REPORT)/layout/final.v
 POWER_BASELINE_COLUMN = $(if $(POWER_BASELINE_REPORT),--column '$(POWER_BASELINE_NAME)' '$(POWER_BASELINE_RUN)' \
   $(POWER_BASELINE_REPORT) $(POWER_BASELINE_NETLIST))
 
