@@ -733,8 +733,7 @@ module fhc_slice_tb;
 
   task automatic load_case(string name);
     string folder;
-    // The copy runs from the project's root, so its own cases are named by the copy's path.
-    folder = {"build/eco/saturated/copy/tests/cases/", name, "/"};
+    folder = {"tests/cases/", name, "/"};
     foreach (meta[i])
       meta[i] = '0;
     if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "expect.hex"})) begin

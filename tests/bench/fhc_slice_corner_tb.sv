@@ -466,8 +466,7 @@ module fhc_slice_corner_tb;
   task automatic load_case(string name);
     string folder;
     int fd;
-    // The copy runs from the project's root, so its own cases are named by the copy's path.
-    folder = {"build/eco/saturated/copy/tests/cases/", name, "/"};
+    folder = {"tests/cases/", name, "/"};
     fd = $fopen({folder, "meta.hex"}, "r");
     if (fd == 0) begin
       fail($sformatf("no case files under %s", folder));
