@@ -168,3 +168,13 @@ def combine_limited(sample_30, sample_15):
     total = np.asarray(sample_30, dtype=np.int64) + np.asarray(sample_15, dtype=np.int64)
     halved = (total + 1) >> 1
     return (halved < -(1 << 14)) | (halved > (1 << 14) - 1)
+
+
+def limit_flags(samples_30, samples_15):
+    """Lanes limited in each word: bit 0 AC0 I, 1 AC0 Q, 2 AC1 I, 3 AC1 Q."""
+    flags = np.zeros(len(samples_30[0][0]), dtype=np.int64)
+    for antenna in range(2):
+        for lane in range(2):
+            hits = combine_limited(samples_30[antenna][lane], samples_15[antenna][lane])
+            flags |= hits.astype(np.int64) << (2 * antenna + lane)
+    return flags

@@ -318,12 +318,10 @@ class SliceModel:
         words = []
         marks = self.marks(word_count)
         combined = {}
-        limited = np.zeros(word_count, dtype=np.int64)
         for antenna in range(2):
             for lane in range(2):
                 combined[antenna, lane] = dsp.combine(samples_30[antenna][lane], samples_15[antenna][lane], stats)
-                hits = dsp.combine_limited(samples_30[antenna][lane], samples_15[antenna][lane])
-                limited |= hits.astype(np.int64) << (2 * antenna + lane)
+        limited = dsp.limit_flags(samples_30, samples_15)
         for j in range(word_count):
             word = marks[j] << 60
             for antenna in range(2):
