@@ -10,12 +10,12 @@ import numpy as np
 import fhc_dsp as dsp
 from case_files import NO_WORD, read_case, write_case
 from fhc_model import (ADDRESS_CONTROL, ADDRESS_TWIDDLE15, ADDRESS_TWIDDLE30, CENTRE, DEFAULT_HB1_TAPS,
-                       DEFAULT_L15, EGRESS_DELAY, OP_READ, OP_WRITE, PRE_FRAME, ApbOp, SliceModel, part_instant,
-                       symbol_word, transform_start, window_margin, word_cycle)
+                       DEFAULT_L15, EGRESS_DELAY, OP_READ, OP_WRITE, POINTS, PRE_FRAME, ApbOp, SliceModel,
+                       part_instant, symbol_word, transform_start, window_margin, word_cycle)
 from fhc_packets import PART_15, PART_30, PRBS, Prb, Section, build_packet, to_beats
 
-CASES = ("workload", "errors", "commit", "limited_lane")
-SEEDS = {"workload": 101, "errors": 202, "commit": 303, "limited_lane": 404}
+CASES = ("workload", "errors", "commit", "limited_lane", "exact_limits")
+SEEDS = {"workload": 101, "errors": 202, "commit": 303, "limited_lane": 404, "exact_limits": 505}
 EAXC_IDS = (0x1100, 0x1101, 0x2100, 0x2101)
 # 30 us before air time, in quarter cycles
 ADVANCE = 8294
@@ -24,7 +24,7 @@ WINDOW_MARGIN = 500
 COMMIT_MARGIN = 2000
 L15_CHECK = (0, DEFAULT_L15, 1000, 2000)
 SATURATION_FREE = ("transform", "rotation", "nco", "combiner")
-MAY_SATURATE = {"errors": SATURATION_FREE, "limited_lane": ("combiner",)}
+MAY_SATURATE = {"errors": SATURATION_FREE, "limited_lane": ("combiner",), "exact_limits": ("combiner",)}
 # words that leave after the last compared one before the testbench reads STATUS at the end of a case
 STATUS_TAIL = 256
 
@@ -234,10 +234,10 @@ def case_errors(rng):
     return schedule, ops, symbol_word(4)
 
 
-# Bin 0 of each grid alone, so that every time sample carries the same value, less a count or so for the
-# twiddle products on its way through the transform. Time sample 0 takes no product.
-def dc_packet(part, antenna, symbol, exponent, value_i, value_q):
-    prb, offset = divmod(CENTRE[part], 12)
+# One bin of a grid, at bin_offset from the centre. With unscaled transforms every time sample carries the
+# bin's value, turned by the bin's frequency and less a count or so for each twiddle product on its way.
+def single_bin_packet(part, antenna, symbol, exponent, value_i, value_q, bin_offset=0):
+    prb, offset = divmod((CENTRE[part] + bin_offset) % POINTS[part], 12)
     mantissas = [0] * 24
     mantissas[2 * offset] = value_i
     mantissas[2 * offset + 1] = value_q
@@ -246,65 +246,142 @@ def dc_packet(part, antenna, symbol, exponent, value_i, value_q):
                         sequence=symbol)
 
 
-# AC0 has no 15 kHz part and meets the combiner's limits exactly at time sample 0 of 30 kHz symbols 1
-# and 2. At phase 0 (cos 32767, sin -1) the bin (32767, -32768) of symbol 1 rotates to (32765, -32768),
-# which halves to (16383, -16384), and the bin (0, 32767) of symbol 2 to (1, 32766).
-# AC1's 30 kHz part is turned by half a turn and cancels its 15 kHz part in every word. Between words
-# the combiner also adds that 30 kHz sample at AC0's phase to AC1's 15 kHz sample, about -2 x 19968,
-# and such a sum must never count. In 30 kHz symbol 3 the Q value of AC1 alone is limited.
-LIMITED_LANE_PACKETS = (
-    (PART_30, 0, 1, 8, 255, -128),
-    (PART_30, 0, 2, 8, 0, 255),
-    (PART_30, 1, 2, 7, -156, 0),
-    (PART_30, 1, 3, 7, -156, -256),
-    (PART_15, 1, 1, 7, -156, 100),
-)
-LIMITED_LANE_TAIL = 400
-
-
-def case_limited_lane(rng):
-    config = base_config(rng, 0x000, 0x000, (0, 0))
-    for rotation in range(4):
-        for offset in (0x0, 0x4, 0x8):
-            config[0x080 + 16 * rotation + offset] = 0
-    config[0x090] = 0x8000
-    ops = pre_frame_ops(config)
-    requests = [(air_time(part, symbol) - ADVANCE, part, dc_packet(part, antenna, symbol, *values))
-                for part, antenna, symbol, *values in LIMITED_LANE_PACKETS]
+def schedule_requests(rng, requests):
     schedule = Schedule()
     for cycle, part, message in sorted(requests, key=lambda request: request[0]):
         schedule.add(message, cycle, part, filler=int(rng.integers(0, 1 << 63)))
-    return schedule, ops, symbol_word(4) + LIMITED_LANE_TAIL
+    return schedule
+
+
+def halved_sums(result, antenna, lane):
+    total = result.part_samples[PART_30][antenna][lane] + result.part_samples[PART_15][antenna][lane]
+    return (total + 1) >> 1
+
+
+# Between two words the combiner's operands need not belong to one output instant. The 30 kHz sample of
+# word j is read only 4 quarter cycles before it leaves, while the 15 kHz part has a latency of its own,
+# and one adder may serve both antenna-carriers. So the case makes every sum of a 30 kHz sample with the
+# 15 kHz sample of the instant before or after, or of the other antenna-carrier, pass the limits, while the
+# sums of each word stay far inside them.
+#
+# Both parts of each antenna-carrier carry one tone of amplitude 29,747 at 384 subcarriers of 15 kHz
+# (30 kHz bin 192, 15 kHz bin 0 shifted by the NCO), in opposite phase, so they cancel in every word of
+# 30 kHz symbols 2 and 3. The 30 kHz phase steps by half a turn per symbol, because its cyclic prefix
+# moves the tone by half a turn against the 15 kHz symbol in 30 kHz symbol 2 and not in symbol 3. AC1 is
+# AC0 turned by half a turn, so a sum across the antenna-carriers is twice a sample. The tone turns by
+# 67.5 degrees a word, which takes the difference of neighbouring samples up to 1.11 times the amplitude,
+# and the bins' angle of 11.25 degrees puts a word on each peak of that difference.
+TONE_BIN_30 = 192
+TONE_SHIFT = 2 * TONE_BIN_30
+TONE = (7, 228, 45)
+HALF_TURN = 0x8000
+LIMITED_LANE_TAIL = 500
+
+
+def case_limited_lane(rng):
+    config = base_config(rng, 0x000, 0x000, (TONE_SHIFT, TONE_SHIFT))
+    for rotation in range(4):
+        for offset in (0x0, 0x4, 0x8):
+            config[0x080 + 16 * rotation + offset] = 0
+    config[0x084] = HALF_TURN
+    config[0x090] = HALF_TURN
+    config[0x094] = HALF_TURN
+    config[0x0B0] = HALF_TURN
+    ops = pre_frame_ops(config)
+    requests = []
+    for antenna in range(2):
+        for part, symbol, bin_offset in ((PART_30, 2, TONE_BIN_30), (PART_30, 3, TONE_BIN_30), (PART_15, 1, 0)):
+            message = single_bin_packet(part, antenna, symbol, *TONE, bin_offset)
+            requests.append((air_time(part, symbol) - ADVANCE, part, message))
+
+    # AC1 Q alone past the limit at the start of 30 kHz symbol 4, where AC1 turns by half a turn
+    requests.append((air_time(PART_30, 4) - ADVANCE, PART_30, single_bin_packet(PART_30, 1, 4, 8, 0, -128)))
+    return schedule_requests(rng, requests), ops, symbol_word(4) + LIMITED_LANE_TAIL
 
 
 def check_limited_lane(result):
     """The case must do what its comment says, or the testbench's SATURATED checks prove nothing."""
-    first = symbol_word(3)
+    first = symbol_word(4)
     hits = [j for j, lanes in enumerate(result.limited) if lanes]
-    if not hits or hits[0] != first or any(result.limited[j] != 0b1000 for j in hits):
-        raise RuntimeError("limited_lane: AC1 Q must be the only value limited, from 30 kHz symbol 3 on")
-    if result.saturated[first - 1] or not all(result.saturated[first:]):
-        raise RuntimeError("limited_lane: SATURATED must rise at the first word of 30 kHz symbol 3 and stay")
+    if not hits or not first <= hits[0] < first + 4 or any(result.limited[j] != 0b1000 for j in hits):
+        raise RuntimeError("limited_lane: AC1 Q must be the only value limited, from 30 kHz symbol 4 on")
     if len(result.words) - 1 - hits[-1] < LIMITED_LANE_TAIL // 2:
         raise RuntimeError("limited_lane: too few clean words after the last limited one")
 
-    halved = {}
+    # every pairing across instants or antenna-carriers passes the limits, in each lane and direction
+    tone = slice(symbol_word(2) + 100, first - 100)
+    samples_30 = result.part_samples[PART_30]
+    samples_15 = result.part_samples[PART_15]
     for antenna in range(2):
         for lane in range(2):
-            total = result.part_samples[PART_30][antenna][lane][:first] + \
-                result.part_samples[PART_15][antenna][lane][:first]
-            halved[antenna, lane] = (total + 1) >> 1
-    if (halved[0, 0].max(), halved[0, 1].max(), halved[0, 1].min()) != (16383, 16383, -16384):
-        raise RuntimeError("limited_lane: AC0 does not reach the limits exactly before the first limited word")
+            part_30 = samples_30[antenna][lane]
+            part_15 = samples_15[antenna][lane]
+            if abs(halved_sums(result, antenna, lane)[tone]).max() > 12000:
+                raise RuntimeError(f"limited_lane: AC{antenna} lane {lane} does not cancel in its words")
+            pairings = {"other antenna-carrier": part_30[tone] + samples_15[1 - antenna][lane][tone]}
+            for step in (-1, 1):
+                pairings[f"instant {step:+d}"] = np.roll(part_30, -step)[tone] + part_15[tone]
+            for name, total in pairings.items():
+                halved = (total + 1) >> 1
+                if not ((halved > 16383).any() and (halved < -16384).any()):
+                    raise RuntimeError(f"limited_lane: AC{antenna} lane {lane} with the {name} is not limited "
+                                       "both ways")
 
-    # AC1's 30 kHz sample at AC0's phase 0 is the negated sample of the half turn
-    between = dsp.combine_limited(-result.part_samples[PART_30][1][0], result.part_samples[PART_15][1][0])
-    if not between[symbol_word(2):first].mean() > 0.9:
-        raise RuntimeError("limited_lane: the sum between words is not limited in 30 kHz symbol 2")
+
+# The limits exactly and one step beyond, for I and Q of both antenna-carriers. With unscaled transforms
+# and phase 0 (cos 32767, sin -1), time sample 0 of a 30 kHz bin (32767, -32768) becomes (32765, -32768),
+# which halves to (16383, -16384), and the other samples lie a few counts inside. A 15 kHz bin 0 at
+# exponent 0 adds a few counts exactly to every word of its symbol. The first limited word limits I alone.
+EXACT_LIMITS_PACKETS = (
+    (PART_30, 1, 8, 255, -128),
+    (PART_30, 2, 8, -128, 255),
+    (PART_15, 1, 0, -2, -2),
+    (PART_30, 4, 8, 255, -128),
+    (PART_30, 5, 8, -64, 255),
+    (PART_15, 2, 0, 2, 0),
+    (PART_30, 6, 8, -128, -128),
+    (PART_15, 3, 0, -2, -4),
+)
+EXACT_LIMITS_FIRST = symbol_word(4)
+
+
+def case_exact_limits(rng):
+    config = base_config(rng, 0x000, 0x000, (0, 0))
+    for rotation in range(4):
+        for offset in (0x0, 0x4, 0x8):
+            config[0x080 + 16 * rotation + offset] = 0
+    ops = pre_frame_ops(config)
+    requests = []
+    for antenna in range(2):
+        for part, symbol, *values in EXACT_LIMITS_PACKETS:
+            message = single_bin_packet(part, antenna, symbol, *values)
+            requests.append((air_time(part, symbol) - ADVANCE, part, message))
+    return schedule_requests(rng, requests), ops, symbol_word(7)
+
+
+def check_exact_limits(result):
+    hits = [j for j, lanes in enumerate(result.limited) if lanes]
+    if not hits or not EXACT_LIMITS_FIRST <= hits[0] < EXACT_LIMITS_FIRST + 100 or result.limited[hits[0]] != 0b0101:
+        raise RuntimeError("exact_limits: the first limited word must limit I of both antenna-carriers alone, "
+                           "in 30 kHz symbol 4")
+    before = slice(0, hits[0])
+    after = slice(hits[0], len(result.words))
+    for antenna in range(2):
+        for lane in range(2):
+            name = f"exact_limits: AC{antenna} {'IQ'[lane]}"
+            halved = halved_sums(result, antenna, lane)
+            flagged = (np.array(result.limited) >> (2 * antenna + lane)) & 1
+            if (halved[before].max(), halved[before].min()) != (16383, -16384):
+                raise RuntimeError(f"{name} does not reach 16383 and -16384 before the first limited word")
+            if (halved[after].max(), halved[after].min()) != (16384, -16385):
+                raise RuntimeError(f"{name} does not go exactly one step past both limits")
+            beyond = (halved == 16384) | (halved == -16385)
+            if (flagged != beyond).any():
+                raise RuntimeError(f"{name} is flagged where it is not one step past a limit")
 
 
 BUILDERS = {"workload": case_workload, "errors": case_errors, "commit": case_commit,
-            "limited_lane": case_limited_lane}
+            "limited_lane": case_limited_lane, "exact_limits": case_exact_limits}
 
 
 def check_timing(name, schedule, ops):
@@ -336,6 +413,8 @@ def generate(name, hb1_taps, output_root):
             raise RuntimeError(f"{name}: {result.stats[key]} saturations in {key}")
     if name == "limited_lane":
         check_limited_lane(result)
+    if name == "exact_limits":
+        check_exact_limits(result)
     if not any(result.limited) and any(model.run(schedule.beats, ops, word_count + STATUS_TAIL).limited):
         raise RuntimeError(f"{name}: a word limited by the combiner leaves before STATUS is read")
     last_runtime = max([op.cycle for op in ops if op.cycle is not PRE_FRAME] + [0])
