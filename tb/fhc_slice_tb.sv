@@ -21,8 +21,10 @@ module fhc_slice_tb;
   localparam longint FRAME_STROBE_GAP = 8;
   localparam longint TWIDDLE_WAIT_QUARTERS = 2600;
 
-  // A datapath bit of STATUS passes two APB flops and the read register, at most 45 ns after its quarter edge.
-  localparam longint STATUS_LAG_QUARTERS = 16;
+  // SATURATED reads 1 from the fourth rising apb_pclk edge after the quarter edge that sets it
+  localparam int SATURATED_LAG_PCLK = 4;
+
+  localparam realtime APB_PERIOD = 10ns;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -164,13 +166,30 @@ module fhc_slice_tb;
   initial begin : apb_clock
     #(3.217ns);
     forever begin
-      #(5ns);
+      #(APB_PERIOD / 2);
       apb_pclk = ~apb_pclk;
     end
   end
 
-  always @(posedge clk_fast)
+  always @(posedge clk_fast) begin
     fast_edge = fast_edge + 1;
+    fast_period_seen = $realtime - fast_rise_time;
+    fast_rise_time = $realtime;
+    if (aligned && limited_from >= 0 && !limited_strobe_seen &&
+        fast_edge == q0 + 4 * (EGRESS_DELAY + QUARTERS_PER_WORD * limited_from)) begin
+      limited_strobe_seen = 1'b1;
+      limited_strobe_time = $realtime;
+      rises_at_limited_strobe = apb_rises;
+    end
+  end
+
+  // An APB edge at the same instant as the strobe does not count as after it.
+  always @(posedge apb_pclk) begin
+    apb_rises++;
+    apb_rise_time = $realtime;
+    if (limited_strobe_seen && $realtime > limited_strobe_time)
+      rises_after_limited_strobe++;
+  end
 
   // Watchdog
   longint watchdog_edges = 400000;
@@ -196,6 +215,22 @@ module fhc_slice_tb;
 
   // First word of this alignment with a limited value, -1 for none; rst_n clears SATURATED
   longint limited_from = -1;
+
+  // The strobe of that word and the rising apb_pclk edges after it, from the bench's own clocks
+  bit limited_strobe_seen = 1'b0;
+  realtime limited_strobe_time = 0;
+  longint rises_at_limited_strobe = 0;
+  longint rises_after_limited_strobe = 0;
+  longint apb_rises = 0;
+  realtime apb_rise_time = 0;
+  realtime fast_rise_time = 0;
+  realtime fast_period_seen = 0;
+
+  function automatic void expect_limited_word(longint j);
+    limited_from = j;
+    limited_strobe_seen = 1'b0;
+    rises_after_limited_strobe = 0;
+  endfunction
 
   function automatic longint floor_div(longint value, longint divisor);
     if (value >= 0)
@@ -653,7 +688,7 @@ module fhc_slice_tb;
     @(negedge clk_fast);
     rst_n = 1'b0;
     rst_fall_edge = fast_edge + 1;
-    limited_from = -1;
+    expect_limited_word(-1);
     quiet_from = rst_fall_edge + QUIET_WITHIN_FAST;
     aligned = 1'b0;
     held_valid = 1'b0;
@@ -909,7 +944,7 @@ module fhc_slice_tb;
     beat_queue.delete();
     queue_case_beats();
     compare_case = 1'b1;
-    limited_from = case_first_limited;
+    expect_limited_word(case_first_limited);
     words_compared = 0;
     send_frame_strobe(1'b1);
     fork
@@ -944,16 +979,14 @@ module fhc_slice_tb;
       fail($sformatf("egress strobe spacing %0d to %0d fast cycles, expected 36", spacing_min, spacing_max));
   endtask
 
-  // SATURATED for a read that ends now: 0 before the first limited word leaves, 1 once the lag has passed
-  // after it, and -1 where either value is right
+  // SATURATED for a read whose last rising pclk edge has just passed: 0 if that edge came before the
+  // strobe of the first limited word, 1 from the fourth edge after it, and -1 where either value is right
   function automatic int saturated_wanted();
-    longint strobe_q;
-    if (!aligned || limited_from < 0)
+    if (!aligned || limited_from < 0 || !limited_strobe_seen)
       return 0;
-    strobe_q = EGRESS_DELAY + QUARTERS_PER_WORD * limited_from;
-    if (quarter_now() < strobe_q)
-      return 0;
-    if (quarter_now() >= strobe_q + STATUS_LAG_QUARTERS)
+    if (rises_after_limited_strobe == 0)
+      return (apb_rise_time < limited_strobe_time) ? 0 : -1;
+    if (rises_after_limited_strobe >= SATURATED_LAG_PCLK)
       return 1;
     return -1;
   endfunction
@@ -1702,7 +1735,7 @@ module fhc_slice_tb;
     beat_queue.delete();
     queue_case_beats();
     compare_case = 1'b1;
-    limited_from = case_first_limited;
+    expect_limited_word(case_first_limited);
     words_compared = 0;
     send_frame_strobe(1'b1);
     wait_status_bit(STATUS_ALIGNED, 1'b1, "ALIGNED", 20);
@@ -1732,31 +1765,73 @@ module fhc_slice_tb;
     expect_status_clean();
   endtask
 
-  // Run 11: STATUS.SATURATED, polled through two cases, each after rst_n
+  // Run 11: STATUS.SATURATED, polled through three cases, each after rst_n
   longint saturated_zero_reads = 0;
   longint saturated_one_reads = 0;
   longint saturated_clean_reads = 0;
+  int saturated_events = 0;
+
+  // STATUS reads ending at the last rising pclk edge before the strobe (0) and at edges 1 to 4 after it
+  longint window_reads [0:SATURATED_LAG_PCLK];
+  longint run_window_reads [0:SATURATED_LAG_PCLK];
+  longint last_before_rise = -1;
+  bit edge0_judged = 1'b0;
 
   function automatic longint word_quarter(longint j);
     return EGRESS_DELAY + QUARTERS_PER_WORD * j;
   endfunction
 
+  // Back-to-back reads end on every third rising pclk edge. Before each read we idle the bus for up to two
+  // cycles, so that one read of the event ends on edge `landing` around the strobe that the bench expects
+  // (0 for the last edge before it). Landings 0 and 1 put reads on both sides of both bounds.
+  task automatic place_status_read(int landing);
+    realtime strobe_due;
+    longint target;
+    if (apb_lock || limited_strobe_seen || limited_from < 0 || !aligned || fast_period_seen <= 0)
+      return;
+    if ($realtime != apb_free_at) begin
+      @(negedge apb_pclk);
+      apb_free_at = $realtime;
+    end
+    repeat (2) begin
+      strobe_due = fast_rise_time +
+                   (q0 + 4 * (EGRESS_DELAY + QUARTERS_PER_WORD * limited_from) - fast_edge) * fast_period_seen;
+      target = longint'($floor((strobe_due - apb_rise_time) / APB_PERIOD)) + landing;
+      if (target < 3 || (target - 3) % 3 == 0)
+        return;
+      @(negedge apb_pclk);
+      apb_free_at = $realtime;
+    end
+  endtask
+
   // Reads of 0 count only in the symbol before the first limited word, where the stimulus is closest to it.
-  task automatic poll_saturated(longint until_q);
+  task automatic poll_saturated(longint until_q, int landing);
     logic [31:0] status;
     int wanted;
     while (quarter_now() < until_q) begin
+      place_status_read(landing);
       read_status(status);
       wanted = saturated_wanted();
       if (wanted >= 0 && status[STATUS_SATURATED] !== 1'(wanted))
-        fail($sformatf("STATUS.SATURATED is %b in quarter cycle Q_%0d, expected %0d (first limited word %0d)",
-                       status[STATUS_SATURATED], quarter_now(), wanted, limited_from));
+        fail($sformatf("STATUS.SATURATED is %b on the pclk edge %0d after the strobe of word %0d, expected %0d",
+                       status[STATUS_SATURATED], rises_after_limited_strobe, limited_from, wanted));
       if (wanted == 0 && quarter_now() >= word_quarter(limited_from) - SYMBOL_NORMAL_QUARTERS)
         saturated_zero_reads++;
       if (wanted == 1)
         saturated_one_reads++;
-      if (wanted == 1 && quarter_now() >= word_quarter(case_last_limited + 1) + STATUS_LAG_QUARTERS)
+      if (wanted == 1 && quarter_now() >= word_quarter(case_last_limited + 2))
         saturated_clean_reads++;
+
+      // edges around the bounds
+      if (!limited_strobe_seen || (rises_after_limited_strobe == 0 && apb_rise_time < limited_strobe_time))
+        last_before_rise = apb_rises;
+      if (limited_strobe_seen && rises_after_limited_strobe > 0 && !edge0_judged) begin
+        edge0_judged = 1'b1;
+        if (last_before_rise == rises_at_limited_strobe)
+          window_reads[0]++;
+      end
+      if (limited_strobe_seen && rises_after_limited_strobe >= 1 && rises_after_limited_strobe <= SATURATED_LAG_PCLK)
+        window_reads[rises_after_limited_strobe]++;
     end
   endtask
 
@@ -1773,20 +1848,30 @@ module fhc_slice_tb;
     saturated_zero_reads = 0;
     saturated_one_reads = 0;
     saturated_clean_reads = 0;
+    foreach (window_reads[i])
+      window_reads[i] = 0;
+    last_before_rise = -1;
+    edge0_judged = 1'b0;
     case_preops(PREOPS_ALL);
     case_start();
   endtask
 
   task automatic saturated_case_finish();
-    poll_saturated(case_end_q);
+    poll_saturated(case_end_q, saturated_events % 3);
     case_finish(1'b1);
     expect_status_bit(STATUS_SATURATED, 1'b1, "SATURATED");
     $display("case %s: SATURATED read 0 %0d times in the symbol before word %0d, then 1 %0d times",
              case_name, saturated_zero_reads, case_first_limited, saturated_one_reads);
     $display("case %s: %0d of those reads after the clean words from word %0d", case_name, saturated_clean_reads,
              case_last_limited + 1);
+    $display("case %s: %0d reads at the last pclk edge before the strobe of word %0d, %0d %0d %0d %0d at edges 1 to 4",
+             case_name, window_reads[0], case_first_limited, window_reads[1], window_reads[2], window_reads[3],
+             window_reads[4]);
     if (saturated_zero_reads == 0 || saturated_one_reads == 0)
       fail($sformatf("case %s: SATURATED was not read on both sides of word %0d", case_name, case_first_limited));
+    foreach (window_reads[i])
+      run_window_reads[i] += window_reads[i];
+    saturated_events++;
   endtask
 
   // The datapath leaving reset asks for the last commit again, so COMMIT_PENDING is 1 if there was one.
@@ -1806,10 +1891,20 @@ module fhc_slice_tb;
     random_idle = 1'b0;
     wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
     apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    foreach (run_window_reads[i])
+      run_window_reads[i] = 0;
 
-    // AC1 Q alone from 30 kHz symbol 3, limited sums between words in symbol 2
+    // Each lane at both limits exactly, then I alone one step past them
+    saturated_case_start("exact_limits");
+    saturated_case_finish();
+    cleared_by_rst_n(1'b1);
+
+    // apb_presetn drops the commit that the datapath asks for again
+    reset_apb_then_read_id(PRESET_MIN_PCLK);
+
+    // Limited sums across instants and antenna-carriers between words, then AC1 Q alone
     saturated_case_start("limited_lane");
-    poll_saturated(word_quarter(case_last_limited + 40) + STATUS_LAG_QUARTERS);
+    poll_saturated(word_quarter(case_last_limited + 40), saturated_events % 3);
     if (saturated_clean_reads == 0)
       fail("SATURATED was not read after the clean words of limited_lane");
 
@@ -1819,7 +1914,7 @@ module fhc_slice_tb;
     reset_apb_then_read_id(PRESET_MIN_PCLK);
 
     // STATUS may lag apb_presetn as it lags the datapath
-    wait_quarter(quarter_now() + STATUS_LAG_QUARTERS);
+    repeat (SATURATED_LAG_PCLK) @(negedge apb_pclk);
     saturated_case_finish();
 
     // rst_n alone clears it, and apb_presetn has dropped the commit
@@ -1829,6 +1924,12 @@ module fhc_slice_tb;
     saturated_case_start("saturation");
     saturated_case_finish();
     cleared_by_rst_n(1'b1);
+
+    // Reads on both sides of the strobe and of edge 4, or the window was never probed where it matters
+    $display("SATURATED reads: %0d at the last pclk edge before the strobe, %0d %0d %0d %0d at edges 1 to 4",
+             run_window_reads[0], run_window_reads[1], run_window_reads[2], run_window_reads[3], run_window_reads[4]);
+    if (run_window_reads[0] == 0 || run_window_reads[1] == 0 || run_window_reads[3] == 0 || run_window_reads[4] == 0)
+      fail("SATURATED was not read on both sides of the strobe and of the fourth pclk edge after it");
   endtask
 
   // Run selection
