@@ -1812,9 +1812,12 @@ module fhc_slice_tb;
       place_status_read(landing);
       read_status(status);
       wanted = saturated_wanted();
-      if (wanted >= 0 && status[STATUS_SATURATED] !== 1'(wanted))
-        fail($sformatf("STATUS.SATURATED is %b on the pclk edge %0d after the strobe of word %0d, expected %0d",
-                       status[STATUS_SATURATED], rises_after_limited_strobe, limited_from, wanted));
+      if (wanted == 0 && status[STATUS_SATURATED] !== 1'b0)
+        fail($sformatf("STATUS.SATURATED is %b in Q_%0d, before the strobe of word %0d", status[STATUS_SATURATED],
+                       quarter_now(), limited_from));
+      if (wanted == 1 && status[STATUS_SATURATED] !== 1'b1)
+        fail($sformatf("STATUS.SATURATED is %b on pclk edge %0d after the strobe of word %0d, expected 1",
+                       status[STATUS_SATURATED], rises_after_limited_strobe, limited_from));
       if (wanted == 0 && quarter_now() >= word_quarter(limited_from) - SYMBOL_NORMAL_QUARTERS)
         saturated_zero_reads++;
       if (wanted == 1)
