@@ -263,22 +263,27 @@ module ifft_engine #(
   always_ff @(posedge gclk)
     top_input <= lane_word[tag[3].top_select];
 
-  // One bottom-select register drove every first-level multiplexer cell of the bottom word through a buffer
-  // tree, the path that bound clk_fast in both transforms. Each byte of the word has a copy of the select, kept
-  // because synthesis merges equal registers.
+  // In the 1024-point transform one bottom-select register drove all 256 first-level multiplexer cells of the
+  // bottom word through a buffer tree, the path that bound clk_fast. Each byte of the word has a copy of the
+  // select, kept because synthesis merges equal registers.
   logic [31:0] bottom_input;
-  logic [LANE_BITS:0] select_byte0;
-  logic [LANE_BITS:0] select_byte1;
-  logic [LANE_BITS:0] select_byte2;
-  logic [LANE_BITS:0] select_byte3;
 
-  (* keep *) always_ff @(posedge gclk) select_byte0 <= tag[3].bottom_select;
-  (* keep *) always_ff @(posedge gclk) select_byte1 <= tag[3].bottom_select;
-  (* keep *) always_ff @(posedge gclk) select_byte2 <= tag[3].bottom_select;
-  (* keep *) always_ff @(posedge gclk) select_byte3 <= tag[3].bottom_select;
+  if (LANES == 8) begin : g_bottom_copies
+    logic [LANE_BITS:0] select_byte0;
+    logic [LANE_BITS:0] select_byte1;
+    logic [LANE_BITS:0] select_byte2;
+    logic [LANE_BITS:0] select_byte3;
 
-  assign bottom_input = {lane_word[select_byte3][31:24], lane_word[select_byte2][23:16],
-                         lane_word[select_byte1][15:8], lane_word[select_byte0][7:0]};
+    (* keep *) always_ff @(posedge gclk) select_byte0 <= tag[3].bottom_select;
+    (* keep *) always_ff @(posedge gclk) select_byte1 <= tag[3].bottom_select;
+    (* keep *) always_ff @(posedge gclk) select_byte2 <= tag[3].bottom_select;
+    (* keep *) always_ff @(posedge gclk) select_byte3 <= tag[3].bottom_select;
+
+    assign bottom_input = {lane_word[select_byte3][31:24], lane_word[select_byte2][23:16],
+                           lane_word[select_byte1][15:8], lane_word[select_byte0][7:0]};
+  end else begin : g_bottom_shared
+    assign bottom_input = lane_word[tag[4].bottom_select];
+  end
 
   // butterfly
   logic [31:0] twiddle_word;
