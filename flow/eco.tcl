@@ -244,29 +244,26 @@ if {$mode eq "func"} {
 }
 
 # setup by threshold voltage
-# Every LVT cell on a path short of the 20 ps margin at the slow corner takes its SLVT twin, up to four rounds, since
+# Every LVT cell on a path short of the 10 ps margin at the slow corner takes its SLVT twin, up to four rounds, since
 # the swaps bring other paths up. The twins have the same footprint and pins, so the swapped cells keep their place
-# and their wires. SLVT stays under 25% of the cells, below the 28% allowed. The margin is twice the sizing's: the
-# legalization and incremental route of the ECO's cells took 9.6 ps from run 16's worst path and 8.1 ps from run
-# 18's, whose quarter-to-fast path through the grid bank's role select then missed by 1.6 ps with LVT cells on it.
+# and their wires. SLVT stays under 25% of the cells, below the 28% allowed.
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|SL)$} $master {} base
   return $base
 }
 if {$mode eq "func"} {
   set setup_margin 10
-  set vt_margin 20
   set log [open $reports/setup_vt.rpt w]
   set cell_count [llength [$block getInsts]]
   set slvt_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
   set swapped 0
   for {set round 0} {$round < 4} {incr round} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$worst >= $vt_margin} {
+    if {$worst >= $setup_margin} {
       break
     }
     report_checks -path_delay max -scenes [get_scenes slow] -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$vt_margin * 1e-12}] -digits 1 > $reports/setup_paths.rpt
+      -slack_max [expr {$setup_margin * 1e-12}] -digits 1 > $reports/setup_paths.rpt
     set file [open $reports/setup_paths.rpt r]
     set cells {}
     foreach line [split [read $file] "\n"] {
@@ -291,7 +288,7 @@ if {$mode eq "func"} {
     }
     incr swapped $count
     puts $log [format "round %d: worst slack %.1f ps, %d cells on paths under %d ps, %d swapped to SLVT, worst now %.1f ps" \
-      $round $worst [dict size $cells] $vt_margin $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+      $round $worst [dict size $cells] $setup_margin $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     if {$count == 0} {
       break
     }
