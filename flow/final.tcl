@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count 8
 
-load_stage eco
+load_stage vt_swap
 set block [ord::get_db_block]
 set reports $flow_dir/final
 file mkdir $reports

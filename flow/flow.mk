@@ -40,7 +40,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: crossing-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco final gds check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: crossing-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco vt-swap final gds check-shift check-floorplan flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -57,6 +57,7 @@ route: $(FLOW_DIR)/route.odb
 clock-repair: $(FLOW_DIR)/clock_repair.odb
 clock-balance: $(FLOW_DIR)/clock_balance.odb
 eco: $(FLOW_DIR)/eco.odb
+vt-swap: $(FLOW_DIR)/vt_swap.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -177,8 +178,17 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	ECO_MODE=shift SPEF=$(FLOW_DIR)/eco/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	rm -f $(FLOW_DIR)/eco/extracted.spef
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.odb FORCE
-	$(call stage_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/eco.odb,)
+# last setup repair by threshold voltage on the routed database, with the parasitics extracted in a session of their own
+$(FLOW_DIR)/vt_swap.key: $(FLOW_DIR)/eco.odb $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stage_key,flow/vt_swap.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco.odb $(SLOW_LIBS) $(FAST_LIBS),)
+$(FLOW_DIR)/vt_swap.odb: $(FLOW_DIR)/vt_swap.key
+	@mkdir -p $(FLOW_DIR)/vt_swap
+	STAGE=eco SPEF=$(FLOW_DIR)/vt_swap/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/vt_swap/extract.log flow/extract.tcl
+	SPEF=$(FLOW_DIR)/vt_swap/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/vt_swap.log flow/vt_swap.tcl
+	rm -f $(FLOW_DIR)/vt_swap/extracted.spef
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/vt_swap.odb FORCE
+	$(call stage_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/vt_swap.odb,)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 	$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
 
