@@ -1,9 +1,8 @@
 Reset phase on the routed netlist
 =================================
 
-The reset-phase simulation (``tests/reset_phase/``) ran on the final routed netlist of run 15, the release
-run of Release 1.2 (flow of commit 3686768, designed clock distribution; ``final.v``, 79,723 cells, 8,941
-flip-flops, 160 clock gates, 8 memories). It was run with Icarus 13 and the kit's RVT Verilog models, three
+The reset-phase simulation (``tests/reset_phase/``) ran on the final routed netlist of run 18, Release 2.0
+(flow of commit 5da166c; ``final.v``, 81,323 cells, 9,192 flip-flops, 239 clock gates, 8 memories). It was run with Icarus 13 and the kit's RVT Verilog models, three
 runs in parallel::
 
     make reset-phase-gl FLOW_DIR=<flow folder> RESET_PHASE_DIR=<work folder>
@@ -45,9 +44,9 @@ Result
     phase 1: rst_n low from fast edge 2669, released at 2797, 1 fast cycles after the quarter edge 2796
     phase 1: E0 is 66 fast cycles after the release, and 3 after a quarter edge of the first alignment
     phase 1: release: E0 at fast edge 2863, first egress strobe at E0 + 2308
-    RESET PHASE GL PASS: first egress strobe at E0 + (2308, 2308, 2308) fast cycles in release phases (0, 1, 2), expected 2308 in all, 58 s
+    RESET PHASE GL PASS: first egress strobe at E0 + (2308, 2308, 2308) fast cycles in release phases (0, 1, 2), expected 2308 in all, 51 s
 
-The same three figures, and the same release edges and E0, came from the routed netlists of run 14 (52 s), run
+The same three figures, and the same release edges and E0, came from the routed netlists of run 15 (58 s), run 14 (52 s), run
 13 (51 s), run 10 (82 s), run 09 (118 s), run 08 (87 s), run 07 (79 s), run 06 (84 s) and run 04 (commit
 d641d73, 98 s) and the synthesized netlist of run 05.
 
