@@ -95,18 +95,20 @@ sets on every input. That comparison was not repeated for runs 10, 15 and 16.
 =============== ========= ============ ============== ============ ==============
 Clock           Registers Mean SS (ps) Range SS (ps)  Mean FF (ps) Range FF (ps)
 =============== ========= ============ ============== ============ ==============
-``clk_fast``    3,155     316.1        47.0 to 325.6  216.1        35.3 to 225.2
-``clk_half``    2,970     352.9        334.4 to 370.8 235.3        223.0 to 248.1
-``clk_quarter`` 2,114     363.4        346.3 to 377.1 241.0        229.6 to 252.2
-``clk_apb``     702       132.2        126.9 to 139.0 91.7         87.4 to 97.2
+``clk_fast``    3,167     317.1        45.5 to 327.2  215.8        33.9 to 222.6
+``clk_half``    2,972     359.8        340.3 to 375.0 238.9        225.9 to 249.7
+``clk_quarter`` 2,115     353.6        335.8 to 368.5 233.8        222.8 to 244.7
+``clk_apb``     704       133.3        125.2 to 144.9 93.0         86.6 to 100.3
 =============== ========= ============ ============== ============ ==============
 
-The trees meet the plan's windows: read with the derates off as ``scripts/check_clock_tree.py`` reads them,
-the ``clk_fast`` leaves lie at 325.7 to 346.2 ps at SS (limit 350 ps), ``clk_half`` at 354.7 to 393.1 ps and
-``clk_quarter`` at 366.7 to 398.5 ps (limit 420 ps), and the worst crossing skew is 68.3 ps at SS and 38.6 ps
-at FF (limit 80 ps) (run 16, ``runs/16_spares.rst``). Release 1.2's means (run 15) were 0.2 to 4.6 ps
-earlier at SS, and Release 1.1's trees (run 10) gave up to 402.8 ps and 113.3 ps of ``clk_fast`` skew.
-Neighbours balanced to an earlier release's figures must be balanced again to the table above.
+The table is Release 2.0's (run 18, ``make integration-figures``). The trees meet the plan's windows: read with
+the derates off as ``scripts/check_clock_tree.py`` reads them, the ``clk_fast`` leaves lie at 325.8 to 347.0 ps
+at SS (limit 350 ps), ``clk_half`` at 360.6 to 396.9 ps and ``clk_quarter`` at 355.6 to 388.4 ps (limit 400 ps),
+and the worst crossing skew is 60.1 ps at SS and 33.0 ps at FF (limit 80 ps) (``runs/18_revision.rst``).
+Against Releases 1.3 and 1.4 (run 16: means 316.1, 352.9, 363.4 and 132.2 ps at SS) the ``clk_fast`` mean is
+1.0 ps later, ``clk_half`` 6.9 ps later, ``clk_quarter`` 9.8 ps earlier and ``clk_apb`` 1.1 ps later, and at FF
+the means moved by -7.2 to +3.6 ps. Neighbours balanced to an earlier release's figures must be balanced again to
+the table above.
 
 Resets
 ------
@@ -167,23 +169,21 @@ Scan shift runs at 100 MHz with ``scan_mode`` and ``scan_enable`` high and both 
 to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and chain 7 holds the APB
 registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
 ``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
-check-scan-chains`` shifted every bit through the run 16 netlist after exactly its traced length. The eight
-chains hold 8,939 flops. Release 1.4's five ECO registers (``spare_i77_dffhqn_0``, ``spare_i77_sdfh_0``,
-``spare_i11_dffhqn_0``, ``spare_i22_sdfh_0`` and ``spare_i22_sdfh_1``, which build ``STATUS.SATURATED``) are on no
-chain, so scan does not test them or the 14 gates around them. Their scan inputs are tied low, and the chains
-are those of Release 1.3.
+check-scan-chains`` shifted every bit through the run 18 netlist after exactly its traced length. The eight
+chains hold 8,956 flops, with the five registers of ``STATUS.SATURATED`` and the select copies of Release 2.0 on
+them as ordinary scan flops.
 
 ===== ============== =============== ===== =======
 Chain Input          Output          Flops Inverts
 ===== ============== =============== ===== =======
-0     ``scan_in[0]`` ``scan_out[0]`` 1,576 no
-1     ``scan_in[1]`` ``scan_out[1]`` 1,577 no
+0     ``scan_in[0]`` ``scan_out[0]`` 1,582 no
+1     ``scan_in[1]`` ``scan_out[1]`` 1,583 no
 2     ``scan_in[2]`` ``scan_out[2]`` 990   no
-3     ``scan_in[3]`` ``scan_out[3]`` 990   no
-4     ``scan_in[4]`` ``scan_out[4]`` 990   no
+3     ``scan_in[3]`` ``scan_out[3]`` 991   no
+4     ``scan_in[4]`` ``scan_out[4]`` 991   no
 5     ``scan_in[5]`` ``scan_out[5]`` 1,057 no
-6     ``scan_in[6]`` ``scan_out[6]`` 1,057 no
-7     ``scan_in[7]`` ``scan_out[7]`` 702   no
+6     ``scan_in[6]`` ``scan_out[6]`` 1,058 no
+7     ``scan_in[7]`` ``scan_out[7]`` 704   no
 ===== ============== =============== ===== =======
 
 Hand-off views
@@ -192,8 +192,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` (``HANDOFF_DIR``) from the committed constraints and
 the flow's final database, and lists each file with its size and sha256 in ``manifest.txt`` there and in
 ``runs/handoff_manifest.txt``. It writes the manifest only after ``make check-handoff-models`` has passed at
-both corners. On run 16's database ``make handoff`` took 13 minutes beside a sign-off run and the
-project's own checks, most of it in the model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database and are
+both corners. On run 18's database ``make handoff`` took 25 minutes beside a sign-off run, most of it in
+the model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database and are
 large, and the repository holds none of them, but a delivered set can be checked against the committed
 manifest. The SDC files are those of the current commit.
 
@@ -202,10 +202,10 @@ manifest. The SDC files are those of the current commit.
 
    * - File
      - Contents
-     - Size (run 16)
+     - Size (run 18)
    * - ``fhc_slice.gds``
      - layout, with the memories as empty cells (the kit has no layout for them)
-     - 141 MB
+     - 143 MB
    * - ``fhc_slice.v``
      - final netlist, with tap, filler and tree cells
      - 31 MB
@@ -217,7 +217,7 @@ manifest. The SDC files are those of the current commit.
      - 2 kB
    * - ``fhc_slice_SS.spef``, ``fhc_slice_TT.spef``, ``fhc_slice_FF.spef``
      - extracted parasitics
-     - 146 MB each
+     - 148 MB each
    * - ``fhc_slice.lef``
      - abstract: pins, supply straps, and every layer closed over the whole outline elsewhere
      - 41 kB
@@ -342,18 +342,18 @@ functional SDC through the models in a small top: a neighbour's clock for each b
 the block's budget counts from, the specification's budgets (1.6 ns west, 1.8 ns east, 1.45 ns on
 ``symbol_strobe`` and 5.5 ns on APB) and ``fhc_slice_top_func.sdc``. It compares each port's setup and hold
 slack with flat timing of the block under the functional SDC, since a wrong multicycle changes no arc. Both
-sides are timed without derates and without clock reconvergence pessimism removal. On run 16's database:
+sides are timed without derates and without clock reconvergence pessimism removal. On run 18's database:
 
-====== =========== ============= ================== ====================
+====== =========== ============= ================== =======================
 Corner Arc figures Budget slacks Largest difference Verdict
-====== =========== ============= ================== ====================
-SS     904         442           0.26 ps            ``HANDOFF MODELS PASS``
-FF     904         442           0.14 ps            ``HANDOFF MODELS PASS``
-====== =========== ============= ================== ====================
+====== =========== ============= ================== =======================
+SS     904         442           0.41 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.21 ps            ``HANDOFF MODELS PASS``
+====== =========== ============= ================== =======================
 
 ``make check-handoff-models HANDOFF_CASE=arc_moved``, ``arc_removed`` and ``wrong_clock`` run the same
-check on copies with one fault each (``tests/cases/handoff``). On run 16's models all three fail at SS,
-where make stops, as they failed at both corners on earlier releases' models (``runs/handoff_models.rst``).
+check on copies with one fault each (``tests/cases/handoff``). On run 18's models all three fail at SS and at
+FF, each corner run as its own target (``runs/handoff_models.rst``).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -378,11 +378,23 @@ SPEF and the timing models change, and the top must take the new ones and time t
 may re-route a few neighbouring wires beside the changed nets, clock wires among them, so the block's clock
 arrivals are read again on every such change and the new figures come with it.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout from the RTL (run 18, ``runs/18_revision.rst``), so every layer changes, the
+front-end layers included, and no cell keeps a place by design. The footprint and the pins are kept: the die is
+289.44 x 146.88 um, every pin is where the tables above give it, the supply straps are unchanged, and the LEF
+abstract has Release 1.3's sha256 (``3ea0b077...``). The top's floorplan, pin placement and power grid need
+nothing new. The top must load the new netlist, the three SPEF files, the four Liberty models and the GDS, and
+balance its neighbours to the clock arrival table above, whose means moved by up to 9.8 ps. The SDC files are
+those of Release 1.3. ``STATUS.SATURATED`` is now an ordinary register path, with its five registers on the scan
+chains, and the ECO registers and spare names of Release 1.4 no longer exist.
+
 Release 1.4
 -----------
 
-Release 1.4 adds ``STATUS.SATURATED`` (``interface.rst``) to run 16's layout with a metal-only change
-(``eco/saturated/changes.txt``, ``doc/plan.rst``). The figures in this section come from Release 1.4's ECO on
+Release 1.4 added ``STATUS.SATURATED`` (``interface.rst``) to run 16's layout with a metal-only change
+(the change list ``eco/saturated/changes.txt`` of its release commit bff5261, ``doc/plan.rst``). The figures in this section come from Release 1.4's ECO on
 run 16, whose ``final.odb`` has sha256 ``4b47f4fe...``, compared with run 16's own database. The release run
 (run 17, ``runs/17_saturated.rst``) built the same ``final.odb`` and ``final.v`` from a rebuilt base. Sign-off's power
 and IR drop figures, the scan chain trace and the reset-phase simulation above are run 16's.

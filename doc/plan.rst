@@ -447,21 +447,14 @@ moved, and ``equiv`` proves the function.
 Release 1.4 on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``STATUS.SATURATED`` (``doc/interface.rst``) to Release 1.3's layout in metal alone. The
-RTL of the change is a patch, ``eco/saturated/saturated.patch``, that make applies to a copy of ``rtl/``,
-``tb/``, ``model/`` and ``tests/`` under ``build/eco/saturated/copy``, so the checkout keeps Release 1.3's
-sources and make still rebuilds Release 1.3's database from them. The patch writes the bit in the form that the
-spares build: a flag register beside ``combined`` and one beside ``combined_ac0`` in the half domain, the sticky
-register in the quarter domain with its reset as a term of its D input, since no spare register has a reset pin,
-and a fifth bit of the APB status synchronizer. ``make signoff-saturated`` synthesizes the copy, plays the change
-list ``eco/saturated/changes.txt`` on the base's final database (``make eco-metal``), and signs the result off
-with ``signoff/fhc_slice_saturated.toml``. The stage first checks that the base's ``final.odb`` and
-``final.v`` carry the checksums of Release 1.3's hand-off manifest, and stops on any other base.
-
-Five registers and 14 gates come from three islands near their loads. Both spare register kinds have only an
-inverted output, so every register drives a spare inverter whose output carries the RTL name, as synthesis
-names the register's output in the copy. Gate nets take an ``eco_`` prefix, because Yosys numbers anonymous
-nets in one range and a name from the copy's synthesis can already exist in the base.
+Release 1.4 added ``STATUS.SATURATED`` (``doc/interface.rst``) to Release 1.3's layout in metal alone. Its RTL,
+model and bench were a patch that make applied to a copy of the sources, so the checkout kept Release 1.3's
+sources, and the change list played that patch's logic on 19 spares of three islands. The release commit bff5261
+still builds it with ``make signoff``. The bit was written in the form that the spares build: a flag register
+beside ``combined`` and one beside ``combined_ac0`` in the half domain, the sticky register in the quarter domain
+with its reset as a term of its D input, since no spare register has a reset pin, and a fifth bit of the APB
+status synchronizer. Both spare register kinds have only an inverted output, so every register drove a spare
+inverter whose output carried the RTL name, and gate nets took an ``eco_`` prefix.
 
 .. list-table::
    :header-rows: 1
@@ -483,20 +476,49 @@ nets in one range and a name from the copy's synthesis can already exist in the 
      - ``sdfh_0``, ``sdfh_1``, NAND2, NOR2, OR2, two inverters
      - ``u_apb_regs.u_status_sync`` bit 4 (both stages) and ``STATUS`` bit 5 into ``apb_prdata[5]``
 
-A spare's clock pin joins an existing leaf, and the stage routes every net that the list names again, the
-whole leaf included. The leaf of each domain was chosen near its island for its margin to the end of its window
-at SS and its hold slack at FF, not for its distance alone. The quarter leaf next to the word-load logic
-(``clk_quarter_194``, 6 um from island ``i72``) ends 7.1 ps inside its 400 ps window, so the sticky register
-sits in island ``i11`` beside ``clk_quarter_190``, which ends 19.7 ps inside it. ``scripts/leaf_margins.py``
-reads every chosen leaf before and after the change.
+The leaf of each domain was chosen near its island for its margin to the end of its window at SS and its hold
+slack at FF, not for its distance alone (``scripts/leaf_margins.py``). The five ECO registers were on no scan
+chain.
 
-The five ECO registers are on no scan chain, so scan does not test them or the gates between them. The scan
-check prints them apart as functional registers on no chain.
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the second layout revision. ``STATUS.SATURATED`` is folded into ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` from Release 1.4's patch, and the layout is built again from the RTL with Release 1.3's flow, so every
+layer changes. The footprint is kept. The floorplan stage sizes the core from the synthesized area and rounds its
+height to the 2.16 um step, and the new RTL's 40,530 um\ :sup:`2` of core area rounds to the same 142.56 um as
+Release 1.3's 40,505 um\ :sup:`2`, so the die stays 289.44 x 146.88 um with every pin in its place and nothing is
+pinned by hand. The power grid, the 78 spare islands and the designed clock distribution follow the plan as
+before. The five registers of the bit are ordinary scan flops on the chains.
+
+The worst setup path of Releases 1.3 and 1.4 (+1.8 ps) ran from the 1024-point transform's
+``tag[4].bottom_select[0]`` through a fan-out tree of four buffers and the bottom-word multiplexer into the
+``MAJx2`` carry chain of the butterfly's difference. That one register drives 513 leaf pins in ``synth.v``. The
+1024-point transform now has four copies of the select, one for each byte of the bottom word, each its own
+``always_ff`` with a ``keep`` attribute, because synthesis merges equal registers and a ``keep`` on the signal alone
+left one copy. ``synth.v`` holds the 16 copy registers, and bit 0 of each drives 128 or 129 leaf pins.
+
+The 512-point transform has the same structure at a quarter of the fan-out (257 leaf pins), and at the tree
+stage its path was the worst of run 16 (-19.8 ps) and of the new builds. Copies there too took the tree stage to
+-3.5 ps, but the mapping of the adders changed throughout the design and placement put 9,583 um\ :sup:`2` of
+functional cells in the core, 56.3% against the utilization check's bound of 56%. The copies stand in the
+1024-point transform alone, which placed 9,421 um\ :sup:`2` (55.89%, against 9,418 um\ :sup:`2` for the fold
+alone and 9,412 um\ :sup:`2` for Release 1.3).
 
 Flow
 ----
 
 The flow is our own Yosys and OpenROAD Tcl, one script per stage, each saving a database, driven by make:
 synthesis at the slow corner, floorplan, power grid, scan swap, placement with scan stitching, spare cells, clock tree,
-global route, detailed route, finishing and ECO. LVT is the primary threshold voltage and SLVT is used only
-where timing needs it (at most 28% of cells).
+global route, detailed route, clock repair and balance, ECO, a last threshold-voltage swap, and finishing. LVT is
+the primary threshold voltage and SLVT is used only where timing needs it (at most 28% of cells).
+
+The ECO stage times its hold buffers and sizing before they are legalized and routed, and the incremental route has
+taken 8 to 10 ps from the worst path in runs 16 and 18. The stage after it (``flow/vt_swap.tcl``) reads the routed
+database with extracted parasitics and gives each LVT gate on a path short of 10 ps at SS its SLVT twin. A twin has
+the same footprint, pins and place, so no wire moves and the parasitics stay valid. Registers and clock gates keep
+their masters, since a faster register would shorten scan shift paths that the stage does not time, and a round that
+would take hold below its start is taken back. The stage loads both corners in one session, and there a divided clock's
+latency mixes them, so it reads crossings of the divided clocks pessimistically: on run 18's ECO database it read
+-10.8 ps where the final timing, one corner a session as sign-off reads it, had read -1.6 ps. It then swapped 27
+gates, and the final timing read +5.5 ps.

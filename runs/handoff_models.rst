@@ -1,5 +1,52 @@
-Hand-off models of runs 10, 15 and 16: early and late arcs on every timed port
-==============================================================================
+Hand-off models of runs 10, 15, 16 and 18: early and late arcs on every timed port
+===================================================================================
+
+Release 2.0 (run 18)
+--------------------
+
+``make handoff`` built every view from run 18's final database (``final.odb`` sha256 ``4a158f47...``, flow of
+commit 5da166c) and ``make check-handoff-models`` passed at both corners before the manifest was written:
+
+====== =========== ============= ================== =========================
+Corner Arc figures Budget slacks Largest difference Verdict
+====== =========== ============= ================== =========================
+SS     904         442           0.41 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.21 ps            ``HANDOFF MODELS PASS``
+====== =========== ============= ================== =========================
+
+The LEF abstract and the SDC files have Release 1.3's checksums, since the footprint and the pins are kept. The
+three bad inputs were run on run 18's models at each corner as a target of its own, and each failed with exit
+status 2::
+
+    make check-handoff-model-SS HANDOFF_CASE=arc_moved
+    over 2.0 ps: apb_pready setup slack flat 3936.07 models 3931.08
+    over 2.0 ps: apb_pready late rise apb_pclk rise flat 399.83 models 404.82
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 2 misses, largest difference 4.99 ps (0.41 ps optimistic)
+
+    make check-handoff-model-FF HANDOFF_CASE=arc_moved
+    over 2.0 ps: apb_pready setup slack flat 4067.73 models 4062.69
+    over 2.0 ps: apb_pready late rise apb_pclk rise flat 226.77 models 231.81
+    HANDOFF MODELS FAIL: FF, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 2 misses, largest difference 5.04 ps (0.20 ps optimistic)
+
+    make check-handoff-model-SS HANDOFF_CASE=arc_removed
+    missing in the models: egress_strobe setup slack (flat 1375.41 ps)
+    missing in the models: egress_strobe hold slack (flat 312.86 ps)
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 6 misses, largest difference 0.41 ps (0.41 ps optimistic)
+
+    make check-handoff-model-FF HANDOFF_CASE=arc_removed
+    missing in the models: egress_strobe setup slack (flat 1545.65 ps)
+    missing in the models: egress_strobe hold slack (flat 147.95 ps)
+    HANDOFF MODELS FAIL: FF, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 6 misses, largest difference 0.21 ps (0.20 ps optimistic)
+
+    make check-handoff-model-SS HANDOFF_CASE=wrong_clock
+    over 2.0 ps: egress_data[0] setup slack flat 1475.42 models 9613.45
+    over 2.0 ps: egress_data[10] setup slack flat 1478.83 models 9616.86
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 66 misses, largest difference 8138.03 ps (8138.03 ps optimistic)
+
+    make check-handoff-model-FF HANDOFF_CASE=wrong_clock
+    over 2.0 ps: egress_data[0] setup slack flat 1589.51 models 9727.52
+    over 2.0 ps: egress_data[10] setup slack flat 1591.05 models 9729.06
+    HANDOFF MODELS FAIL: FF, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 66 misses, largest difference 8138.03 ps (8138.03 ps optimistic)
 
 Release 1.3 (run 16)
 --------------------
