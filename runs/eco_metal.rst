@@ -1,6 +1,44 @@
 Metal-only ECO: trials on a scratch base and on the base with spares
 ====================================================================
 
+Release 2.0 (run 18)
+--------------------
+
+The trial list was written again for run 18's final database, whose names differ from run 16's: ``_091439_``
+drives ``apb_prdata[0]``'s D net ``_014779_`` and ``_066863_`` drives ``u_combiner\/combined\[5\]``, and the
+inverter pairs are again those of islands ``i39`` and ``i77``. The stage ran in a clone of its own with a copy of
+run 18's flow folder, after ``make handoff`` had written Release 2.0's manifest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-metal ECO_MANIFEST=tests/cases/eco/wrong_base_manifest.txt`` (Release 2.0's manifest with one
+       digit changed)
+     - stopped before any edit: the base ``final.odb`` has sha256 ``4a158f47...``, not the manifest's
+   * - ``make eco-metal ECO_CHANGES=tests/cases/eco/functional_cell.txt``
+     - stopped before any edit: 2 faults (the register move and the driver resize)
+   * - ``make eco-metal ECO_CHANGES=tests/cases/eco/trial.txt``
+     - 20 edits, 8 nets routed again, 0 cells added, removed, moved or resized, router 41 then 0 violations, +46
+       via cuts on V1 to V4, clock leaves, crossings and clock slew as on run 18, 26 min 32 s beside two sign-off
+       runs
+   * - the trial's whole sign-off
+     - 29 checks passed, among them ``frozen`` (base layers, 0 cells added, removed, resized or moved),
+       ``equiv``, ``gatesim``, ``slack`` (+5.47 ps at SS, +0.33 ps at FF), ``drc``, ``lvs`` and ``routing``; ``record``
+       failed, because the trial's clone was at 2f7f3d7, before Release 2.0's rows were committed, and compared
+       its figures with run 15's rows (cell area 10,741 against 10,462 um\ :sup:`2`, excepted endpoints 10,064
+       against 10,045, wire length 746,920 against 728,952 um); against Release 2.0's rows these figures lie
+       within ``record``'s bounds, but the trial's sign-off was not run again
+   * - ``tests/cases/eco/move_cell.tcl`` on the trial, then ``--only frozen``
+     - FAIL: 2 changes, ``u_apb_regs.apb_prdata[0]$_DFF_P_`` gone from (137.106, 143.91) and new at
+       (137.16, 143.91)
+
+The trial's sign-off runs outside ``make signoff`` with a work folder of its own, ``signoff run
+signoff/fhc_slice_eco.toml --out build/signoff/eco_trial``, since the configuration's name is ``fhc_slice`` and a
+run empties its folder. The base's report was kept before it. The first attempt was killed by the kernel for
+memory at 11 minutes, with the release run's and the ``--release`` run's sign-offs beside it.
+
 The metal-only ECO (``flow/eco_metal.tcl``, ``flow/eco_metal.mk``) reads a committed change list, checks every
 line against the routed final database before it edits anything, and then only connects and disconnects pins.
 Spare cells and their tie nets lose dont_touch for the edits and get it back after them. The nets that the list
