@@ -9,7 +9,8 @@ requirements, in which nothing was run. Row C6 comes from the four-state reset c
 design of run 04. Rows H1 and H2 come from a review of the plan for the hand-off models, rows H3 and H4 from a
 review of the plan for the designed clock distribution, row H5 from a later reading of the requirements
 against the released layout, rows S1 to S5 from a review of the plan for the spare cells and the metal-only
-ECO, and rows E1 to E5 from a review of the plan for Release 1.4's status bit made on the spares. The last column names the bench run, test or
+ECO, rows E1 to E5 from a review of the plan for Release 1.4's status bit made on the spares, and rows F1 to F5
+from a review of the plan for the second layout revision, Release 2.0. The last column names the bench run, test or
 flow run that was run on the design as it stands and shows the case handled.
 
 .. list-table::
@@ -360,3 +361,62 @@ flow run that was run on the design as it stands and shows the case handled.
      - ``gatesim`` of the ECO's sign-off passes 22 of 22 items. The same run fails on Release 1.3's synthesized
        and routed netlists from all four starts ("STATUS.SATURATED is 0 in quarter cycle Q_30333, expected 1")
        (``runs/17_saturated.rst``).
+   * - F1
+     - The plan ran the ECO trial's sign-off inside ``make signoff`` after the base's. The trial's configuration
+       has the name ``fhc_slice``, and every run empties ``build/signoff/NAME/``, so the base's report and the
+       power figures read from it would be replaced by the trial's, as happened to run 16's base report. The
+       trial also adds about an hour to the release run.
+     - serious
+     - ``make signoff`` runs the base's sign-off and own checks alone. The trial's sign-off runs outside it, in
+       a work folder of its own (``--out build/signoff/eco_trial``), after the base's report and power figures
+       are kept.
+     - The base's record run wrote ``build/signoff/fhc_slice`` and ``runs/power_baseline.rst`` was made from
+       it before the trial's sign-off ran in a clone of its own with ``--out build/signoff/eco_trial``. The
+       trial's report: 29 checks passed, ``frozen`` and ``equiv`` among them; ``record`` failed because that clone
+       held the rows from before Release 2.0's record (``runs/eco_metal.rst``).
+   * - F2
+     - The plan asked for SIGNOFF PASS, then ``--release``, then a renewed record. The record's rows for
+       ``fhc_slice`` were run 15's and hold ``excepted_endpoints`` exactly (10,045), and the folded RTL adds
+       five registers, so the first whole run and ``--release`` would fail on ``record``.
+     - serious
+     - On the final layout the whole sign-off runs with ``--record`` first, with its other checks judged, the
+       rows are committed, and ``--release`` runs after them.
+     - ``signoff run --record`` on run 18 at 5da166c: SIGNOFF PASS with 28 checks, rows committed in aea6eac.
+       ``signoff run --release`` in the release clone at aea6eac: SIGNOFF PASS with 29 checks, ``record`` among
+       them. ``make signoff`` in that clone failed in sign-off on timing time-outs beside the trial's sign-off
+       (``runs/18_revision.rst``).
+   * - F3
+     - The plan's fix of the tag broadcast, a copy of the tag register for each group of its loads, would be
+       undone by synthesis, which merges equal registers, and a rebuild would reproduce the +1.8 ps path.
+     - serious
+     - Each copy is its own ``always_ff`` with a ``keep`` attribute. The copies are counted in ``synth.v`` and the
+       split fan-out is read there before placement.
+     - ``synth.v`` of 9e727cb holds the 16 copy registers (``select_byte0`` to ``select_byte3``), bit 0 of
+       each driving 129, 128, 128 and 128 leaf pins against 513 for the one register before; a ``keep`` on the
+       signal alone had left one copy. At global route neither transform's select broadcast was among the worst
+       paths, and run 18's worst setup path at sign-off is the 512-point transform's broadcast (+5.47 ps), whose
+       copies were not adopted for their area (F5, ``runs/18_revision.rst``).
+   * - F4
+     - The plan asked the bench to expect ``SATURATED`` at its exact cycle. The specification gives a window
+       (set at the egress strobe edge of the first limited word, read as 1 at most four ``apb_pclk`` edges
+       later), the model has no APB clock, and an exact check could only copy one RTL pipeline. Held fixed for
+       power recovery, it would fail designs that meet the specification.
+     - serious
+     - The bench expects 0 on every read sampled before the strobe edge and 1 on every read sampled at or after
+       the fourth ``apb_pclk`` edge after it, places reads on both sides of both bounds, and fails when no read
+       fell on one of them.
+     - ``+test=saturated`` passes on the RTL and fails on a copy whose ``STATUS`` bit 5 comes one
+       ``apb_pclk`` edge late ("STATUS.SATURATED is 0 on pclk edge 4 after the strobe of word 4401, expected 1")
+       and on a copy whose reads are not placed ("SATURATED was not read on both sides of the strobe and of the
+       fourth pclk edge after it") (``tb/README.rst``).
+   * - F5
+     - The plan asked for 54% starting utilization with and without the spares. The check judges the
+       functional cells within 2 points. Run 16 had 55.86% without the spares (about 57 um\ :sup:`2` of cells
+       left inside the bound) and 56.34% with them, so the second figure can't pass on the kept footprint, and
+       the fold and any timing fix take from the first.
+     - serious
+     - Utilization is judged on the functional cells as the check does, the figure with the spares is reported,
+       and an RTL fix's area is weighed against the 57 um\ :sup:`2` before it is adopted.
+     - ``make check-utilisation`` on Release 2.0's spare database: 55.89% without the spares (PASS) and
+       56.36% with them, reported. Copies of the select in the 512-point transform as well (a020492) placed
+       56.3% without the spares and were not adopted (``doc/plan.rst``, Release 2.0).

@@ -194,3 +194,15 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 81,036
      - 10,650
+   * - `18 <18_revision.rst>`_
+     - 9e727cb (RTL) and 5da166c (flow), from the RTL in two clean clones with the same ``final.odb``
+     - Release 2.0, the second layout revision: ``STATUS.SATURATED`` in the RTL, the 1024-point select copies,
+       the last threshold-voltage stage; ``--record`` (SIGNOFF PASS, 28 checks), ``--release`` in the release clone (SIGNOFF PASS, 29 checks with ``record``; ``make signoff`` there timed out in sign-off), own checks (exit 0),
+       hand-off, crossing table, reset-phase and long runs, ECO trial (``eco_metal.rst``)
+     - +5.5 (SS, met; -1.6 before the new stage)
+     - 0
+     - +0.33 (FF, met)
+     - 36 gcells on M6 in the route that the router followed
+     - 0 (router), DRC deck clean
+     - 81,393
+     - 10,741

@@ -6,86 +6,125 @@ O-RAN U-plane sections for two 20 MHz antenna-carriers on a 64-bit AXI4-Stream p
 prefix and phase rotation, interpolates and shifts the 15 kHz part, and sends one 64-bit CPRI word every 9
 quarter-rate cycles. It is built on ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![routed layout of run 16, cells coloured by unit, spare cells in magenta](runs/final_layout.png)
+![routed layout of run 18 (Release 2.0), cells coloured by unit, spare cells in magenta](runs/final_layout.png)
 
-**Status: signed off, Release 1.4 (`STATUS.SATURATED` made in the metal layers alone on Release 1.3's
-layout).** The release layout is run 16's (Release 1.3) with the change in `eco/`: the patch
-`eco/saturated/saturated.patch` adds the bit to a copy of the RTL, model and bench, and the change list
-`eco/saturated/changes.txt` builds it from 19 spare cells of three islands, so every cell and the fill keep
-their masters and places and the sixteen slices keep their front-end masks. The release run (run 17,
-`runs/17_saturated.rst`) is `make signoff` of the release commit bff5261 in a clean clone that had rebuilt
-Release 1.3 from the RTL with the checksums of its manifest. It exited 0 after 2 hours 5 minutes: the base's
-sign-off ended in SIGNOFF PASS (29 checks, `lock` and `record` among them) and its own checks passed; the ECO
-stage checked the base's checksums and routed the list's 34 nets again; the ECO's sign-off
-(`signoff/fhc_slice_saturated.toml`, the variant `fhc_slice-saturated`) ended in SIGNOFF PASS with 30 checks,
-among them `frozen` (no cell added, removed, resized or moved), `equiv` and `rtl` against the copy's RTL,
-`gatesim` with the new bench run on both netlists, `crossings` with the new synchronizer, `drc`, `lvs`,
-`routing` and `record` (setup +1.8 ps at SS, hold +0.99 ps at FF); and `make own-checks-saturated` exited 0 with
-every clock window, the clock slew, the scan chains (the five ECO registers listed apart) and the spare check.
-`signoff run --release` of the ECO's configuration on the same database ended in SIGNOFF PASS with 30 checks.
-The new bench run fails on Release 1.3's netlists, and `equiv` fails on a list with one wrong connection. The
-pictures in `runs/` are run 16's, since the change moves no cell, and `runs/17_saturated.png` shows the change.
+**Status: signed off, Release 2.0, the second layout revision.** `STATUS.SATURATED`, which Release 1.4 made in
+the metal layers alone, is now part of `rtl/`, `model/`, `tb/` and `tests/`, and the layout is built again from
+the RTL on Release 1.3's footprint: die 289.44 x 146.88 um, every pin in its place, the LEF with Release 1.3's
+checksum. The 1024-point transform has four copies of its bottom-select register (the path that bound Releases
+1.3 and 1.4), and a new last flow stage swaps LVT gates on paths short of 10 ps to their SLVT twins on the routed
+database. The release layout is run 18 (`runs/18_revision.rst`): the same `final.odb` (sha256 `4a158f47...`) was
+built twice from the RTL in clean clones. On it, `signoff run --record` ended in SIGNOFF PASS with 28 checks and
+wrote the rows of `runs/signoff.csv` (commit aea6eac); in the release clone (a clean clone of c31ec79 with an empty build folder, built from the RTL
+and pulled to 5da166c for the new stage and to aea6eac for the record), `make signoff` passed every own check, but
+its sign-off failed: its timing run of the shift mode at TT did not finish within the 60-minute time-out, with
+the ECO trial's sign-off beside it, so `slack`, `clocks`, `record` and five more failed unmeasured. The sign-off then ran alone in
+that clone as `signoff run --release` and ended in SIGNOFF PASS with 29 checks, `lock` and `record` against the
+committed rows among them, in 42 minutes. The bench is the one that the power recovery
+will hold fixed, and `runs/power_baseline.rst` gives its power baseline beside Release 1.4's.
+
+Release 1.4 stays buildable: `make signoff` in a checkout of its release commit bff5261 builds Release 1.3's
+layout and Release 1.4's ECO on it (`runs/17_saturated.rst`).
 
 **RTL freeze** was declared at commit 6845080. The four-state reset check was the reason for one change
 after it (ab45b9d): the divider registers now drive only their clock multiplexers, and the divider stops in
-a long reset so that the ports close from power-up. Releases 1.2 and 1.3 change no RTL. Release 1.4's change
-is the patch in `eco/`, and `rtl/` stays Release 1.3's so that make still rebuilds Release 1.3's layout.
+a long reset so that the ports close from power-up. Releases 1.2 and 1.3 change no RTL, and Release 1.4's change
+was a patch on a copy. Release 2.0 changes the RTL twice: the fold of that patch (e69dfe5, whose synthesis has
+the checksum of Release 1.4's copy) and the bottom-select copies (9e727cb).
 
 ## Targets and results
 
 Figures from sign-off name its run; the flow's own figures name the run record in `runs/`. Memory paths rest on the
-typical-only memory views and are estimates. Run 17 is Release 1.4's layout (run 16 with the change in `eco/`,
-signed off by the ECO's configuration), run 16 was the release run of Release 1.3, run 15 that of Release 1.2
-and run 10 that of Releases 1.0 and 1.1.
+typical-only memory views and are estimates. Run 18 is Release 2.0's layout (flow of commit 5da166c), run 17 was
+Release 1.4's (run 16 with the change in metal, signed off as the variant `fhc_slice-saturated`), run 16 the
+release run of Release 1.3, run 15 that of Release 1.2 and run 10 that of Releases 1.0 and 1.1.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Throughput | 9 quarter cycles a word | 9 | sign-off `bench`, run 17 | met |
-| `STATUS.SATURATED` | set by a limited value of a word that leaves, by nothing else; cleared by `rst_n` alone | bench run `saturated` passes on the copy's RTL, synthesized and routed netlists, and fails on Release 1.3's | sign-off `bench` and `gatesim`, run 17 | met |
-| Egress strobe after the frame strobe | one fixed fast edge | E0 + 2308 in all release phases, on the RTL and at gate level | bench runs `reset_phase`; `make reset-phase-gl` on run 16's routed netlist | met |
-| Bench, gate-level simulation | every run passes | 11 bench and 3 corner runs on RTL, 22 of 22 on the synthesized and routed netlists (run 16: 20 of 20) | sign-off run 17 | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% of the copy's RTL (99.8% and 99.3% by the main bench alone) | sign-off `coverage`, run 17 | met |
-| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | sign-off `mutants`, run 17 | met |
-| Setup, slow corner | slack >= 0 | +1.8 ps at SS (run 16: +1.8 ps) | sign-off `slack`, run 17 | met |
-| Hold, all corners and modes | slack >= 0 | +0.99 ps at FF (run 16: +0.94 ps) | sign-off `slack`, run 17 | met |
-| Clock-pin slew | 60 ps at TT | 30.0 ps at most on 8,946 clock pins (run 16: 30.0 ps on 8,941) | sign-off `clocks`, run 17 | met |
-| Clock-tree slew, every pin | 60 ps in both modes at SS, TT and FF | 43.0 ps at SS, 39.7 ps at TT, 38.6 ps at FF on 11,563 pins, none over (run 16: the same on 11,558 pins; run 10: 172.2 ps, 94 pins over) | `make own-checks-saturated` on run 17's database (`runs/17_saturated.rst`) | met |
-| Data slew and capacitance | Liberty limits (320 ps at SS) | none over, worst 303.1 ps at SS | sign-off `electrical`, run 17 | met |
-| Shift-mode bounds | every path bounded | pass | sign-off `constrained`, run 17 | met |
-| Size | at most 138,000 cells (about 69,000 planned) | 68,977 synthesized, 70,596 placed, 1,326 spares, 81,036 after routing with the spares (fill cells not counted) | sign-off `size` and `placement`, run 16 | met |
-| Starting utilization | 54% | 55.86% placed without the spares, 56.34% with them | `make check-utilisation` on run 16's spare database | met |
-| Outline | about 2:1, die 41,000 to 44,000 um2 | core 285.1 x 142.6 um, die 289.44 x 146.88 um (42,513 um2) | run 16 floorplan (the same since run 06) | met |
-| SLVT share | at most 28% of cells | 10.6% routed | `make check-slvt`, runs 16 and 17 | met |
-| Global-route overflow | none | 0 in the global route that the router follows; an overflow of 102 (101 on M6) in an intermediate route of the repair, gone in the next (`runs/16_spares.rst`) | run 16 | met |
-| Router violations | none | 0 | sign-off `routing`, run 17 | met |
-| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 325.7 to 346.2 ps, half 354.8 to 393.1 ps, quarter 366.7 to 398.5 ps at SS (run 16: half from 354.7 ps, the rest the same) | `make check-clock-tree-slow` on run 17's database | met |
-| Clock skew in each tree and across crossings | 80 ps | crossings within 68.3 ps at SS and 38.6 ps at FF, trees within 38.3 ps at SS (run 16: the same crossings) | `make check-clock-tree-slow` and `-fast` on run 17's database | met |
-| 30 kHz latency, memory read to port | at most 4 quarter cycles | 3.5 to 4.0 | `make check-latency` on the RTL of ab45b9d | met on RTL |
-| Static IR drop | 3% per rail | 0.55% (3.9 mV) on VDD, 0.57% (4.0 mV) on VSS | sign-off `ir`, run 17 | met (memory power from its stated figure, an estimate) |
-| LVS, DRC | clean | LVS clean, DRC deck clean (memories as black boxes) | sign-off run 17 | met |
-| No unknown control output after reset | none | none in 6,024 sampled fast cycles after power-up and after a second reset | `make check-reset-x` on the RTL of ab45b9d | met on RTL |
-| Frame and subframe boundaries | every word as the model | 311,900 words of one frame and the start of the next match | `make long-run` (`runs/long_run.rst`) | met on RTL |
-| Scan chains | 8 chains shift in the netlist | 8 chains, 8,939 flops, every bit after exactly its chain length; the five ECO registers on no chain, listed apart, and 153 unused spare scan flops left out | `make check-scan-chains` on run 17's routed netlist | met (the ECO registers are not scan-tested) |
-| Crossing table | every cell >= 0 | every cell non-negative; tightest hold now half to quarter, the new path (+63.8 ps at SS, +25.3 ps at FF), tightest setup quarter to fast (+47.7 ps at SS) | `runs/crossing_table_saturated.rst`, run 17 | met |
-| Power | recorded | 46.48 mW at TT over the workload bench, 35.0 mW of it in the memories (run 16: 46.48 mW) | sign-off `power`, run 17, within `record`'s 2% of the variant's rows in `runs/signoff.csv` | recorded |
-| Sign-off | SIGNOFF PASS | run 17: the base's configuration SIGNOFF PASS with 29 checks, the ECO's SIGNOFF PASS with 30; run 16: SIGNOFF PASS with `--release`, 29 checks | sign-off of the release run (bff5261) | met |
-| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff-saturated` from run 17's database (`runs/handoff_manifest_saturated.txt`); every arc within 0.26 ps of flat timing at SS and 0.14 ps at FF; the LEF and the SDC files have Release 1.3's checksums; the three bad inputs failed on run 16's models (Release 1.3) and were not run on run 17's | `make handoff-saturated` in the release run, `make check-handoff-models` | met |
-| Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%); 19 used by Release 1.4, every other as placed, tied and open; coverage left 27.22 um for the DFFHQNx1 (14 registers over 25 um), reported and not judged (run 16: 22.46 um) | `make check-spares --changes` on run 17's database (`runs/17_saturated.rst`) | met |
-| Metal-only ECO | a change in metal alone, proven | Release 1.4: `frozen` (base layers) and `equiv` pass, 0 cells added, removed, resized or moved, 34 nets rerouted (the list's), +336 vias on V1 to V6; the Release 1.3 trial: 8 nets, +19 vias | `make signoff-saturated` (`runs/17_saturated.rst`), trial (`runs/eco_metal.rst`) | met |
+| Target | Limit | Release 2.0 (run 18) | Release 1.4 (run 17) | Source of the run 18 figure | State |
+|---|---|---|---|---|---|
+| Throughput | 9 quarter cycles a word | 9 | 9 | sign-off `bench` | met |
+| `STATUS.SATURATED` | set by a limited value of a word that leaves, by nothing else, read as 1 within four `apb_pclk` edges; cleared by `rst_n` alone | bench run `saturated` with the window check, cases `exact_limits`, `limited_lane` and `saturation`, passes on the RTL, synthesized and routed netlists | bench run `saturated` on the copy's netlists | sign-off `bench` and `gatesim` | met |
+| Egress strobe after the frame strobe | one fixed fast edge | E0 + 2308 in all release phases, on the RTL and at gate level | the same (run 16's netlist) | bench runs `reset_phase`; `make reset-phase-gl` on run 18's netlist (`runs/reset_phase_gl.rst`) | met |
+| Bench, gate-level simulation | every run passes | 11 bench and 3 corner runs on RTL, 22 of 22 on the synthesized and routed netlists | 11 and 3, 22 of 22 | sign-off `bench`, `gatesim` | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% | 99.8% and 99.4% | sign-off `coverage` | met |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | 96.7% and 90.0% | sign-off `mutants` | met |
+| Setup, slow corner | slack >= 0 | +5.5 ps at SS, the 512-point transform's select broadcast | +1.8 ps | sign-off `slack` | met |
+| Hold, all corners and modes | slack >= 0 | +0.33 ps at FF | +0.99 ps | sign-off `slack` | met |
+| Clock-pin slew | 60 ps at TT | 37.6 ps on 8,958 clock pins | 30.0 ps | sign-off `clocks` | met |
+| Clock-tree slew, every pin | 60 ps in both modes at SS, TT and FF | 51.5 ps at SS, 48.3 ps at TT, 47.7 ps at FF on 11,757 pins, none over | 43.0, 39.7, 38.6 ps | `make own-checks` on run 18's database | met |
+| Data slew and capacitance | Liberty limits (320 ps at SS) | none over, worst 299.8 ps at SS | 303.1 ps | sign-off `electrical` | met |
+| Shift-mode bounds | every path bounded | pass | pass | sign-off `constrained` | met |
+| Size | at most 138,000 cells (about 69,000 planned) | 69,052 synthesized, 70,573 placed, 1,326 spares, 81,393 after routing with the spares (fill cells not counted) | 68,850, 70,596, 81,036 | sign-off `size` and `placement`, `runs/18_revision.rst` | met |
+| Starting utilization | 54% | 55.89% placed without the spares, 56.36% with them | 55.86%, 56.34% | `make check-utilisation` on run 18's spare database | met |
+| Outline | about 2:1, die 41,000 to 44,000 um2 | core 285.1 x 142.6 um, die 289.44 x 146.88 um (42,513 um2) | the same | run 18 floorplan | met |
+| SLVT share | at most 28% of cells | 10.8% routed | 10.6% | `make check-slvt` on run 18's database | met |
+| Global-route overflow | none | 36 gcells on M6 (one track each) above the 30 kHz memories in the route that the router followed; detailed routing ended with 0 violations | 0 | run 18 (`runs/18_revision.rst`) | missed at global route, clean after routing |
+| Router violations | none | 0 | 0 | sign-off `routing` | met |
+| Insertion delay | fast 350 ps, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps at SS | fast 325.8 to 347.0 ps, half 360.6 to 396.9 ps, quarter 355.6 to 388.4 ps at SS | fast 325.7 to 346.2, half 354.8 to 393.1, quarter 366.7 to 398.5 ps | `make check-clock-tree-slow` on run 18's database | met |
+| Clock skew in each tree and across crossings | 80 ps | crossings within 60.1 ps at SS and 33.0 ps at FF, trees within 36.3 ps at SS | 68.3 and 38.6 ps | `make check-clock-tree-slow` and `-fast` | met |
+| 30 kHz latency, memory read to port | at most 4 quarter cycles | 3.5 to 4.0 | 3.5 to 4.0 | `make check-latency` on Release 2.0's RTL | met on RTL |
+| Static IR drop | 3% per rail | 0.70% (4.9 mV) on VDD, 0.75% (5.2 mV) on VSS | 0.55%, 0.57% | sign-off `ir` | met (memory power from its stated figure, an estimate) |
+| LVS, DRC | clean | LVS clean, DRC deck clean (memories as black boxes) | clean | sign-off | met |
+| No unknown control output after reset | none | none in 6,024 sampled fast cycles after power-up and after a second reset | none | `make check-reset-x` on Release 2.0's RTL | met on RTL |
+| Frame and subframe boundaries | every word as the model | 311,900 words of one frame and the start of the next match | the same (Release 1.3's RTL) | `make long-run` on Release 2.0's RTL (`runs/long_run.rst`) | met on RTL |
+| Scan chains | 8 chains shift in the netlist | 8 chains, 8,956 flops with the five `SATURATED` registers and the 16 select copies, every bit after exactly its chain length | 8,939, the five ECO registers on no chain | `make check-scan-chains` on run 18's routed netlist | met |
+| Crossing table | every cell >= 0 | every cell non-negative; tightest setup quarter to fast (+38.8 ps at SS), tightest hold quarter to fast (+26.1 ps at FF) | tightest hold +25.3 ps | `runs/crossing_table.rst`, run 18 | met |
+| Power | recorded | 47.00 mW at TT over the workload bench, 34.98 mW of it in the memories | 46.48 mW | sign-off `power`, rows of `runs/signoff.csv`; `runs/power_baseline.rst` | recorded |
+| Sign-off | SIGNOFF PASS | `--record`: SIGNOFF PASS, 28 checks; `--release` in the release clone: SIGNOFF PASS, 29 checks with `record`; `make signoff` there: own checks pass, sign-off failed on time-outs beside another sign-off | SIGNOFF PASS, 30 checks (variant) | sign-off of run 18 at 5da166c (`--record`) and at aea6eac (release clone) | met |
+| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff` from run 18's database (`runs/handoff_manifest.txt`); every arc within 0.41 ps of flat timing at SS and 0.21 ps at FF; the LEF and the SDC files have Release 1.3's checksums; the three bad inputs fail on run 18's models at SS and at FF (`runs/handoff_models.rst`) | 0.26 and 0.14 ps | `make handoff`, `make check-handoff-models` | met |
+| Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%), every one as placed, tied and open; every register within 22.84 um of a spare of each kind | 27.22 um after the ECO | `make check-spares` on run 18's database | met |
+| Metal-only ECO | a change in metal alone, proven | trial on run 18: 8 nets routed again, +46 vias, 0 cells changed; its whole sign-off passed 29 checks with `frozen`, `equiv`, `slack`, `drc` and `lvs`, and failed `record` against run 15's rows, since its clone predated Release 2.0's; `frozen` fails on a copy with one register moved, and the stage stops on the wrong base manifest and on the functional-cell list | Release 1.4's change, `frozen` and `equiv` pass | `make eco-metal` and `signoff run signoff/fhc_slice_eco.toml --out build/signoff/eco_trial` (`runs/eco_metal.rst`) | met, but for `record` of the trial (stale rows) |
+
+## Release 2.0
+
+Release 2.0 folds Release 1.4's patch into the source and builds the layout again from the RTL with Release 1.3's
+flow and footprint. The fold was checked before any other RTL change: against Release 1.4's copy, `diff -r` showed
+only `design.json`'s relocated paths, the model tests and the vector check passed, and synthesis gave `synth.v`
+with the checksum of the copy's synthesis (`910c69be...`). The benches still named the copy's case folder, which
+the `diff` could not show, and the unit benches had never been built with the new port; both were fixed on main
+after the fold. The bench is now judged by the specification's window for `SATURATED`, with new cases at the exact limits
+and between words (`tb/README.rst`, `tests/cases/README.rst`).
+
+The worst path of Releases 1.3 and 1.4 ran from one bottom-select register of the 1024-point transform through a
+fan-out tree of 513 leaf pins into an adder's carry chain. Four copies of it, each with a `keep` attribute, split
+that into 129, 128, 128 and 128 leaf pins in `synth.v`. The same copies in the 512-point transform gave the
+tree stage 20 ps more, but placed 9,583 um2 of functional cells (56.3%, over the utilization check's 56%), so
+they were not adopted, and that transform's select broadcast is the worst path of run 18 (+5.5 ps at SS). The
+first build of run 18 missed setup by 1.6 ps on a quarter-to-fast path after the ECO's legalization and route;
+the new stage `flow/vt_swap.tcl` gave 27 gates on it and its neighbours their SLVT twins on the routed database,
+with no wire changed (`doc/plan.rst`, Release 2.0 and Flow).
+
+| Figure (sign-off unless named) | Run 17 (Release 1.4) | Run 18 (Release 2.0) |
+|---|---|---|
+| Setup at SS, hold at FF | +1.80 ps, +0.99 ps | +5.47 ps, +0.33 ps |
+| Worst setup path | 1024-point select broadcast | 512-point select broadcast |
+| Excepted endpoints, timed endpoints | 10,050, 31,055 | 10,064, 31,101 |
+| Synthesized cells, cells after routing, cell area | 68,850, 81,036, 10,650 um2 | 69,052, 81,393, 10,741 um2 |
+| Wire length, vias | 729,296 um | 746,907 um, 879,712 |
+| Scan flops on the chains | 8,939 (five ECO registers on none) | 8,956 |
+| Power at TT, of it the clock network | 46.48 mW, 5.29 mW | 47.00 mW, 5.75 mW |
+| SLVT share | 10.6% | 10.8% |
+
+Closed: every sign-off check in both modes at SS, TT and FF on run 18, the own checks, the crossing table,
+the reset-phase and long runs, the hand-off views with the model check and its three bad inputs at both
+corners, the ECO stage's refusals and `frozen` on a moved register. Open or weak: the last global route left
+36 gcells of overflow that detailed routing cleared; `make signoff` at the release commit failed in sign-off on a
+time-out beside another sign-off and was not run again whole; the trial's sign-off failed `record` against stale
+rows and was not run again; setup at SS (+5.5 ps) and hold at FF (+0.33 ps) are thin; the last stage times both
+corners in one session, which reads divided-clock crossings pessimistically; the clock network's +0.46 mW was not
+traced; a draw of mutants with another seed left survivors outside the new logic, with no new test (`tb/README.rst`).
+
+To rebuild from a clean clone: `make signoff`, then `make handoff`. The release clone took 3 hours 18 minutes
+from the RTL to the final timing beside other runs, with two restarts of the ECO stage when its flow changed;
+a sign-off run took 56 minutes beside the hand-off and own checks and 42 minutes alone, and `make own-checks`
+14 minutes. The run record is `runs/18_revision.rst`.
 
 ## Release 1.4
 
-Release 1.4 adds `STATUS.SATURATED`, a change of the specification after Release 1.3: a sticky bit, set when
-the combiner limits an I or Q value of a word that leaves the egress port, cleared by `rst_n` alone and read
-through a two-stage synchronizer (`doc/interface.rst`). It is made in the metal layers alone on Release 1.3's
-layout, so `rtl/`, `tb/`, `model/`, `constraints/` and `flow/` stay Release 1.3's and make still rebuilds that
-layout. Everything of the change is in `eco/saturated/`: the patch of the RTL, model, benches and cases, which
-make applies to a copy under `build/eco/saturated/copy` and synthesizes alone, and the change list, which the
-metal-only ECO stage plays on the base's final database after checking that `final.odb` and `final.v` have the
-checksums of Release 1.3's manifest. The list uses 19 spares of islands `i77`, `i11` and `i22`: two half-rate
-flag registers, the quarter-rate sticky register, the two synchronizer stages, 14 gates and inverters, and one
-new input of `apb_prdata[5]`'s logic. Each clock leaf was chosen for its window and hold margin near its island
-(`doc/plan.rst`, Release 1.4 on the spares).
+Release 1.4 (commit bff5261) added `STATUS.SATURATED` in the metal layers alone on Release 1.3's layout, with its
+RTL, model and bench as a patch on a copy and a change list on 19 spares of islands `i77`, `i11` and `i22`
+(`runs/17_saturated.rst`, `doc/plan.rst`). Its sign-off was the variant `fhc_slice-saturated`, whose rows stay in
+`runs/signoff.csv`. Its patch, change list and configuration left main with Release 2.0 and stay in bff5261,
+where `make signoff` rebuilds it.
 
 ![the spares, the rewired base register and the routed nets of Release 1.4's change list](runs/17_saturated.png)
 
@@ -105,14 +144,12 @@ new input of `apb_prdata[5]`'s logic. Each clock leaf was chosen for its window 
 The release run's ECO database is the same file as that of the ECO on run 16's own build (`final.odb` sha256
 `4b47f4fe...`), on which the leaves, clock, spare and hand-off figures were first read. The ECO's sign-off is the variant `fhc_slice-saturated`, with rows of its own in
 `runs/signoff.csv`, because its excepted endpoints, a count that `record` holds exactly, can't equal the
-base's. Both sign-offs run in `make signoff`, the base's first. For the integrator, Release 1.4 keeps the LEF and
+base's. Both sign-offs ran in its `make signoff`, the base's first. For the integrator, Release 1.4 keeps the LEF and
 the SDC files of Release 1.3 and changes the netlist, the SPEF, the Liberty models and the GDS
 (`doc/integration.rst`, Release 1.4).
 
-To rebuild from a clean clone: `make signoff`, then `make handoff-saturated`. In the release run's clone the
-base took about 2 hours from the RTL (beside other work, with one resumed stop), and `make signoff` at the
-release commit, with the base current, 2 hours 5 minutes, of which each sign-off took 42 minutes; the hand-off
-took 17 minutes.
+Its release run, `make signoff` at bff5261 in a clone whose base had been rebuilt from the RTL, took 2 hours
+5 minutes.
 
 ## Release 1.3
 
@@ -180,7 +217,6 @@ without releasing it (`runs/11_designed_tree.rst`, `runs/13_designed_tree.rst`).
 | `rtl/` | SystemVerilog, one module per file; `fhc_slice.sv` is the top |
 | `tb/` | the self-checking top-level testbench and its runs |
 | `model/` | bit-exact Python reference model, vector generator, half-band coefficient script |
-| `eco/` | Release 1.4's change: the patch of the RTL, model and benches, the change list on spares, and their make rules |
 | `tests/` | generated vectors, the hand-off check's and the spare check's bad inputs and the ECO change lists (`cases/`), model tests (`model/`), unit benches (`unit/`), extra sign-off benches (`bench/`), the own checks (`scan/`, `xcheck/`, `latency/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their make rules |
@@ -198,29 +234,24 @@ pytest. `.ci/run` installs make and the Python packages.
 The test command is `make ci`: the model tests, the vector check, the unit benches, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
 floorplan and scan check, `signoff run --early` on the placed database, the spare stage with the
-utilization check, and `signoff run --only lock,design,bench` on Release 1.4's patched copy. A clean clone ran it in 17
+utilization check. A clean clone ran it in 17
 minutes with an empty HOME (commit ddcfe3e, Release 1.0), in 17 minutes at commit 41fc239 (Release 1.2's
 layout and records), in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage), and in 19 minutes at
-commit bff5261 (Release 1.4, with the ECO's patched copy) and in 17 minutes at commit cadcf3a (its records).
+commit bff5261 (Release 1.4, with the ECO's patched copy), in 17 minutes at commit cadcf3a (its records), and
+in 41 minutes at commit c15a127 (Release 2.0's RTL and flow, beside two sign-off runs and an ECO trial).
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `spares`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `clock_repair`,
-`clock_balance`, `eco_func`, `eco`, `final`, `gds`), writes the timing of each mode and corner (`make
+`clock_balance`, `eco_func`, `eco`, `vt_swap`, `final`, `gds`), writes the timing of each mode and corner (`make
 timing-final`), runs the whole sign-off and then the project's own checks (`make own-checks`, described in
 `tests/README.rst`), and exits with an error if either fails. `make clock-nets-STAGE` reports the designed
 clock nets at a stage. `make CLOCK_TREE=builder signoff` builds the builder's clock tree of Releases 1.0 and
 1.1 instead, without the two clock stages; the variable is in the key of every stage whose script reads it, so
 the two trees never share a database.
-After the base's sign-off and own checks, `make signoff` runs `make signoff-saturated`: the patched copy and its
-synthesis, the ECO stage with `eco/saturated/changes.txt` into `build/eco/saturated/`, the ECO's sign-off
-(`signoff/fhc_slice_saturated.toml`) and `make own-checks-saturated`, the own checks and the crossing table on
-the ECO's database. `make handoff-saturated` writes Release 1.4's hand-off views into
-`build/eco/saturated_handoff/` (manifest `runs/handoff_manifest_saturated.txt`), and `make ci` also runs the
-ECO's `lock`, `design` and `bench`.
 `make eco-metal ECO_CHANGES=FILE` applies a change list to the final database with metal changes only, in
 `build/eco_metal/NAME/`, and `signoff run signoff/fhc_slice_eco.toml -D trial=build/eco_metal/NAME` judges the
-result with `frozen` against the base (the two must not run beside the base's own sign-off, whose work folder
-they share). `make vectors` regenerates `tests/cases/`. `make long-run` replays a whole frame (outside CI, about two
+result with `frozen` against the base. The configuration's name is `fhc_slice`, so its sign-off runs with a work
+folder of its own (`--out build/signoff/eco_trial`), outside `make signoff`, after the base's report is kept. `make vectors` regenerates `tests/cases/`. `make long-run` replays a whole frame (outside CI, about two
 minutes), and `make reset-phase-gl` simulates the reset phases on the final netlist. `make handoff` builds
 the hand-off views in `build/handoff/` and checks the timing models against flat timing (`make
 check-handoff-models`). The views are not committed because they are large and rebuilt from the committed
