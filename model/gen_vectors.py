@@ -138,7 +138,9 @@ def case_commit(rng):
     schedule = Schedule()
     schedule_full_load(rng, schedule, (1, 2, 3, 4), (1, 2))
 
-    commit_cycle = part_instant(PART_30, 2) + 4000
+    # The commit lands after the transform start of 15 kHz symbol 1 and before its first sample, so the
+    # NCO must keep the shift that the symbol took at its transform start.
+    commit_cycle = part_instant(PART_30, 2) + 100
     update = {0x020: 0x2AB, 0x024: 0x1D5, 0x030: 517 & 0x7FF, 0x034: -700 & 0x7FF}
     for rotation in range(4):
         for offset in (0x0, 0x4, 0x8):
