@@ -270,8 +270,8 @@ Receive window
 Each part has three grid buffers. A buffer opens for symbol S (of its part) at the drain start of symbol
 S-2, is cleared, and takes sections for S until the transform start of S. The drain start of a 30 kHz
 symbol k is T\ :sub:`k` + 572 and its transform start is T\ :sub:`k` + 572 - 3000. The drain start of a 15
-kHz symbol m is T\ :sub:`2m` + 576 - L15 and its transform start 3000 quarter cycles earlier, where L15 is
-the 15 kHz pipeline latency given in the plan. A section is written if a buffer of its part is open for its
+kHz symbol m is T\ :sub:`2m` + 576 - L15 and its transform start 3000 quarter cycles earlier. L15 is the
+latency of the 15 kHz pipeline, 9 ``HB1_TAPS`` + 60 quarter cycles (267 at the default of 23 taps). A section is written if a buffer of its part is open for its
 symbol. Otherwise it is dropped and counted as early when its symbol lies 1 to half a frame (140 or 70 symbols)
 after the newest open symbol, modulo the symbols of a frame, and as late otherwise. A section is judged
 when its header is accepted. Relative to a symbol's first

@@ -135,7 +135,9 @@ symbol timer from the frame strobe, in quarter cycles from the symbol instant T\
      - T\ :sub:`k` + 576
      - T\ :sub:`2m` + 576
 
-The egress delay of 576 quarter cycles (64 words) is longer than the 15 kHz latency L15, so both drains
+L15 is the 15 kHz latency from the first memory read to the port, 9 ``HB1_TAPS`` + 60 quarter cycles
+(``drain15_lead`` in ``rtl/fhc_pkg.sv``), so 267 quarter cycles with the default 23 taps. The egress delay
+of 576 quarter cycles (64 words) is longer than L15, so both drains
 start after their symbol instant and both parts' first samples leave on the same word. The 1024-point pair
 takes 10,240 fast cycles (2,560 quarter cycles), which leaves 440 quarter cycles before the drain start.
 The 512-point pair takes 9,216 fast cycles. A buffer fills for almost two symbol periods, so two buffers of

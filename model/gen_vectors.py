@@ -22,7 +22,7 @@ ADVANCE = 8294
 PACKET_GAP = 4
 WINDOW_MARGIN = 500
 COMMIT_MARGIN = 2000
-L15_CHECK = (0, DEFAULT_L15, 1000, 2000)
+L15_CHECK = (0, DEFAULT_L15, 440, 1000, 2000)
 SATURATION_FREE = ("transform", "rotation", "nco", "combiner")
 MAY_SATURATE = {"errors": SATURATION_FREE, "limited_lane": ("combiner",), "exact_limits": ("combiner",)}
 # words that leave after the last compared one before the testbench reads STATUS at the end of a case
