@@ -206,3 +206,15 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 81,393
      - 10,741
+   * - `19 <19_release.rst>`_
+     - 0f1029a, ``make signoff`` in a fresh clone with an empty build folder
+     - release run of Release 2.0: from the RTL to the GDS (the same ``final.odb`` as run 18), sign-off (SIGNOFF
+       PASS, 29 checks with ``lock`` and ``record``), own checks (exit 0), in 3 hours 25 minutes; then the hand-off
+       and the ECO trial with its sign-off
+     - +5.5 (SS, met)
+     - 0
+     - +0.33 (FF, met)
+     - 36 gcells on M6 and M4 in the route that the router followed
+     - 0 (router), DRC deck clean
+     - 81,393
+     - 10,741
