@@ -1,9 +1,9 @@
 Run 19: the release run of Release 2.0
 ======================================
 
-Run 19 is ``make signoff`` in a fresh clone of the release commit 0f1029a, with an empty build folder, at four
-threads a stage. It built Release 2.0 from the RTL, ran its sign-off with ``record`` against the committed rows,
-and ran the own checks. make exited 0 after 3 hours 25 minutes (13:02 to 16:27). Mutant draws, bench runs and
+Run 19 is ``make signoff`` in a fresh clone of the release commit 0f1029a, with an empty build folder, at the
+flow's fixed thread counts (four or eight a stage). It built Release 2.0 from the RTL, ran its sign-off with
+``record`` against the committed rows, and ran the own checks. make exited 0 after 3 hours 25 minutes (13:02 to 16:27). Mutant draws, bench runs and
 one CI clone ran beside the flow until 14:46, and the sign-off ran alone.
 
 The flow built the same files as run 18's two builds: ``final.odb`` sha256 ``4a158f47...`` and ``final.v``

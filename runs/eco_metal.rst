@@ -1,8 +1,8 @@
 Metal-only ECO: trials on a scratch base and on the base with spares
 ====================================================================
 
-Release 2.0 (run 18)
---------------------
+Release 2.0 (runs 18 and 19)
+----------------------------
 
 The trial list was written again for run 18's final database, whose names differ from run 16's: ``_091439_``
 drives ``apb_prdata[0]``'s D net ``_014779_`` and ``_066863_`` drives ``u_combiner\/combined\[5\]``, and the
@@ -38,6 +38,29 @@ The trial's sign-off runs outside ``make signoff`` with a work folder of its own
 signoff/fhc_slice_eco.toml --out build/signoff/eco_trial``, since the configuration's name is ``fhc_slice`` and a
 run empties its folder. The base's report was kept before it. The first attempt was killed by the kernel for
 memory at 11 minutes, with the release run's and the ``--release`` run's sign-offs beside it.
+
+The stage ran again on run 19's database, the same ``final.odb``, in the release clone of 0f1029a after its
+``make signoff`` had ended, so that the clone held Release 2.0's rows of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-metal ECO_MANIFEST=tests/cases/eco/wrong_base_manifest.txt ECO_DIR=build/eco_metal/wrong_base``
+     - stopped before any edit, on the checksum of ``final.odb``
+   * - ``make eco-metal ECO_CHANGES=tests/cases/eco/functional_cell.txt``
+     - stopped before any edit: ``2 faults, nothing edited`` (the register move and the driver resize)
+   * - ``make eco-metal ECO_CHANGES=tests/cases/eco/trial.txt``
+     - 22 min 11 s beside the hand-off: 8 nets routed again, 0 cells added, removed, moved or resized, router
+       41 then 0 violations, +46 via cuts (V1 +5, V2 +24, V3 +13, V4 +4), clock windows, crossings and clock slew
+       as on run 19
+   * - ``signoff run signoff/fhc_slice_eco.toml --out build/signoff/eco_trial``, alone
+     - SIGNOFF PASS with 30 checks in 38 minutes, among them ``frozen`` (0 cells added, removed, resized or
+       moved, 8 nets routed again), ``equiv``, ``gatesim``, ``slack`` (+5.47 ps at SS, +0.33 ps at FF),
+       ``drc``, ``lvs`` and ``record`` against Release 2.0's rows (wire length 746,922 um, power 47.00 mW)
+
+The moved-register copy of ``frozen`` was not run again on this trial, whose base is the same file as run 18's.
 
 The metal-only ECO (``flow/eco_metal.tcl``, ``flow/eco_metal.mk``) reads a committed change list, checks every
 line against the routed final database before it edits anything, and then only connects and disconnects pins.

@@ -13,15 +13,13 @@ the metal layers alone, is now part of `rtl/`, `model/`, `tb/` and `tests/`, and
 the RTL on Release 1.3's footprint: die 289.44 x 146.88 um, every pin in its place, the LEF with Release 1.3's
 checksum. The 1024-point transform has four copies of its bottom-select register (the path that bound Releases
 1.3 and 1.4), and a new last flow stage swaps LVT gates on paths short of 10 ps to their SLVT twins on the routed
-database. The release layout is run 18 (`runs/18_revision.rst`): the same `final.odb` (sha256 `4a158f47...`) was
-built twice from the RTL in clean clones. On it, `signoff run --record` ended in SIGNOFF PASS with 28 checks and
-wrote the rows of `runs/signoff.csv` (commit aea6eac); in the release clone (a clean clone of c31ec79 with an empty build folder, built from the RTL
-and pulled to 5da166c for the new stage and to aea6eac for the record), `make signoff` passed every own check, but
-its sign-off failed: its timing run of the shift mode at TT did not finish within the 60-minute time-out, with
-the ECO trial's sign-off beside it, so `slack`, `clocks`, `record` and five more failed unmeasured. The sign-off then ran alone in
-that clone as `signoff run --release` and ended in SIGNOFF PASS with 29 checks, `lock` and `record` against the
-committed rows among them, in 42 minutes. The bench is the one that the power recovery
-will hold fixed, and `runs/power_baseline.rst` gives its power baseline beside Release 1.4's.
+database. The release layout is run 18 (`runs/18_revision.rst`), whose `signoff run --record` wrote the rows of
+`runs/signoff.csv` (commit aea6eac). The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
+clone of the release commit 0f1029a, with an empty build folder, built the same `final.odb` (sha256 `4a158f47...`)
+from the RTL for the third time, ended its sign-off in SIGNOFF PASS with 29 checks, `lock` and `record` against
+the committed rows among them, passed every own check and exited 0 after 3 hours 25 minutes. The bench that
+the power recovery will hold fixed is the release's, with the later change to case `commit` (5b3806e, in
+Release 2.0 below), and `runs/power_baseline.rst` gives the power baseline beside Release 1.4's.
 
 Release 1.4 stays buildable: `make signoff` in a checkout of its release commit bff5261 builds Release 1.3's
 layout and Release 1.4's ECO on it (`runs/17_saturated.rst`).
@@ -35,7 +33,9 @@ the checksum of Release 1.4's copy) and the bottom-select copies (9e727cb).
 ## Targets and results
 
 Figures from sign-off name its run; the flow's own figures name the run record in `runs/`. Memory paths rest on the
-typical-only memory views and are estimates. Run 18 is Release 2.0's layout (flow of commit 5da166c), run 17 was
+typical-only memory views and are estimates. Run 18 is Release 2.0's layout (flow of commit 5da166c), and run 19,
+its release run, built the same database and gave the same sign-off and own-check figures, so the column names
+run 18 for both, and run 19 where only it ran. Run 17 was
 Release 1.4's (run 16 with the change in metal, signed off as the variant `fhc_slice-saturated`), run 16 the
 release run of Release 1.3, run 15 that of Release 1.2 and run 10 that of Releases 1.0 and 1.1.
 
@@ -46,7 +46,7 @@ release run of Release 1.3, run 15 that of Release 1.2 and run 10 that of Releas
 | Egress strobe after the frame strobe | one fixed fast edge | E0 + 2308 in all release phases, on the RTL and at gate level | the same (run 16's netlist) | bench runs `reset_phase`; `make reset-phase-gl` on run 18's netlist (`runs/reset_phase_gl.rst`) | met |
 | Bench, gate-level simulation | every run passes | 11 bench and 3 corner runs on RTL, 22 of 22 on the synthesized and routed netlists | 11 and 3, 22 of 22 | sign-off `bench`, `gatesim` | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% | 99.8% and 99.4% | sign-off `coverage` | met |
-| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% | 96.7% and 90.0% | sign-off `mutants` | met |
+| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90.0% (85.0% of the control draw by the design's own bench alone); draws with seeds 2 and 7 at 90.0% and 90.0%, 86.7% and 95.0% after 5b3806e, every survivor listed with its reason | 96.7% and 90.0% | sign-off `mutants` of run 19; `--seed` draws (`tb/README.rst`) | met |
 | Setup, slow corner | slack >= 0 | +5.5 ps at SS, the 512-point transform's select broadcast | +1.8 ps | sign-off `slack` | met |
 | Hold, all corners and modes | slack >= 0 | +0.33 ps at FF | +0.99 ps | sign-off `slack` | met |
 | Clock-pin slew | 60 ps at TT | 37.6 ps on 8,958 clock pins | 30.0 ps | sign-off `clocks` | met |
@@ -69,10 +69,10 @@ release run of Release 1.3, run 15 that of Release 1.2 and run 10 that of Releas
 | Scan chains | 8 chains shift in the netlist | 8 chains, 8,956 flops with the five `SATURATED` registers and the 16 select copies, every bit after exactly its chain length | 8,939, the five ECO registers on no chain | `make check-scan-chains` on run 18's routed netlist | met |
 | Crossing table | every cell >= 0 | every cell non-negative; tightest setup quarter to fast (+38.8 ps at SS), tightest hold quarter to fast (+26.1 ps at FF) | tightest hold +25.3 ps | `runs/crossing_table.rst`, run 18 | met |
 | Power | recorded | 47.00 mW at TT over the workload bench, 34.98 mW of it in the memories | 46.48 mW | sign-off `power`, rows of `runs/signoff.csv`; `runs/power_baseline.rst` | recorded |
-| Sign-off | SIGNOFF PASS | `--record`: SIGNOFF PASS, 28 checks; `--release` in the release clone: SIGNOFF PASS, 29 checks with `record`; `make signoff` there: own checks pass, sign-off failed on time-outs beside another sign-off | SIGNOFF PASS, 30 checks (variant) | sign-off of run 18 at 5da166c (`--record`) and at aea6eac (release clone) | met |
-| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff` from run 18's database (`runs/handoff_manifest.txt`); every arc within 0.41 ps of flat timing at SS and 0.21 ps at FF; the LEF and the SDC files have Release 1.3's checksums; the three bad inputs fail on run 18's models at SS and at FF (`runs/handoff_models.rst`) | 0.26 and 0.14 ps | `make handoff`, `make check-handoff-models` | met |
+| Sign-off | SIGNOFF PASS | `make signoff` in a fresh clone of 0f1029a: SIGNOFF PASS, 29 checks with `lock` and `record`, own checks exit 0 (run 19); `--record` on run 18: SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (variant) | run 19 at 0f1029a; run 18 at 5da166c (`--record`) | met |
+| Hand-off views | GDS, netlist, SDC of both modes, SPEF at three corners, LEF abstract, Liberty at SS and FF, early and late | all built by `make handoff` from run 18's database, and again from run 19's with the same files but for the write dates inside the GDS and the SPEF (`runs/handoff_manifest.txt`, run 19's); every arc within 0.41 ps of flat timing at SS and 0.21 ps at FF; the LEF and the SDC files have Release 1.3's checksums; the three bad inputs fail on run 18's models at SS and at FF (`runs/handoff_models.rst`) | 0.26 and 0.14 ps | `make handoff`, `make check-handoff-models` | met |
 | Spare cells | about 2% of the placed cells, a spare of each kind within the plan's distance of every register | 78 islands, 1,326 cells, 193.3 um2 (2.05%), every one as placed, tied and open; every register within 22.84 um of a spare of each kind | 27.22 um after the ECO | `make check-spares` on run 18's database | met |
-| Metal-only ECO | a change in metal alone, proven | trial on run 18: 8 nets routed again, +46 vias, 0 cells changed; its whole sign-off passed 29 checks with `frozen`, `equiv`, `slack`, `drc` and `lvs`, and failed `record` against run 15's rows, since its clone predated Release 2.0's; `frozen` fails on a copy with one register moved, and the stage stops on the wrong base manifest and on the functional-cell list | Release 1.4's change, `frozen` and `equiv` pass | `make eco-metal` and `signoff run signoff/fhc_slice_eco.toml --out build/signoff/eco_trial` (`runs/eco_metal.rst`) | met, but for `record` of the trial (stale rows) |
+| Metal-only ECO | a change in metal alone, proven | trial on run 19: 8 nets routed again, +46 vias, 0 cells changed; its whole sign-off: SIGNOFF PASS, 30 checks with `frozen`, `equiv`, `slack`, `drc`, `lvs` and `record`; `frozen` fails on a copy with one register moved (run 18's trial), and the stage stops on the wrong base manifest and on the functional-cell list (run 19) | Release 1.4's change, `frozen` and `equiv` pass | `make eco-metal` and `signoff run signoff/fhc_slice_eco.toml --out build/signoff/eco_trial` (`runs/eco_metal.rst`) | met |
 
 ## Release 2.0
 
@@ -104,19 +104,29 @@ with no wire changed (`doc/plan.rst`, Release 2.0 and Flow).
 | Power at TT, of it the clock network | 46.48 mW, 5.29 mW | 47.00 mW, 5.75 mW |
 | SLVT share | 10.6% | 10.8% |
 
-Closed: every sign-off check in both modes at SS, TT and FF on run 18, the own checks, the crossing table,
-the reset-phase and long runs, the hand-off views with the model check and its three bad inputs at both
-corners, the ECO stage's refusals and `frozen` on a moved register. Open or weak: the last global route left
-36 gcells of overflow that detailed routing cleared; `make signoff` at the release commit failed in sign-off on a
-time-out beside another sign-off and was not run again whole; the trial's sign-off failed `record` against stale
-rows and was not run again; setup at SS (+5.5 ps) and hold at FF (+0.33 ps) are thin; the last stage times both
-corners in one session, which reads divided-clock crossings pessimistically; the clock network's +0.46 mW was not
-traced; a draw of mutants with another seed left survivors outside the new logic, with no new test (`tb/README.rst`).
+Closed: `make signoff` in a fresh clone of the release commit (run 19), with every sign-off check in both modes at
+SS, TT and FF and every own check, the crossing table, the reset-phase and long runs, the hand-off views with the
+model check and its three bad inputs at both corners, the ECO stage's refusals and `frozen` on a moved register,
+and the ECO trial's whole sign-off on run 19's database, SIGNOFF PASS with 30 checks including `frozen`,
+`equiv` and `record` against Release 2.0's rows. Open or weak: the last global route left 36 gcells of overflow
+that detailed routing cleared; setup at SS (+5.5 ps) and hold at FF (+0.33 ps) are thin; the last stage times both
+corners in one session, which reads divided-clock crossings pessimistically; the clock network's +0.46 mW against
+Release 1.4 was not traced; ten survivors of the seed 2 and seed 7 mutant draws have no test, because none of them
+shows at the ports within the bench's time (two only at the 10 ms frame strobe), and each is listed with its
+reason in `tb/README.rst`.
 
-To rebuild from a clean clone: `make signoff`, then `make handoff`. The release clone took 3 hours 18 minutes
-from the RTL to the final timing beside other runs, with two restarts of the ECO stage when its flow changed;
-a sign-off run took 56 minutes beside the hand-off and own checks and 42 minutes alone, and `make own-checks`
-14 minutes. The run record is `runs/18_revision.rst`.
+After the release commit, the bench's case `commit` moved its commit to 100 quarter cycles into 30 kHz symbol 2,
+between the transform start and the first sample of 15 kHz symbol 1, so that a 15 kHz symbol that did not keep the
+NCO shift of its transform start now fails the run (5b3806e; the expected words are unchanged). The specification
+and the plan now give L15, the 15 kHz latency, as 9 `HB1_TAPS` + 60 quarter cycles, 267 at 23 taps, and the model
+takes its default from that in place of 440 (384b3a2; every case regenerates unchanged). On run 19's build at
+b2882a3, `signoff run --only lock,design,bench,coverage,mutants,gatesim` passed all six checks with the figures
+above.
+
+To rebuild from a clean clone: `make signoff`, then `make handoff`. Run 19 took 2 hours 33 minutes from the RTL to
+the final timing at the flow's fixed thread counts (four or eight a stage), 42 minutes of sign-off and 9 minutes of own checks. `make handoff` took 15 minutes, the ECO trial's stage 22
+minutes and its sign-off 38 minutes. The run
+records are `runs/18_revision.rst` and `runs/19_release.rst`.
 
 ## Release 1.4
 
