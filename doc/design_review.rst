@@ -373,7 +373,9 @@ flow run that was run on the design as it stands and shows the case handled.
      - The base's record run wrote ``build/signoff/fhc_slice`` and ``runs/power_baseline.rst`` was made from
        it before the trial's sign-off ran in a clone of its own with ``--out build/signoff/eco_trial``. The
        trial's report: 29 checks passed, ``frozen`` and ``equiv`` among them; ``record`` failed because that clone
-       held the rows from before Release 2.0's record (``runs/eco_metal.rst``).
+       held the rows from before Release 2.0's record. In the release clone of run 19, after ``make signoff`` had
+       ended, the trial's sign-off with ``--out build/signoff/eco_trial`` ended in SIGNOFF PASS with 30 checks,
+       ``record`` among them, and left the base's report in place (``runs/eco_metal.rst``).
    * - F2
      - The plan asked for SIGNOFF PASS, then ``--release``, then a renewed record. The record's rows for
        ``fhc_slice`` were run 15's and hold ``excepted_endpoints`` exactly (10,045), and the folded RTL adds
@@ -384,7 +386,8 @@ flow run that was run on the design as it stands and shows the case handled.
      - ``signoff run --record`` on run 18 at 5da166c: SIGNOFF PASS with 28 checks, rows committed in aea6eac.
        ``signoff run --release`` in the release clone at aea6eac: SIGNOFF PASS with 29 checks, ``record`` among
        them. ``make signoff`` in that clone failed in sign-off on timing time-outs beside the trial's sign-off
-       (``runs/18_revision.rst``).
+       (``runs/18_revision.rst``). Run 19, ``make signoff`` in a fresh clone of the release commit 0f1029a, ended
+       in SIGNOFF PASS with 29 checks, ``record`` against the committed rows among them (``runs/19_release.rst``).
    * - F3
      - The plan's fix of the tag broadcast, a copy of the tag register for each group of its loads, would be
        undone by synthesis, which merges equal registers, and a rebuild would reproduce the +1.8 ps path.
