@@ -80,6 +80,13 @@ if {$core_width < $row_width + 2 * $min_column} {
   puts [format "core widened to hold the macro row (%.1f um)" $row_width]
 }
 set margin $step
+# Release 2.1 keeps Release 2.0's die, whatever its synthesized area
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  puts [format "die pinned at %.2f x %.2f um" $die_width $die_height]
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -5,8 +5,12 @@ DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 HB1_TAPS ?= 23
 CORE_UTILISATION ?= 0.54
+# die width and height in um, pinned at Release 2.0's; empty sizes the core from CORE_UTILISATION
+DIE_SIZE ?= 289.44 146.88
 PLACE_DENSITY ?= 0.55
 FAST_PERIOD_PS := 904.224
+# smallest register group that gets a clock gate in synthesis (runs/power_analysis.rst)
+CLOCK_GATE_MIN ?= 8
 # designed: the planned top trees of doc/plan.rst, one level of leaf buffers below the clock gates, and clock-slew
 # repair and clock-balance stages after routing. builder: the tree of Releases 1.0 and 1.1, built by
 # clock_tree_synthesis from the root.
@@ -29,18 +33,20 @@ FLOW_LIB_NAMES := $(foreach vt,$(FLOW_VTS),asap7sc7p5t_AO_$(vt)_SS_nldm_211120 a
 MACRO_CELLS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
 SLOW_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(FLOW_LIB_NAMES))
 FAST_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(subst _SS_,_FF_,$(FLOW_LIB_NAMES)))
+TYPICAL_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(subst _SS_,_TT_,$(FLOW_LIB_NAMES)))
 MACRO_LIBS := $(patsubst %,$(FLOW_DIR)/lib/%.lib,$(MACRO_CELLS))
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(MACRO_CELLS))
 
-export DESIGN_TOP RTL_FILES HB1_TAPS CORE_UTILISATION PLACE_DENSITY FAST_PERIOD_PS FLOW_DIR PLATFORM_DIR CLOCK_TREE
-export SDC_FUNC SDC_SHIFT SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_CELLS LEF_FILES
+export DESIGN_TOP RTL_FILES HB1_TAPS CLOCK_GATE_MIN CORE_UTILISATION DIE_SIZE PLACE_DENSITY FAST_PERIOD_PS FLOW_DIR
+export PLATFORM_DIR CLOCK_TREE
+export SDC_FUNC SDC_SHIFT SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS MACRO_CELLS LEF_FILES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: crossing-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco vt-swap final gds check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: crossing-table gate-enable-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco vt-swap final gds check-shift check-floorplan flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -76,17 +82,17 @@ define stage_key
 endef
 
 $(FLOW_DIR)/synth.key: $(SLOW_LIBS) $(MACRO_LIBS) FORCE
-	$(call stage_key,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN_TOP) $(HB1_TAPS) $(FAST_PERIOD_PS))
+	$(call stage_key,flow/synth.tcl flow/synth_generic.tcl flow/srst_enable_map.v $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN_TOP) $(HB1_TAPS) $(FAST_PERIOD_PS) $(CLOCK_GATE_MIN))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key
 	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 
 $(FLOW_DIR)/floorplan.key: $(FLOW_DIR)/synth.v FORCE
-	$(call stage_key,flow/floorplan.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/synth.v,$(CORE_UTILISATION) $(LEF_FILES))
+	$(call stage_key,flow/floorplan.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/synth.v,$(CORE_UTILISATION) $(DIE_SIZE) $(LEF_FILES))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
 
 $(FLOW_DIR)/scan.key: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stage_key,flow/scan_swap.tcl flow/common.tcl $(FLOW_DIR)/floorplan.odb,)
+	$(call stage_key,flow/scan_swap.tcl flow/clock_gates.tcl flow/common.tcl $(FLOW_DIR)/floorplan.odb,)
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.key
 	$(OPENROAD) -log $(FLOW_DIR)/scan.log flow/scan_swap.tcl
 
@@ -236,6 +242,17 @@ $(CROSSING_RECORD): $(CROSSING_SOURCE)/final/crossings_slow.txt $(CROSSING_SOURC
 	  echo '.. csv-table::'; echo '   :header: Launch, Capture, Corner, Worst setup slack (ps), Worst hold slack (ps)'; echo; \
 	  sed 's/^/   /; s/,/, /g' $^; } > $@
 crossing-table: $(CROSSING_RECORD)
+
+# clock gate enables: setup and hold slack of each gate's enable, one session for each mode and corner
+GATE_ENABLE_RECORD ?= runs/gate_enables.rst
+GATE_ENABLE_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+$(FLOW_DIR)/final/gate_enables_%.txt: $(FLOW_DIR)/final.odb $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	@mkdir -p $(@D)
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) -log $(@D)/gate_enables_$*.log flow/gate_enable_table.tcl
+$(GATE_ENABLE_RECORD): $(patsubst %,$(FLOW_DIR)/final/gate_enables_%.txt,$(GATE_ENABLE_RUNS)) scripts/gate_enable_table.py
+	$(PYTHON) scripts/gate_enable_table.py --out $@ $(filter %.txt,$^)
+gate-enable-table: $(GATE_ENABLE_RECORD)
 
 check-shift: $(FLOW_DIR)/place.odb
 	$(OPENROAD) flow/check_shift.tcl

@@ -1,5 +1,6 @@
 # Scan flop swap after the floorplan
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 load_stage floorplan
 read_constraints
@@ -56,5 +57,24 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops: $swapped swapped, $kept kept"
+
+# clock gates
+# Synthesis ties each gate's test enable low. Shift mode must clock every scan flop, so the test enable pin of every
+# integrated clock gate, as the Liberty views name the cells and pins, joins scan_enable.
+set test_pins [clock_gate_test_pins $::env(SLOW_LIBS)]
+set gates 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $test_pins $master_name]} {
+    continue
+  }
+  set iterm [$inst findITerm [dict get $test_pins $master_name]]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $scan_enable
+  incr gates
+}
+puts "clock gates: $gates test enables on scan_enable"
 
 save_stage scan

@@ -1,33 +1,29 @@
 # Synthesis at the slow corner, LVT first, SLVT where timing needs it
 yosys -import
+# relative, since the map file's path enters the names of the cells that it makes
+set synth_flow_dir [file dirname [info script]]
 
-set top $::env(DESIGN_TOP)
 set out $::env(FLOW_DIR)
-set cell_libs $::env(SLOW_LIBS)
-set macro_libs $::env(MACRO_LIBS)
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# libraries
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty -lib $lib
-}
+source [file join $synth_flow_dir synth_generic.tcl]
 
-# design
-set slang_args [list --top $top --keep-hierarchy -D SYNTHESIS --ignore-assertions -G HB1_TAPS=$::env(HB1_TAPS)]
-foreach macro $::env(MACRO_CELLS) {
-  lappend slang_args --blackboxed-module $macro
-}
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
-setattr -unset init
-hierarchy -check -top $top
-
-# The flatten separator is a slash, so that the flat netlist's names match the SDC's hierarchical paths.
-scratchpad -set flatten.separator /
-synth -top $top -flatten -noabc
-chformal -remove
-delete t:\$print
-renames -wire
-opt -purge
+# clock gating
+# Each group of at least CLOCK_GATE_MIN registers on a root clock that shares an enable gets a clock gate in place
+# of its hold multiplexers. Registers already behind a gate of the RTL, and the clock, reset and synchronizer units
+# (the divider, the clock multiplexers' selects and every synchronizer stage), keep their multiplexers. The gate's
+# SE pin is tied low here and joins scan_enable at the scan stage.
+yosys {select -set roots w:clk_fast w:clk_half w:clk_quarter w:apb_pclk}
+yosys {select -set all_flops t:$_*DFF*}
+yosys {select -set root_flops @roots %co1:+[C] @all_flops %i}
+yosys {select -set excluded a:src=*clock_reset.sv* a:src=*cdc_sync.sv* a:src=*reset_sync.sv* %u}
+yosys {select -set kept @all_flops @root_flops %d @excluded %u}
+yosys {dffunmap -ce-only @kept}
+fold_reset_enables
+# The registers with their enables, before gating. Writing sorts the design, and the mapping below follows that order.
+write_verilog $out/synth_enables.v
+clockgate -pos ICGx2_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
+tee -o $out/synth_gates.rpt select -list t:ICGx2_ASAP7_75t_L
 
 # registers
 set dff_args {}

@@ -133,6 +133,20 @@ def main():
         print(f"chain {index}: {len(flops)} flops and {inverters} inverters traced, "
               f"{'inverting' if chains[-1][1] else 'not inverting'}")
     functional, spares = trace_chains.scan_flops(tracer.instances)
+
+    # A clock gate whose test enable is not scan_enable holds its registers in shift whenever its enable is low.
+    gates = sorted(name for name, (cell, _) in tracer.instances.items()
+                   if cell.startswith("ICG") and not name.startswith(trace_chains.SPARE_PREFIX))
+    for name in gates:
+        pins = tracer.instances[name][1]
+        if "SE" not in pins:
+            fail(f"clock gate {name} has no net on SE")
+        driver, inversions = tracer.through_buffers(pins["SE"])
+        if driver != "scan_enable" or inversions % 2:
+            shown = "/".join(driver) if isinstance(driver, tuple) else driver
+            fail(f"clock gate {name} takes SE from {shown}{' inverted' if inversions % 2 else ''}, "
+                 f"not from scan_enable")
+    print(f"{len(gates)} clock gates take SE from scan_enable")
     used = trace_chains.eco_registers(tracer.instances)
     print(f"{len(spares - set(used))} spare scan flops left out")
     print(f"spare registers in functional use, on no chain: {len(used)}")
