@@ -27,19 +27,48 @@ clock-picture:
 	  $(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.json
 	$(PYTHON) scripts/clock_tree_picture.py draw $(PICTURE_DIR)/$(PICTURE_STAGE)_clock_tree.json $(CLOCK_PICTURE)
 
+# Hold share of every register group over the workload bench, from the registers of synthesis with their enables
+# before clock gating. ENABLE_SHARES_CASE names another copy of the workload case.
+ENABLE_SHARES_DIR ?= build/power_analysis
+ENABLE_SHARES_CASE ?= tests/cases/workload
+
+.PHONY: enable-shares
+
+$(ENABLE_SHARES_DIR)/enables.json: scripts/enable_netlist.tcl flow/synth_generic.tcl flow/srst_enable_map.v \
+  $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	ENABLE_SHARES_DIR=$(@D) $(YOSYS) -q -l $(@D)/enable_netlist.log -c scripts/enable_netlist.tcl
+
+enable-shares: $(ENABLE_SHARES_DIR)/enables.json
+	$(PYTHON) scripts/enable_shares.py $< --case $(ENABLE_SHARES_CASE)
+
 # Power baseline of a sign-off report, for example make power-baseline POWER_NAME='Release 1.5'
-# POWER_RUN='run 18' with the report and final netlist of this build, and optionally a baseline column
-# given by the same four variables with POWER_BASELINE_ in front.
+# POWER_RUN='run 18' with the report, final netlist and database of this build, and optionally a baseline column
+# given by the same five variables with POWER_BASELINE_ in front. The clock network and register tables go to
+# POWER_ANALYSIS, with the register groups and the expected saving of each measure from the enable shares
+# POWER_ENABLES, which make enable-shares writes when the variable is left at its default.
 POWER_REPORT ?= build/signoff/fhc_slice
 POWER_NETLIST ?= $(POWER_REPORT)/layout/final.v
+POWER_ODB ?= $(POWER_REPORT)/layout/final.odb
 POWER_TABLE ?= runs/power_baseline.rst
+POWER_ANALYSIS ?= runs/power_analysis.rst
+POWER_DIR ?= build/power
+POWER_ENABLES ?= $(ENABLE_SHARES_DIR)/enable_shares.json
 POWER_BASELINE_NETLIST ?= $(POWER_BASELINE_REPORT)/layout/final.v
+POWER_BASELINE_ODB ?= $(POWER_BASELINE_REPORT)/layout/final.odb
 POWER_BASELINE_COLUMN = $(if $(POWER_BASELINE_REPORT),--column '$(POWER_BASELINE_NAME)' '$(POWER_BASELINE_RUN)' \
-  $(POWER_BASELINE_REPORT) $(POWER_BASELINE_NETLIST))
+  $(POWER_BASELINE_REPORT) $(POWER_BASELINE_NETLIST) $(POWER_DIR)/baseline_nets.tsv)
 
 .PHONY: power-baseline
 
-power-baseline:
+# The databases are arguments, not targets, so that the tables never start a flow stage.
+power-baseline: $(if $(filter $(ENABLE_SHARES_DIR)/enable_shares.json,$(POWER_ENABLES)),enable-shares)
 	$(if $(and $(POWER_NAME),$(POWER_RUN)),,$(error power-baseline needs POWER_NAME and POWER_RUN))
+	@mkdir -p $(POWER_DIR)
+	$(if $(POWER_BASELINE_REPORT),$(OPENROAD) -threads 4 -python scripts/database_nets.py $(POWER_BASELINE_ODB) \
+	  $(POWER_DIR)/baseline_nets.tsv)
+	$(OPENROAD) -threads 4 -python scripts/database_nets.py $(POWER_ODB) $(POWER_DIR)/nets.tsv
 	$(PYTHON) scripts/power_baseline.py $(POWER_BASELINE_COLUMN) \
-	  --column '$(POWER_NAME)' '$(POWER_RUN)' $(POWER_REPORT) $(POWER_NETLIST) --output $(POWER_TABLE)
+	  --column '$(POWER_NAME)' '$(POWER_RUN)' $(POWER_REPORT) $(POWER_NETLIST) $(POWER_DIR)/nets.tsv \
+	  --output $(POWER_TABLE) --analysis $(POWER_ANALYSIS) --enables $(POWER_ENABLES) \
+	  --clock-gate-min $(CLOCK_GATE_MIN)
