@@ -184,9 +184,10 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	ECO_MODE=shift SPEF=$(FLOW_DIR)/eco/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	rm -f $(FLOW_DIR)/eco/extracted.spef
 
-# last setup repair by threshold voltage on the routed database, with the parasitics extracted in a session of their own
+# last setup repair and threshold-voltage recovery on the routed database, with the parasitics extracted in a session
+# of their own. The stage times setup at the slow corner and starts a session at the fast corner for each mode's hold.
 $(FLOW_DIR)/vt_swap.key: $(FLOW_DIR)/eco.odb $(SLOW_LIBS) $(FAST_LIBS) FORCE
-	$(call stage_key,flow/vt_swap.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco.odb $(SLOW_LIBS) $(FAST_LIBS),)
+	$(call stage_key,flow/vt_swap.tcl flow/vt_hold.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco.odb $(SLOW_LIBS) $(FAST_LIBS),)
 $(FLOW_DIR)/vt_swap.odb: $(FLOW_DIR)/vt_swap.key
 	@mkdir -p $(FLOW_DIR)/vt_swap
 	STAGE=eco SPEF=$(FLOW_DIR)/vt_swap/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/vt_swap/extract.log flow/extract.tcl
