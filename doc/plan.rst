@@ -353,7 +353,10 @@ floorplan. Eight chains are stitched by location after global placement: seven o
 quarter registers, each kept within one clock tree or joined through a lockup latch, and one over the APB
 registers. No chain ends on a synchronizer's first stage. In shift mode ``scan_mode`` and ``scan_enable``
 are 1, the bypass multiplexers give every register ``clk_fast``, and each clock gate's test enable holds it
-open. In functional mode ``scan_out`` is held at 0 by ``scan_mode``.
+open. Synthesis ties the test enable of the gates that it makes low, so the scan stage connects the test pin of
+every clock gate, as the Liberty views name the gates and their test pins, to ``scan_enable``, and the own scan
+check fails on a gate whose ``SE`` does not come from ``scan_enable``. In functional mode ``scan_out`` is held at
+0 by ``scan_mode``.
 
 Spare cells
 -----------
@@ -519,8 +522,19 @@ The ECO stage times its hold buffers and sizing before they are legalized and ro
 taken 8 to 10 ps from the worst path in runs 16 and 18. The stage after it (``flow/vt_swap.tcl``) reads the routed
 database with extracted parasitics and gives each LVT gate on a path short of 10 ps at SS its SLVT twin. A twin has
 the same footprint, pins and place, so no wire moves and the parasitics stay valid. Registers and clock gates keep
-their masters, since a faster register would shorten scan shift paths that the stage does not time, and a round that
-would take hold below its start is taken back. The stage loads both corners in one session, and there a divided clock's
-latency mixes them, so it reads crossings of the divided clocks pessimistically: on run 18's ECO database it read
--10.8 ps where the final timing, one corner a session as sign-off reads it, had read -1.6 ps. It then swapped 27
-gates, and the final timing read +5.5 ps.
+their masters, since a faster register would shorten scan shift paths.
+
+Until Release 2.0 the stage loaded both corners in one session. There each divided clock took the slow corner's
+latency up to its divider at the fast corner as well, and on run 18's ECO database the stage read -10.8 ps where the
+final timing, one corner a session as sign-off reads it, had read -1.6 ps. Its slack bound was also in the wrong
+unit, so it swapped only paths below 0 ps. From Release 2.1 it times setup with the slow corner alone and hold at
+the fast corner in two sessions of their own, one for each mode (``flow/vt_hold.tcl``), on the database that each
+round saves; a round that takes hold below its start is taken back.
+
+After the setup swaps the stage gives SLVT data gates their LVT twins back, for power. A gate is a candidate when
+its worst setup slack at SS is finite and above 25 ps, in rounds from 400 ps down to 25 ps, and every endpoint keeps
+10 ps or its own slack after the swaps. Cells found by query are left out: every cell with a clock on one of its
+pins (the trees, the gates, the clock multiplexers, registers and memories), the fan-in of the divided clocks'
+sources, and the Liberty views' clock gates. An unconstrained cell has no finite slack and is never swapped. On run
+19's ECO database this gave 6,832 gates back to LVT (SLVT cells 8,827 to 1,995) with setup +5.6 ps at SS and hold
+unchanged in both modes, about 0.10 mW at TT by the flow's own parasitics and sign-off's activity.

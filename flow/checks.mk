@@ -10,7 +10,6 @@ CHECK_ESTIMATE ?= $(if $(filter %grt.odb %grt_hold.odb %route.odb %clock_balance
 CHECK_PARASITICS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--estimate $(CHECK_ESTIMATE))
 CORNER_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
-TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 CORNER_LIBS_typical = $(TYPICAL_LIBS) $(MACRO_LIBS)
 MODE_SDC_func = $(SDC_FUNC)
 MODE_SDC_shift = $(SDC_SHIFT)
@@ -18,13 +17,17 @@ MODE_SDC_shift = $(SDC_SHIFT)
 CLOCK_TREE_CHECKS := check-clock-tree-slow check-clock-tree-fast
 CLOCK_SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,slow typical fast,check-clock-slew-$(mode)-$(corner)))
 OWN_CHECKS := check-scan-chains check-reset-x check-latency check-utilisation check-slvt check-spares \
-  $(CLOCK_TREE_CHECKS) $(CLOCK_SLEW_CHECKS)
+  $(CLOCK_TREE_CHECKS) $(CLOCK_SLEW_CHECKS) check-gate-enables
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
+
+# every clock gate's enable timed in both modes at SS, TT and FF (flow/gate_enable_table.tcl)
+check-gate-enables:
+	$(MAKE) gate-enable-table GATE_ENABLE_RECORD=$(CHECK_DIR)/gate_enables.rst
 
 check-scan-chains:
 	$(PYTHON) tests/scan/run_scan.py $(CHECK_NETLIST) --work $(CHECK_DIR)/scan

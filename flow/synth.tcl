@@ -42,6 +42,10 @@ foreach gate [listing t:ICG*] {
     yosys connect -port $flop G "\\$enable"
   }
 }
+set behind [lindex [tee -q -s result.string select -count t:ICG* %co1:+\[GCLK\] %co1:+\[C\] t:\$_DFFE_* %i] 0]
+if {$behind != 0} {
+  error "$behind registers with an enable are still behind a clock gate of the RTL"
+}
 yosys techmap -map [file join $synth_flow_dir nested_enable_map.v] t:\$__NESTED_DFFE_
 simplemap
 opt_expr
