@@ -70,6 +70,69 @@ The same run was made on bad inputs:
 Copies of ``rtl/`` carrying the three surviving mutants of sign-off (25, 101 and 105, see
 ``tb/README.rst``) all pass the long run, in 81 to 83 s each.
 
+Gate-level run
+--------------
+
+``run.sh`` has since taken a netlist in place of the RTL (``NETLIST``, or ``LONG_NETLIST`` for make), with
+the cell, clock gate and memory models of the scan check (``tests/long/README.rst``). It was run on
+Release 2.0's routed netlist, the ``build/flow/final.v`` of run 19, from commit 5cc493f with the uncommitted
+netlist mode of ``tests/long`` and ``tests/scan/run_scan.py``'s model code moved into two functions that
+both checks call. ``RUN19`` stands for the clone in which run 19 was built::
+
+    make long-run LONG_NETLIST=RUN19/build/flow/final.v LONG_DIR=/tmp/long_work/rel20
+
+The run passed with the same words as the RTL at every subframe start:
+
+.. code-block:: text
+
+    netlist .../build/flow/final.v: 81323 cells (9192 registers, 239 clock gates, 8 memories), 534008 without connections
+    build in 170 s
+    word 30720, subframe 1 of frame 0: 70a8df6e4093fed4
+    word 307200, subframe 0 of frame 1: f0445f6802ab80a0
+    read 008: 00000002
+    compared 311900 words (13250 with samples) over 11 subframe starts, 2736 beats taken
+    BENCH PASS
+    LONG RUN PASS in 324 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wall time, beside other work on the machine
+     - RTL
+     - Release 2.0's netlist
+   * - case check and netlist models
+     - 3 s
+     - 7 s
+   * - Verilator build, four threads
+     - 6 s
+     - 170 s
+   * - simulation of 10.2 ms, one thread
+     - 64 s
+     - 324 s (31.5 us of simulated time a second)
+   * - whole run of ``run.sh``
+     - 73 s
+     - 8 min 21 s
+
+The scan check, ``run_scan.py`` on the same netlist after the move, still gave ``SCAN PASS`` with 8 chains
+and 8,956 flops.
+
+The netlist mode was seen to fail on a copy of the same netlist in which the D input of the register
+``u_symbol_timer/symbol[8]`` is tied to 0. The 30 kHz symbol count then goes from 255 to 0, a count that no
+run of sign-off reaches. The copy was written outside the checkout by::
+
+    sed "/u_symbol_timer\/symbol\[8\]\\\$_SDFFE_PP0P_ /,/;/ s/\.D([^)]*)/.D(1'b0)/" final.v > /tmp/long_mutant/symbol8_tied.v
+
+It changes one line. Symbol 256 took the marks of symbol 0, and from word 304,985, just ahead of 15 kHz
+symbol 139, the words that should carry samples were zero. The run stopped at 100 errors:
+
+.. code-block:: text
+
+    ERROR word 280880 marks 1011, expected 0011 (fast edge 10155096)
+    ERROR word 280880 is b000000000000000, expected 3000000000000000 (fast edge 10155096)
+    ERROR word 304985 is 0000000000000000, expected 0000200040000001 (fast edge 11022876)
+    BENCH FAIL 100 errors, first: word 280880 marks 1011, expected 0011
+    LONG RUN FAIL in 306 s (exit 0), see /tmp/long_mutant/out/run.log
+
 Not checked
 -----------
 
@@ -77,3 +140,10 @@ Only one frame wrap is run, with the second frame strobe on its edge. A missing 
 strobe, traffic in every symbol of a frame, a commit near a boundary and HB1 lengths other than 23 are not
 run. The long run is not part of ``make ci``, since it would add about two minutes to a pipeline that
 already takes 18.
+
+The gate-level run has no delays, so it can show neither a timing fault nor a crossing that would behave
+differently with the real clock insertion delays. Static timing and the crossing table cover those. Its
+cell models come from the same Liberty reader as the scan check's, so a fault of that reader would pass
+both, and its memories are the bench's models rather than views of the macros. It was made with one seed
+of random register state (7), on Release 2.0's netlist alone, and with one bad netlist. A change that acts
+only late in the frame, as that one does, is found only after most of the run.

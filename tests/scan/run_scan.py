@@ -18,6 +18,7 @@ import trace_chains  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 VT_SUFFIX = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+LIBERTY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
 
 # The Liberty reader gives the clock gates no function, so they get this model: the enable is latched
 # while the clock is low, and the test enable holds the gate open.
@@ -31,8 +32,12 @@ endmodule
 """
 
 
+# A check that imports the model functions puts its own name here.
+FAIL_PREFIX = "SCAN FAIL"
+
+
 def fail(message):
-    print("SCAN FAIL: " + message)
+    print(f"{FAIL_PREFIX}: {message}")
     sys.exit(1)
 
 
@@ -69,6 +74,45 @@ def cell_models(masters, library_dir, work):
     if missing:
         fail("no Liberty model for " + ", ".join(sorted(missing)))
     return path
+
+
+def simulation_netlist(path, instances, work):
+    """The netlist, or a copy of it in which nets that share a name with an instance are renamed."""
+    # Verilog gives nets and instances one name space, so a net named like an instance is renamed in a
+    # run-time copy. The netlist itself stays illegal, and the check says so.
+    netlist = os.path.abspath(path)
+    nets = {net for _, pins in instances.values() for net in pins.values()}
+    clashes = sorted(nets & set(instances))
+    if not clashes:
+        return netlist
+    if any(not re.fullmatch(r"[A-Za-z_]\w*", name) for name in clashes):
+        fail("escaped net names clash with instance names: " + " ".join(clashes))
+    print(f"netlist is not legal Verilog: {len(clashes)} nets share a name with an instance "
+          f"({' '.join(clashes)}), renamed in a copy for simulation")
+    with open(netlist) as handle:
+        text = handle.read()
+    for name in clashes:
+        text = re.sub(r"(\(\s*|\bwire\s+)" + name + r"\b(?=\s*[);])", r"\g<1>" + name + "_net", text)
+    netlist = os.path.join(work, "netlist_renamed.v")
+    with open(netlist, "w") as handle:
+        handle.write(text)
+    return netlist
+
+
+def model_sources(instances, liberty_dir, work):
+    """Model files for the cells and memories of a netlist, the memories from the testbench models."""
+    # Tap, filler and decap cells are written without connections and get empty modules.
+    masters = {cell for cell, _ in instances.values()}
+    connected = {cell for cell, pins in instances.values() if pins}
+    sources = [cell_models(connected, liberty_dir, work)]
+    extra = os.path.join(work, "extra_cells.v")
+    with open(extra, "w") as handle:
+        for master in sorted(masters):
+            if master.startswith("ICG"):
+                handle.write(ICG_MODEL.format(name=master))
+            elif master not in connected:
+                handle.write(f"module {master} ();\nendmodule\n")
+    return sources + [extra, os.path.join(ROOT, "tb", "models", "sram_models.sv")]
 
 
 def stimulus_words(lengths, cycles):
@@ -114,8 +158,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan"))
-    parser.add_argument("--liberty-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                             "platforms", "asap7", "lib", "NLDM"))
+    parser.add_argument("--liberty-dir", default=LIBERTY_DIR)
     arguments = parser.parse_args()
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
@@ -155,37 +198,8 @@ def main():
     if sum(length for length, _ in chains) != len(functional):
         fail(f"{sum(length for length, _ in chains)} flops on chains, {len(functional)} scan flops in the netlist")
 
-    # Verilog gives nets and instances one name space, so a net named like an instance is renamed in a
-    # run-time copy. The netlist itself stays illegal, and the check says so.
-    netlist = os.path.abspath(arguments.netlist)
-    nets = {net for _, pins in tracer.instances.values() for net in pins.values()}
-    clashes = sorted(nets & set(tracer.instances))
-    if clashes:
-        if any(not re.fullmatch(r"[A-Za-z_]\w*", name) for name in clashes):
-            fail("escaped net names clash with instance names: " + " ".join(clashes))
-        print(f"netlist is not legal Verilog: {len(clashes)} nets share a name with an instance "
-              f"({' '.join(clashes)}), renamed in a copy for simulation")
-        with open(netlist) as handle:
-            text = handle.read()
-        for name in clashes:
-            text = re.sub(r"(\(\s*|\bwire\s+)" + name + r"\b(?=\s*[);])", r"\g<1>" + name + "_net", text)
-        netlist = os.path.join(work, "netlist_renamed.v")
-        with open(netlist, "w") as handle:
-            handle.write(text)
-
-    # models
-    # Tap, filler and decap cells are written without connections and get empty modules.
-    masters = {cell for cell, _ in tracer.instances.values()}
-    connected = {cell for cell, pins in tracer.instances.values() if pins}
-    sources = [cell_models(connected, arguments.liberty_dir, work)]
-    extra = os.path.join(work, "extra_cells.v")
-    with open(extra, "w") as handle:
-        for master in sorted(masters):
-            if master.startswith("ICG"):
-                handle.write(ICG_MODEL.format(name=master))
-            elif master not in connected:
-                handle.write(f"module {master} ();\nendmodule\n")
-    sources += [extra, os.path.join(ROOT, "tb", "models", "sram_models.sv")]
+    netlist = simulation_netlist(arguments.netlist, tracer.instances, work)
+    sources = model_sources(tracer.instances, arguments.liberty_dir, work)
 
     # simulation
     lengths = [length for length, _ in chains]
