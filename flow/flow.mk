@@ -82,7 +82,7 @@ define stage_key
 endef
 
 $(FLOW_DIR)/synth.key: $(SLOW_LIBS) $(MACRO_LIBS) FORCE
-	$(call stage_key,flow/synth.tcl flow/synth_generic.tcl flow/srst_enable_map.v flow/nested_enable_map.v $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN_TOP) $(HB1_TAPS) $(FAST_PERIOD_PS) $(CLOCK_GATE_MIN))
+	$(call stage_key,flow/synth.tcl flow/synth_generic.tcl flow/srst_enable_map.v $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN_TOP) $(HB1_TAPS) $(FAST_PERIOD_PS) $(CLOCK_GATE_MIN))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key
 	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 
