@@ -9,8 +9,9 @@ requirements, in which nothing was run. Row C6 comes from the four-state reset c
 design of run 04. Rows H1 and H2 come from a review of the plan for the hand-off models, rows H3 and H4 from a
 review of the plan for the designed clock distribution, row H5 from a later reading of the requirements
 against the released layout, rows S1 to S5 from a review of the plan for the spare cells and the metal-only
-ECO, rows E1 to E5 from a review of the plan for Release 1.4's status bit made on the spares, and rows F1 to F5
-from a review of the plan for the second layout revision, Release 2.0. The last column names the bench run, test or
+ECO, rows E1 to E5 from a review of the plan for Release 1.4's status bit made on the spares, rows F1 to F5
+from a review of the plan for the second layout revision, Release 2.0, and rows P1 to P5 from a review of the plan
+for power recovery, Release 2.1. The last column names the bench run, test or
 flow run that was run on the design as it stands and shows the case handled.
 
 .. list-table::
@@ -423,3 +424,60 @@ flow run that was run on the design as it stands and shows the case handled.
      - ``make check-utilisation`` on Release 2.0's spare database: 55.89% without the spares (PASS) and
        56.36% with them, reported. Copies of the select in the 512-point transform as well (a020492) placed
        56.3% without the spares and were not adopted (``doc/plan.rst``, Release 2.0).
+   * - P1
+     - The synthesis clock-gating pass can only tie an ICG's test enable low, synthesis merges every constant 0
+       onto one tie cell, and the scan stage connected ``SE`` only on the flops that it swapped. With ``SE`` at 0,
+       a register behind a new gate shifts only when its functional enable happens to be high, so the own scan
+       check fails while shift-mode timing still passes. ``ICG*`` is also on the synthesis ``dont_use`` list.
+     - serious
+     - Synthesis places the gates itself (``clockgate`` with ``ICGx2_ASAP7_75t_L`` named), so the ``dont_use``
+       list stays. The scan stage connects the test pin of every clock gate, as the Liberty views name the gates
+       and their test pins, to ``scan_enable``, and the own scan check fails on a gate whose ``SE`` does not come
+       from ``scan_enable``.
+     - ``make check-scan-chains`` on build 20a's routed netlist: 8 chains, 8,956 flops, every bit after exactly
+       its chain's length, and 356 clock gates taking ``SE`` from ``scan_enable``. The same check fails on a copy
+       of that build's netlist with one gate's ``SE`` on the synthesized tie cell ("clock gate clkgate_split_10_3
+       takes SE from _113399_/L, not from scan_enable") (``runs/20_power.rst``).
+   * - P2
+     - The plan counted on threshold-voltage recovery, but the designed tree's buffers, the gate copies and the
+       divider's cells are SLVT by design and take 5.74 of the 6.21 mW of SLVT cells, and a rule of a setup margin
+       above X also passes cells with no data path, among them the divider's ``INVx3_SL`` and ``AO22x2_SL``,
+       whose swap would delay ``clk_half`` and ``clk_fast`` past their windows.
+     - serious
+     - The recovery in ``flow/vt_swap.tcl`` takes only gates with a finite worst setup slack above 25 ps at SS and
+       leaves out, by query, every cell with a clock on a pin, the fan-in of the divided clocks' sources, the
+       Liberty views' clock gates, registers and memories. The clock network's power is worked on through gating.
+     - Build 20a's ``vt_swap`` list (``build/flow/vt_swap/recovery.rpt``): 8,166 SLVT cells before and 2,218
+       after; none of the 5,953 swaps is on a clock-tree cell, a clock gate, a register, a memory or one of the six
+       divider cells that the tree stage lists (read from the list); the own clock-window check after it
+       passed at SS and FF (fast up to 347 ps, half up to 385 ps, quarter up to 395 ps at SS).
+   * - P3
+     - The plan judged each measure's saving at the tree stage. Hold repair, route, ``clock_repair``,
+       ``clock_balance`` and the ECO change the clock network later, so a tree-stage saving does not hold.
+     - moderate
+     - The tree stage only ranks the measures; each adopted saving is measured on a build through
+       ``clock_balance`` with sign-off's ``power`` check (extracted parasitics, the workload on the netlist, at
+       least 95% of pins annotated), in ``signoff/fhc_slice_stage.toml``.
+     - ``runs/20_power.rst``: run 19's build measured 47.005 mW at ``clock_balance`` and 20a, with the gates of
+       synthesis, 43.726 mW (3.279 mW less, against 2.42 mW expected); 20c, with the nested enables and without
+       the APB gates, 43.315 mW. The tree stage's figures were used only to rank the builds.
+   * - P4
+     - The plan read enable hold shares from the report's activity. The final netlist holds no enable net, and Q
+       toggles count a reload of the same value as a hold, which overstates the savings.
+     - moderate
+     - ``make enable-shares`` synthesizes the RTL to registers that keep their enables and runs the locked bench's
+       workload on that netlist; every group names its enable by its RTL net or source line.
+     - ``runs/power_analysis.rst`` (``make power-baseline`` with ``make enable-shares``): 138 enable groups of
+       eight or more registers and 55 groups without an enable, each with the enable or valid signal by its RTL
+       net or source line and its share of the workload. The three RTL gates' hold shares from that run (78.9%,
+       90.4% and 95.5%) equal those read from sign-off's own activity.
+   * - P5
+     - With the die pinned, Release 2.0's 9,421 um\ :sup:`2` of functional cells filled 55.89% of the core
+       against the check's 56%, about 46 um\ :sup:`2` left. Enables added in the RTL remove no multiplexer, so
+       any net growth past that fails ``make check-utilisation``.
+     - moderate
+     - No enable is added in the RTL. The gates of synthesis take the place of each group's hold multiplexers,
+       and a group under eight registers keeps them, since a gate and its leaf buffer take 0.57 um\ :sup:`2`
+       against 0.09 to 0.13 um\ :sup:`2` of multiplexer a register.
+     - ``make check-utilisation`` on run 20's spare database: 8,906 um\ :sup:`2` of functional cells, 54.62%
+       without the spares (PASS, Release 2.0: 55.89%) and 55.09% with them. No enable was added in the RTL.

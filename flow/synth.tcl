@@ -13,7 +13,10 @@ source [file join $synth_flow_dir synth_generic.tcl]
 # of its hold multiplexers. Registers already behind a gate of the RTL, and the clock, reset and synchronizer units
 # (the divider, the clock multiplexers' selects and every synchronizer stage), keep their multiplexers. The gate's
 # SE pin is tied low here and joins scan_enable at the scan stage.
-yosys {select -set roots w:clk_fast w:clk_half w:clk_quarter w:apb_pclk}
+# The APB registers are left out: at 100 MHz their groups saved 0.08 mW in the first gated build, where the tree
+# builder, which makes the APB tree, gave the gated nets no buffers and 226 clock-tree pins read up to 240 ps of
+# slew at SS after clock repair (runs/20_power.rst).
+yosys {select -set roots w:clk_fast w:clk_half w:clk_quarter}
 yosys {select -set all_flops t:$_*DFF*}
 yosys {select -set root_flops @roots %co1:+[C] @all_flops %i}
 yosys {select -set excluded a:src=*clock_reset.sv* a:src=*cdc_sync.sv* a:src=*reset_sync.sv* %u}

@@ -218,3 +218,16 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 81,393
      - 10,741
+   * - `20 <20_power.rst>`_
+     - cf59255 (synthesis) and 0b6adf9 (later stages), build 20a; trials 20b to 20d
+     - Release 2.1's first gated build: clock gates of synthesis on the fast, half, quarter and APB clocks, the
+       new ``vt_swap`` with recovery; 43.73 mW at ``clock_balance`` against 47.01 mW; ``--record`` SIGNOFF FAIL
+       on ``clocks`` and ``electrical`` at its APB gates (26 checks pass, ``goals`` at 43.64 mW); own checks fail
+       on APB clock slew and spares
+     - +10.1 (SS, met)
+     - 0
+     - +0.13 (FF, met)
+     - 0 in every global route
+     - 0 (router), DRC deck clean
+     - 62,994 synthesized
+     - 10,406
