@@ -48,9 +48,26 @@ proc fed_from_gate {net} {
   return 0
 }
 
+# True when every start point in a pin's fan-in is a register or memory behind a clock gate.
+proc fanin_behind_gates {pin} {
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {[string first / [get_full_name $start]] < 0} {
+      return 0
+    }
+    if {![behind_gate [sta::sta_to_db_inst [$start instance]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift it leaves the registers and
-# memories behind the gates unclocked, together with the scan inputs that they feed, and sign-off times them
-# through the gates. Those are counted, and anything else that check_setup reports fails.
+# memories behind the gates unclocked, together with the scan inputs and the data inputs that only they feed, and
+# sign-off times them through the gates. Those are counted, and anything else that check_setup reports fails.
 set report $flow_dir/place/check_setup_shift.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops > $report
 set file [open $report r]
@@ -68,7 +85,8 @@ foreach line $lines {
   if {[string match " *" $line] && [llength $pin] == 1} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    if {[behind_gate $inst] || ([$iterm getNet] ne "NULL" && [fed_from_gate [$iterm getNet]])} {
+    if {[behind_gate $inst] || ([$iterm getNet] ne "NULL" && [fed_from_gate [$iterm getNet]])
+        || [fanin_behind_gates $pin]} {
       incr gated
       continue
     }
