@@ -7,7 +7,8 @@ Four builds were made side by side at eight threads a stage to judge the measure
 in their order, each in a build folder of its own, and each was measured through ``clock_balance`` by sign-off's
 ``power`` check alone (``signoff/fhc_slice_stage.toml``: extracted parasitics, the workload on the netlist, at TT).
 Build 20a went on to a final layout, which failed sign-off on its APB gates (below); 20b, 20c and 20d are the
-trials, and 20e, with main's synthesis, was started after 20a's sign-off.
+trials. Build 20e, with main's synthesis (the APB registers ungated), was started after 20a's sign-off and is
+the candidate for the release (below).
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,10 @@ trials, and 20e, with main's synthesis, was started after 20a's sign-off.
        tree stage had put them at 357 and 406 ps. ``clock_balance`` delays early trees only and left them at up to
        387 and 445 ps, past the windows, so the build was not taken on. Whether the nested gates or the route
        caused the late top trees was not found.
+   * - 20e
+     - M1 without the APB registers (76 new gates, synthesized cell area 7,916 um\ :sup:`2`)
+     - 43.533 mW at ``clock_balance``; leaves fast 324.3 to 341.2, half 354.2 to 388.0, quarter 355.6 to 395.3 ps
+       at SS. Went on to the final layout below.
    * - 20d
      - 20c with LVT delay buffers in the balancing (M4, part)
      - ``clock_balance`` stopped in detailed routing on DRT-1231 (``u_ingress_parser/prb_mantissa[2]`` ``SI``
@@ -121,4 +126,28 @@ The APB gates drive their registers without a leaf level, since the tree builder
 gated net no buffers, and the repair stage's one repeater for each pin left the slew at the repeaters' inputs.
 Build 20e leaves the APB registers ungated (about 0.07 mW of 20a's 3.28 mW saving, from its report's APB registers and
 clock network).
+
+Build 20e
+---------
+
+Build 20e is 20a's flow with main's synthesis at fb78aa8, in a clone of its own, from 22:35 to 00:39: 85 clock
+gates in synthesis (76 new), 8,986 um\ :sup:`2` of placed functional cells (54.8%), -0.17 ps at the tree stage,
+-142.5 ps at global route with no overflow, 4 clock pins over 55 ps at clock repair, 68 balance moves. The ECO
+left +10.1 ps and +0.1 ps; ``vt_swap`` swapped 18 gates to SLVT for setup and gave 6,024 SLVT gates their LVT
+twins back (7,846 SLVT cells to 1,822), with setup +10.1 ps at SS and hold +0.06 ps at FF in its own timing.
+
+``signoff run signoff/fhc_slice.toml --record`` in that clone (00:39 to 01:16): SIGNOFF PASS with 27 checks,
+``goals`` among them: ``power_mw`` 43.433 (the goal is at most 45.20, Release 2.0 47.00), setup +10.10 ps at SS,
+hold +0.055 ps at FF, ``clocks``, ``electrical``, ``equiv``, ``rtl``, ``crossings``, ``bench`` (15),
+``gatesim`` (22 of 22), ``mutants``, ``coverage``, ``ir``, ``drc``, ``lvs`` and ``routing``. ``lock`` had nothing
+to compare there (the clone has no lock folder beside it), and the rows it wrote were not kept.
+
+``make own-checks`` (exit 2): scan (8 chains, 8,956 flops, 321 gates on ``scan_enable``), reset, latency,
+utilization (54.8%), SLVT (2.3%), the clock-tree windows (fast up to 350 ps, half up to 388 ps, quarter up to
+397 ps at SS, crossing skew 76.8 ps at SS and 46.6 ps at FF), clock slew in both modes at SS, TT and FF (worst
+53.8 ps on 11,595 pins) and the gate enables (321 gates, worst setup +362.0 ps at SS, worst hold +58.0 ps at FF)
+passed. The spare check failed: 15 registers lie more than 25 um from the nearest spare of some kind, up to
+33.2 um (``u_grid_fill30/fill_wdata``), and at the spare stage itself one register was 38.1 um from the nearest
+``sdfh``. The islands stand on a fixed grid, and this placement put registers in a gap of it. The hold margin at
+FF (+0.055 ps) is thinner than Release 2.0's (+0.33 ps).
 

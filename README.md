@@ -25,9 +25,9 @@ Release 2.0 below), and `runs/power_baseline.rst` gives the power baseline besid
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
 gates made by synthesis measured 43.73 mW on their first build (run 20, build 20a, against 47.00 mW for Release
 2.0's build at the same stage). That build passed its sign-off checks but fails two own checks because of its APB
-gates (`runs/20_power.rst`). The next build, 20e, leaves the APB registers ungated, as main's synthesis now does,
-and had not reached its final stage when this was last written. The section Release 2.1 below gives what is
-measured and what is open.
+gates (`runs/20_power.rst`). Build 20e, with main's synthesis, which leaves the APB registers ungated, ended its
+sign-off in SIGNOFF PASS with 27 checks at 43.43 mW, and its own checks all pass but the spare check (15 registers
+more than 25 um from a spare). The section Release 2.1 below gives what is measured and what is open.
 
 Release 1.4 stays buildable: `make signoff` in a checkout of its release commit bff5261 builds Release 1.3's
 layout and Release 1.4's ECO on it (`runs/17_saturated.rst`).
@@ -100,7 +100,7 @@ the RTL's gates (0.50 mW), threshold-voltage recovery (0.08 mW at most).
 | 20a | gates in synthesis on the fast, half, quarter and APB clocks (98 new gates, 3,628 registers) | 43.726 mW | final layout built and signed off with `--record` (figures below); own checks fail on the APB gates |
 | 20c | 20a without the APB registers, with the nested enables | 43.315 mW | late top trees after routing, clock windows missed; not taken on |
 | 20d | 20c with LVT delay buffers | not measured | clock balance stopped on DRT-1231 |
-| 20e | 20a without the APB registers | running | main's synthesis |
+| 20e | 20a without the APB registers (76 new gates) | 43.533 mW | final layout: SIGNOFF PASS with 27 checks at 43.433 mW (setup +10.10 ps, hold +0.055 ps); own checks pass but spares |
 
 Build 20a, from the RTL to the GDS (flow of 0b6adf9):
 
@@ -117,9 +117,11 @@ Build 20a, from the RTL to the GDS (flow of 0b6adf9):
 | Power at TT (sign-off) | 43.636 mW | 47.00 mW |
 | Own checks | scan, reset, latency, utilization, SLVT, clock tree and gate enables pass; clock slew fails (226 APB tree pins over 60 ps, up to 240 ps at SS); spares fail (an APB gate 32 um from the nearest spare) | all pass |
 
-Open: a build that passes every own check (20e is meant to), its whole sign-off with `--record` and
-`--release`, the hand-off and the ECO trial on it, `make signoff` in a fresh clone, and the README's targets
-table, which still gives Release 2.0.
+Open: a build that passes every own check (20e misses the spare check: the islands stand on a fixed grid and this
+placement put 15 registers in a gap of it), then its sign-off with `--record` and `--release` from main, the
+hand-off and the ECO trial on it, `make signoff` in a fresh clone, and the README's targets table, which still
+gives Release 2.0. Hold at FF is thin on both builds (+0.13 and +0.055 ps). The nested enables (0.41 mW measured
+on 20c) and LVT delay buffers are not in the flow.
 
 ## Release 2.0
 
