@@ -410,9 +410,13 @@ Only the clock gate is SLVT, as every clock gate of the design is. The 78 ICGx2 
 
 An island takes 2.48 um\ :sup:`2`. ``flow/spares.tcl`` puts 78 of them on a grid over the standard-cell rows:
 16 columns by 3 rows in the north band (17.8 by 19.2 um apart), and 5 islands 16.8 um apart up each of the ingress
-and combiner columns and the four pin channels. The clock channel carries the ``clk_fast`` trunk and gets none,
-and the island of the band's lowest row over the channel stands 6 um further north, clear of the root and the
-divider at the channel's top. No island point lies inside a macro halo. The tree stage places its top tree and
+and combiner columns and the four pin channels. The clock channel carries the ``clk_fast`` trunk and had none
+until Release 2.0, and the island of the band's lowest row over the channel stands 6 um further north, clear of
+the root and the divider at the channel's top. From Release 2.1 three more islands (``i78`` to ``i80``) stand on
+the channel's axis at a quarter, a half and three quarters of the macros' height, since the gated placement of
+build 20e put 15 registers into the channel up to 33 um from the nearest island; the trunk runs there on the
+upper layers only. On that build's placed database they bring the farthest register to 21.6 um from a spare of
+each kind (38.1 um without them). No island point lies inside a macro halo. The tree stage places its top tree and
 tap buffers 1 um clear of every island, as it keeps them clear of the macros. The spares take 193.3 um\ :sup:`2`,
 2.05% of the 9,412 um\ :sup:`2` of placed functional cells. The specification's 54% utilization is judged on the
 functional cells: ``make check-utilisation`` reads the spare database and gives 55.86% without the spares and

@@ -31,7 +31,7 @@ set contents {
 
 # regions
 # The north band over the macro row, the ingress and combiner columns, and every pin channel of the row. The clock
-# channel carries the clk_fast trunk and gets no island, nor does a gap narrower than 4 um.
+# channel gets islands of its own below, and a gap narrower than 4 um gets none.
 set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
 set halo_x 1000
@@ -87,6 +87,15 @@ foreach region $regions {
       lappend points [list $name $x $y]
     }
   }
+}
+
+# The placer may put registers into the clock channel below the macro tops, where the trunk runs on the upper
+# layers only: in run 20e, 15 registers there lay up to 33 um from the nearest island. Three islands stand on the
+# channel's axis at a quarter, a half and three quarters of the macros' height, after all the others, so that
+# the earlier islands keep their numbers.
+foreach fraction {0.25 0.5 0.75} {
+  lappend points [list clock_channel [expr {([$channel xMin] + [$channel xMax]) / 2}] \
+    [expr {round($row_y0 + $fraction * ($row_y1 - $row_y0))}]]
 }
 
 # Existing cells stay where they are: they are held while the spares are legalized among them.
