@@ -117,8 +117,10 @@ Build 20a, from the RTL to the GDS (flow of 0b6adf9):
 | Power at TT (sign-off) | 43.636 mW | 47.00 mW |
 | Own checks | scan, reset, latency, utilization, SLVT, clock tree and gate enables pass; clock slew fails (226 APB tree pins over 60 ps, up to 240 ps at SS); spares fail (an APB gate 32 um from the nearest spare) | all pass |
 
-Open: a build that passes every own check (20e misses the spare check: the islands stand on a fixed grid and this
-placement put 15 registers in a gap of it), then its sign-off with `--record` and `--release` from main, the
+Open: a build that passes every own check (20e misses the spare check: this placement put 15 registers into the
+clock channel, which had no island; three islands on the channel's axis, f5cd9a6, bring the spare stage's farthest
+register on 20e's placement from 38.1 to 21.6 um, but the layout has not been built again with them), then its
+sign-off with `--record` and `--release` from main, the
 hand-off and the ECO trial on it, `make signoff` in a fresh clone, and the README's targets table, which still
 gives Release 2.0. Hold at FF is thin on both builds (+0.13 and +0.055 ps). The nested enables (0.41 mW measured
 on 20c) and LVT delay buffers are not in the flow.
