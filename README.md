@@ -302,7 +302,8 @@ commit bff5261 (Release 1.4, with the ECO's patched copy), in 17 minutes at comm
 in 41 minutes at commit c15a127 (Release 2.0's RTL and flow, beside two sign-off runs and an ECO trial), in
 18 minutes at commit 0f1029a (Release 2.0), in 20 minutes at b2882a3 (the bench's new commit placement, beside
 the release run's flow), in 16 minutes at 7ce9236 (run 19's records) and in 14 minutes at 2fe245e (Release 2.1's
-synthesis with clock gates, beside build 20e); at fb78aa8 it had failed in `check-shift`, since mended.
+synthesis with clock gates, beside build 20e) and in 13 minutes at f5cd9a6 (the clock channel's spare islands);
+at fb78aa8 it had failed in `check-shift`, since mended.
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `spares`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `clock_repair`,
