@@ -1,8 +1,8 @@
 # LISBOA-FHC slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 138000                  # planned size corrected to about 69,000 cells (the shortest first half-band
-                                # synthesizes 68,698); ceiling at twice that
+cells = 69000                   # planned size corrected to about 69,000 cells (the shortest first half-band
+                                # synthesizes 68,698); sign-off allows 1.5 times that
 
 [limits]
 ir_drop_pct = 3                 # static drop per rail
