@@ -46,7 +46,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys
 
-.PHONY: crossing-table gate-enable-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco vt-swap final gds check-shift check-floorplan flow-checks flow-clean FORCE
+.PHONY: crossing-table gate-enable-table synth floorplan scan pdn place spares cts hold grt grt-hold route clock-repair clock-balance eco vt-swap final gds check-shift check-floorplan check-floorplan-bad flow-checks flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
@@ -262,7 +262,19 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb \
 	  $(FLOW_DIR)/place/route.guide
 
-flow-checks: check-shift check-floorplan
+# The pin test must fail on a placed copy with rst_n moved wholly east of the clock channel and on one with it
+# across the channel's east side.
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	@mkdir -p $(FLOW_DIR)/floorplan_bad
+	set -e; for shift in 1.0 -0.01; do \
+	  copy=$(FLOW_DIR)/floorplan_bad/rst_n_$$shift.odb; \
+	  $(OPENROAD) -python tests/cases/floorplan/move_pin.py $(FLOW_DIR)/place.odb $$copy rst_n $$shift; \
+	  if $(OPENROAD) -python scripts/check_floorplan.py $(FLOW_DIR)/floorplan.odb $$copy > $$copy.log; then \
+	    echo "check_floorplan.py passed a copy with rst_n moved by $$shift um"; exit 1; fi; \
+	  grep "FAIL pin rst_n is not over the clock channel" $$copy.log; \
+	done
+
+flow-checks: check-shift check-floorplan check-floorplan-bad
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -161,7 +161,7 @@ def check_pins(block):
         elif edge != expected:
             fail(f"pin {name} is on the {edge} edge, expected {expected}")
         elif re.match(r"(frame|symbol)_strobe$|clk_fast$|rst_n$|scan_", name):
-            if not channel_x0 <= box.xMin() and box.xMax() <= channel_x1:
+            if not (channel_x0 <= box.xMin() and box.xMax() <= channel_x1):
                 fail(f"pin {name} is not over the clock channel")
         elif name.startswith("apb_") and abs((box.xMin() + box.xMax()) / 2 - centre) > band:
             fail(f"pin {name} is not in the centre of the north edge")

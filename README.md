@@ -61,7 +61,7 @@ release run of Release 1.3, run 15 that of Release 1.2 and run 10 that of Releas
 | Clock-tree slew, every pin | 60 ps in both modes at SS, TT and FF | 51.5 ps at SS, 48.3 ps at TT, 47.7 ps at FF on 11,757 pins, none over | 43.0, 39.7, 38.6 ps | `make own-checks` on run 18's database | met |
 | Data slew and capacitance | Liberty limits (320 ps at SS) | none over, worst 299.8 ps at SS | 303.1 ps | sign-off `electrical` | met |
 | Shift-mode bounds | every path bounded | pass | pass | sign-off `constrained` | met |
-| Size | at most 138,000 cells (about 69,000 planned) | 69,052 synthesized, 70,573 placed, 1,326 spares, 81,393 after routing with the spares (fill cells not counted) | 68,850, 70,596, 81,036 | sign-off `size` and `placement`, `runs/18_revision.rst` | met |
+| Size | at most 103,500 synthesized cells, buffers and ties aside (1.5 times the 69,000 planned) | 69,052 synthesized, 70,573 placed, 1,326 spares, 81,393 after routing with the spares (fill cells not counted) | 68,850, 70,596, 81,036 | sign-off `size` and `placement`, `runs/18_revision.rst` | met |
 | Starting utilization | 54% | 55.89% placed without the spares, 56.36% with them | 55.86%, 56.34% | `make check-utilisation` on run 18's spare database | met |
 | Outline | about 2:1, die 41,000 to 44,000 um2 | core 285.1 x 142.6 um, die 289.44 x 146.88 um (42,513 um2) | the same | run 18 floorplan | met |
 | SLVT share | at most 28% of cells | 10.8% routed | 10.6% | `make check-slvt` on run 18's database | met |
