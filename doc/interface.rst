@@ -163,8 +163,8 @@ all fast, half and quarter registers are clocked by ``clk_fast`` at 100 MHz and 
 Frame alignment
 ---------------
 
-We number the rising edges of ``clk_fast``. E0 is the first edge, at least 8 cycles after ``rst_n`` rises,
-at which ``frame_strobe`` is sampled 1. The divided clocks are stretched once, by up to three fast cycles
+We number the rising edges of ``clk_fast``. E0 is the first edge, from the eighth after the first edge that
+samples ``rst_n`` high, at which ``frame_strobe`` is sampled 1. A strobe before it is ignored. The divided clocks are stretched once, by up to three fast cycles
 and never shortened, so that the quarter-rate rising edges then fall at
 
     Q\ :sub:`m` = E0 + 4 + 4m   (m = 0, 1, 2, ...)
@@ -299,7 +299,9 @@ The fault is seen at these points:
 - a beat with a bad ``tkeep`` pattern: at the first byte of that beat, so nothing of the beat is used.
 - a section that runs past the payload size: at the end of the payload, so its PRBs that fit are written.
 - a packet longer than its payload size: at byte payload size + 4.
-- a packet that ends before its payload size, or holds no section: at its tlast.
+- a packet that ends before its payload size, or holds no section: at its tlast, after the bytes of its last
+  beat, so a PRB that the last beat completes is written.
+- a payload size below 2: counted as malformed whatever the eAxC.
 - numPrbu 0 with a startPrbu other than 0: at the section header.
 
 When two enabled ``EAXC`` entries hold the same identifier, the lower entry is used.
@@ -458,7 +460,9 @@ Resets
      - 4 ``apb_pclk`` cycles
 
 Both resets are taken synchronously in each domain, assertion and release, with the clocks running. The
-fast domain leaves reset within 4 fast cycles after ``rst_n`` rises. The half and quarter domains then wait
+fast domain leaves reset within 4 fast cycles after ``rst_n`` rises. The APB side leaves reset at the second
+rising edge of ``apb_pclk`` that samples ``apb_presetn`` high, so a transfer whose setup phase is sampled at
+the first one takes one more wait state. The half and quarter domains then wait
 for the next frame strobe. When ``rst_n`` falls, ``s_axis_tready`` and ``egress_strobe`` fall at a quarter
 edge within 16 fast cycles and stay 0 until Q\ :sub:`3` of the next alignment. A beat accepted before they
 fall is part of a packet that the reset discards. The twiddle memories keep their contents through both
@@ -475,7 +479,7 @@ first edge that samples ``rst_n`` high if it was low for at least 18 fast cycles
 minimum of 128 cycles covers.
 
 A reset of one side alone leaves the other side running on what it holds. While the datapath is in reset,
-an APB access that needs it completes in its next cycle with ``apb_pslverr`` set: twiddle accesses while
+an APB access that needs it completes after one wait state with ``apb_pslverr`` set: twiddle accesses while
 the fast domain is in reset, counter reads while the quarter domain is in reset (which includes the wait for
 the frame strobe). A twiddle request that is waiting when ``apb_presetn`` falls is either completed whole
 or dropped, never written with changed address or data. When the datapath leaves reset it loads the last
@@ -487,7 +491,7 @@ Registers
 
 APB3 with 32-bit data. Register accesses have one wait state (``apb_pready`` high in the second cycle of
 the access phase). Twiddle and counter accesses wait for a handshake with the fast or quarter domain.
-Unmapped addresses read 0 and complete with ``apb_pslverr``.
+Unmapped addresses read 0 and complete with ``apb_pslverr`` after one wait state.
 
 .. list-table::
    :header-rows: 1
@@ -566,13 +570,16 @@ Unmapped addresses read 0 and complete with ``apb_pslverr``.
      - twiddle words 0 to 255 of the 512-point transform
 
 The rotation sets r are 0 for AC0 30 kHz, 1 for AC1 30 kHz, 2 for AC0 15 kHz and 3 for AC1 15 kHz.
-Unused bits read 0. ``STATUS`` shows the datapath's state through synchronizers, so it lags by a few
-cycles. ``FAST_RESET`` is 1 while the fast domain is in reset, and ``ALIGNED`` is 1 while the half and
+Unused bits read 0. A write to ``ID``, ``STATUS`` or a drop counter completes after one wait state without
+``apb_pslverr`` and changes nothing. ``COMMIT_PENDING`` reads as ``CONTROL.COMMIT``. ``STATUS`` shows the
+datapath's state through synchronizers, so a change in the datapath reads back within four rising edges of
+``apb_pclk``, counted as for ``SATURATED``. ``FAST_RESET`` is 1 while the fast domain is in reset, and ``ALIGNED`` is 1 while the half and
 quarter domains are out of reset.
 
 ``SATURATED`` is 1 once the combiner has limited an I or Q value of a word that left the egress port, that
 is, of a word with ``egress_strobe`` high. It is set at the quarter-rate edge that raises ``egress_strobe``
-for that word and reads 1 in ``STATUS`` at most four rising edges of ``apb_pclk`` later. A value limited
+for that word and reads 1 in ``STATUS`` at most four rising edges of ``apb_pclk`` later, that is, a ``STATUS`` read whose
+``apb_pready`` is sampled at the fourth rising edge after that quarter-rate edge, or later, returns 1. A value limited
 between words, which never leaves the port, does not set it. Like ``FRAME_ERR`` and ``SYMBOL_ERR`` it is
 cleared by ``rst_n`` alone: APB can't clear it, since that would need a request handshake into the quarter
 domain, and ``apb_presetn`` leaves it as it is. It lets the DU see when its gain setting drives the combiner
@@ -600,7 +607,8 @@ A twiddle read or write is carried out in the fast domain while its transform en
 is running, the access waits for the end of the transform, at most 2,600 quarter cycles (9.4 us). A
 transform never sees a twiddle word half written. A twiddle access and a transform start in the same cycle
 are served access first, and the transform then starts within 8 fast cycles, which does not move the
-output.
+output. A counter read, and a twiddle access while its engine is idle, complete within 5 wait states at the
+rated clocks.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -627,6 +635,6 @@ Requests that meet
    * - ``apb_presetn`` during a twiddle request
      - completed whole if granted, dropped otherwise
    * - ``rst_n`` during a twiddle or counter access
-     - completes with ``apb_pslverr``
+     - completes with ``apb_pslverr``, and a twiddle write is then either done whole or not at all
    * - ``rst_n`` during an ingress packet
      - the packet is discarded, ``s_axis_tready`` falls at a quarter edge
