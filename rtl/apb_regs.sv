@@ -3,8 +3,8 @@
 // Register accesses end after one wait state. A twiddle access or a counter read holds the transfer while
 // a four-phase request runs into the fast or quarter domain, and ends with apb_pslverr when that domain
 // is seen in reset. Writing COMMIT copies the working registers into a committed set, which is offered to
-// the datapath by request and acknowledge, and offered again whenever the datapath asks for it after its
-// own reset.
+// the datapath by request and acknowledge. A keep level tells the datapath that its copy is the committed
+// set, so that it holds that copy through rst_n and no reload is needed.
 module apb_regs (
   input  logic         apb_pclk,
   input  logic         apb_presetn,
@@ -25,7 +25,7 @@ module apb_regs (
 
   output logic         cfg_req,
   input  logic         cfg_ack,
-  input  logic         cfg_want,
+  output logic         cfg_keep,
   output logic [300:0] cfg_committed,
 
   output logic         tw30_req,
@@ -84,17 +84,16 @@ module apb_regs (
 
   // acknowledges
   logic cfg_ack_sync;
-  logic cfg_want_sync;
   logic tw30_ack_sync;
   logic tw15_ack_sync;
   logic cnt_ack_sync;
 
   cdc_sync #(
-    .WIDTH (5)
+    .WIDTH (4)
   ) u_ack_sync (
     .clk (apb_pclk),
-    .d   ({cnt_ack, tw15_ack, tw30_ack, cfg_want, cfg_ack}),
-    .q   ({cnt_ack_sync, tw15_ack_sync, tw30_ack_sync, cfg_want_sync, cfg_ack_sync})
+    .d   ({cnt_ack, tw15_ack, tw30_ack, cfg_ack}),
+    .q   ({cnt_ack_sync, tw15_ack_sync, tw30_ack_sync, cfg_ack_sync})
   );
 
   // access decode
@@ -166,15 +165,12 @@ module apb_regs (
   logic commit_pending;
   logic commit_write;
   logic commit_accept;
-  logic commit_offer_again;
-  logic committed_valid;
 
   // The committed set changes only while the request is low and its acknowledge is back to 0, so the
   // datapath never copies it mid-change. It has no reset, so an APB reset cannot tear a copy either.
   assign commit_pending = cfg_req | cfg_ack_sync;
   assign commit_write = register_write & (word == CONTROL_WORD) & apb_pwdata[0];
   assign commit_accept = commit_write & ~commit_pending;
-  assign commit_offer_again = committed_valid & cfg_want_sync & ~commit_pending;
 
   always_ff @(posedge apb_pclk) begin
     if (commit_accept)
@@ -182,17 +178,18 @@ module apb_regs (
                         eaxc_id};
   end
 
+  // Only apb_presetn clears the keep level, so that a later rst_n brings back the reset values.
   always_ff @(posedge apb_pclk) begin
     if (rst) begin
       cfg_req <= 1'b0;
-      committed_valid <= 1'b0;
+      cfg_keep <= 1'b0;
     end else begin
-      if (commit_accept)
-        committed_valid <= 1'b1;
-      if (commit_accept | commit_offer_again)
+      if (commit_accept) begin
         cfg_req <= 1'b1;
-      else if (cfg_ack_sync)
+        cfg_keep <= 1'b1;
+      end else if (cfg_ack_sync) begin
         cfg_req <= 1'b0;
+      end
     end
   end
 

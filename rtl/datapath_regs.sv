@@ -1,4 +1,8 @@
 // Datapath copy of the configuration and drop counter read responder
+//
+// We load the committed set at each commit request and acknowledge it. The copy is held through rst_n
+// while the APB side keeps a commit, so that the datapath leaves reset with the last committed set and no
+// reload handshake is needed. After apb_presetn with no commit since, rst_n clears it to the reset values.
 module datapath_regs (
   input  logic         clk,
   input  logic         rst,
@@ -6,7 +10,7 @@ module datapath_regs (
   input  logic         cfg_req,
   input  logic [300:0] cfg_committed,
   output logic         cfg_ack,
-  output logic         cfg_want,
+  input  logic         cfg_keep,
   output logic [63:0]  cfg_eaxc_id,
   output logic [3:0]   cfg_eaxc_en,
   output logic [9:0]   cfg_scale30,
@@ -28,24 +32,38 @@ module datapath_regs (
 
   // request synchronizers
   logic cfg_req_sync;
+  logic cfg_keep_sync;
   logic cnt_req_sync;
 
   cdc_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_request_sync (
     .clk (clk),
-    .d   ({cnt_req, cfg_req}),
-    .q   ({cnt_req_sync, cfg_req_sync})
+    .d   ({cnt_req, cfg_keep, cfg_req}),
+    .q   ({cnt_req_sync, cfg_keep_sync, cfg_req_sync})
   );
 
   // configuration copy
+  logic rst_late;
+  logic cfg_clear;
   logic cfg_load;
 
-  assign cfg_load = cfg_req_sync & ~cfg_ack;
+  always_ff @(posedge clk) begin
+    rst_late <= rst;
+  end
+
+  // A request is loaded only out of reset, because the committed set may change while the acknowledge is
+  // held at 0 in reset. The clear reaches one edge past the reset, because apb_presetn drops the request
+  // and the keep level together, and a drop seen first at that edge must not leave the old copy in place.
+  assign cfg_clear = (rst | rst_late) & ~cfg_keep_sync;
+  assign cfg_load = cfg_req_sync & ~cfg_ack & ~rst;
 
   // The committed set is packed in the same order in apb_regs.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cfg_load) begin
+      {cfg_rot_inc_long, cfg_rot_inc_normal, cfg_rot_start, cfg_nco_shift, cfg_scale15, cfg_scale30,
+       cfg_eaxc_en, cfg_eaxc_id} <= cfg_committed;
+    end else if (cfg_clear) begin
       cfg_eaxc_id <= '0;
       cfg_eaxc_en <= '0;
       cfg_scale30 <= '1;
@@ -54,22 +72,15 @@ module datapath_regs (
       cfg_rot_start <= '0;
       cfg_rot_inc_normal <= '0;
       cfg_rot_inc_long <= '0;
-    end else if (cfg_load) begin
-      {cfg_rot_inc_long, cfg_rot_inc_normal, cfg_rot_start, cfg_nco_shift, cfg_scale15, cfg_scale30,
-       cfg_eaxc_en, cfg_eaxc_id} <= cfg_committed;
     end
   end
 
   // commit handshake
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       cfg_ack <= 1'b0;
-      cfg_want <= 1'b1;
-    end else begin
-      if (cfg_load)
-        cfg_want <= 1'b0;
+    else
       cfg_ack <= cfg_req_sync;
-    end
   end
 
   // counter read

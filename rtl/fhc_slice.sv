@@ -59,7 +59,7 @@ module fhc_slice #(
   // APB crossings
   logic         cfg_req;
   logic         cfg_ack;
-  logic         cfg_want;
+  logic         cfg_keep;
   logic [300:0] cfg_committed;
   logic         tw30_req;
   logic         tw30_write;
@@ -98,7 +98,7 @@ module fhc_slice #(
     .saturated        (saturated),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
-    .cfg_want         (cfg_want),
+    .cfg_keep         (cfg_keep),
     .cfg_committed    (cfg_committed),
     .tw30_req         (tw30_req),
     .tw30_write       (tw30_write),
@@ -138,7 +138,7 @@ module fhc_slice #(
     .cfg_req            (cfg_req),
     .cfg_committed      (cfg_committed),
     .cfg_ack            (cfg_ack),
-    .cfg_want           (cfg_want),
+    .cfg_keep           (cfg_keep),
     .cfg_eaxc_id        (cfg_eaxc_id),
     .cfg_eaxc_en        (cfg_eaxc_en),
     .cfg_scale30        (cfg_scale30),

@@ -34,11 +34,11 @@ reason = "asynchronous resets, each taken by a two-stage reset synchronizer in e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_req", "u_apb_regs.cnt_req", "u_apb_regs.tw15_req", "u_apb_regs.tw30_req",
-  "u_clock_reset.frame_err", "u_clock_reset.quarter_in_reset", "u_datapath_regs.cfg_ack",
-  "u_datapath_regs.cfg_want", "u_datapath_regs.cnt_ack", "u_ifft15.u_twiddle_port.tw_ack",
-  "u_ifft30.u_twiddle_port.tw_ack", "u_symbol_timer.symbol_err", "u_combiner.saturated"]
-reason = "request and acknowledge levels of the four APB handshakes, the sticky status bits read over APB, and the divided-domain reset level, each taken by a two-stage synchronizer"
+from = ["u_apb_regs.cfg_req", "u_apb_regs.cfg_keep", "u_apb_regs.cnt_req", "u_apb_regs.tw15_req",
+  "u_apb_regs.tw30_req", "u_clock_reset.frame_err", "u_clock_reset.quarter_in_reset", "u_datapath_regs.cfg_ack",
+  "u_datapath_regs.cnt_ack", "u_ifft15.u_twiddle_port.tw_ack", "u_ifft30.u_twiddle_port.tw_ack",
+  "u_symbol_timer.symbol_err", "u_combiner.saturated"]
+reason = "request and acknowledge levels of the four APB handshakes, the level that keeps the committed configuration through rst_n, the sticky status bits read over APB, and the divided-domain reset level, each taken by a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"

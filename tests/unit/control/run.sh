@@ -29,7 +29,7 @@ run_check() {
   fi
 }
 
-for test in tb_clock_reset tb_control; do
+for test in tb_clock_reset tb_control tb_commit_reset; do
   # shellcheck disable=SC2086
   if verilator $verilator_flags --top-module $test -Mdir "$work/obj_$test" $rtl tests/unit/control/$test.sv \
        > "$work/build_$test.log" 2>&1; then

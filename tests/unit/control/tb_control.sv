@@ -51,7 +51,7 @@ module tb_control;
   logic         apb_pslverr;
   logic         cfg_req;
   logic         cfg_ack;
-  logic         cfg_want;
+  logic         cfg_keep;
   logic [300:0] cfg_committed;
   logic         tw30_req;
   logic         tw30_write;
@@ -110,7 +110,7 @@ module tb_control;
     .saturated        (saturated),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
-    .cfg_want         (cfg_want),
+    .cfg_keep         (cfg_keep),
     .cfg_committed    (cfg_committed),
     .tw30_req         (tw30_req),
     .tw30_write       (tw30_write),
@@ -136,7 +136,7 @@ module tb_control;
     .cfg_req            (cfg_req),
     .cfg_committed      (cfg_committed),
     .cfg_ack            (cfg_ack),
-    .cfg_want           (cfg_want),
+    .cfg_keep           (cfg_keep),
     .cfg_eaxc_id        (cfg_eaxc_id),
     .cfg_eaxc_en        (cfg_eaxc_en),
     .cfg_scale30        (cfg_scale30),
@@ -434,12 +434,11 @@ module tb_control;
     apb_read(12'h008, 32'h10, 1'b0, 1);
     write_pattern(2);
     apb_write(12'h004, 32'h1, 1'b1, 1);
-    check(cfg_want == 1'b1, "cfg_want low while the datapath is in reset");
+    check(cfg_keep == 1'b1, "cfg_keep low after a commit");
     check_datapath_reset("before alignment");
     frame_strobe_after(20);
     wait_status(6'b010011, 6'b000010, "ALIGNED with no commit pending");
     check_datapath(1, "commit accepted in reset");
-    check(cfg_want == 1'b0, "cfg_want high after the load");
 
     // new commit while running
     apb_write(12'h004, 32'h1, 1'b0, 1);
@@ -542,7 +541,7 @@ module tb_control;
     frame_strobe_after(20);
     wait_status(6'b000010, 6'b000010, "ALIGNED");
 
-    // commit +100, working -200, rst_n pulse: the datapath reloads +100
+    // commit +100, working -200, rst_n pulse: the datapath keeps +100
     apb_write(12'h080, 32'd100, 1'b0, 1);
     apb_write(12'h004, 32'h1, 1'b0, 1);
     wait_status(6'b010000, 6'b000000, "commit of +100 loaded");
@@ -551,12 +550,12 @@ module tb_control;
     apb_read(12'h080, 32'h0000_FF38, 1'b0, 1);
     pulse_rst_n();
     fast_cycles(20);
-    check(cfg_want == 1'b1 && cfg_rot_start[15:0] == 16'd0, "datapath not at reset values after rst_n");
+    check(cfg_req == 1'b0 && cfg_rot_start[15:0] == 16'd100, "datapath did not keep the committed set in rst_n");
     frame_strobe_after(20);
-    wait_status(6'b010010, 6'b000010, "ALIGNED and the committed set loaded again");
+    wait_status(6'b010010, 6'b000010, "ALIGNED with no commit pending");
     check(cfg_rot_start[15:0] == 16'd100, $sformatf("START0 after rst_n is %0d, expected 100",
                                                     $signed(cfg_rot_start[15:0])));
-    check(cfg_want == 1'b0, "cfg_want high after the reload");
+    check(cfg_req == 1'b0, "commit request raised by rst_n");
 
     // apb_presetn alone: working registers reset, datapath keeps its copy
     pulse_presetn();
@@ -571,7 +570,7 @@ module tb_control;
     wait_status(6'b000010, 6'b000010, "ALIGNED");
     repeat (20) @(posedge apb_pclk);
     check_datapath_reset("no commit since apb_presetn");
-    check(cfg_want == 1'b1 && cfg_req == 1'b0, "configuration offered with no commit since apb_presetn");
+    check(cfg_keep == 1'b0 && cfg_req == 1'b0, "configuration kept with no commit since apb_presetn");
 
     // apb_presetn while a twiddle write waits for its grant: dropped, and the payload never changes
     apb_write(12'h400 + 12'(4 * 9), 32'h0000_0009, 1'b0, -1);

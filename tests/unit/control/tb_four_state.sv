@@ -39,7 +39,7 @@ module tb_four_state;
   logic         apb_pslverr;
   logic         cfg_req;
   logic         cfg_ack;
-  logic         cfg_want;
+  logic         cfg_keep;
   logic [300:0] cfg_committed;
   logic         tw30_req;
   logic         tw30_write;
@@ -98,7 +98,7 @@ module tb_four_state;
     .saturated        (1'b0),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
-    .cfg_want         (cfg_want),
+    .cfg_keep         (cfg_keep),
     .cfg_committed    (cfg_committed),
     .tw30_req         (tw30_req),
     .tw30_write       (tw30_write),
@@ -124,7 +124,7 @@ module tb_four_state;
     .cfg_req            (cfg_req),
     .cfg_committed      (cfg_committed),
     .cfg_ack            (cfg_ack),
-    .cfg_want           (cfg_want),
+    .cfg_keep           (cfg_keep),
     .cfg_eaxc_id        (cfg_eaxc_id),
     .cfg_eaxc_en        (cfg_eaxc_en),
     .cfg_scale30        (cfg_scale30),
@@ -192,6 +192,7 @@ module tb_four_state;
     known(apb_pready, {when, ": apb_pready"});
     known(apb_pslverr, {when, ": apb_pslverr"});
     known(cfg_req, {when, ": cfg_req"});
+    known(cfg_keep, {when, ": cfg_keep"});
     known(tw30_req, {when, ": tw30_req"});
     known(tw15_req, {when, ": tw15_req"});
     known(cnt_req, {when, ": cnt_req"});
@@ -199,7 +200,6 @@ module tb_four_state;
 
   task automatic check_quarter_side(input string when);
     known(cfg_ack, {when, ": cfg_ack"});
-    known(cfg_want, {when, ": cfg_want"});
     known(cnt_ack, {when, ": cnt_ack"});
     known({cfg_eaxc_id, cfg_eaxc_en, cfg_scale30, cfg_scale15, cfg_nco_shift, cfg_rot_start,
            cfg_rot_inc_normal, cfg_rot_inc_long}, {when, ": datapath configuration"});
