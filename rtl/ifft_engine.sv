@@ -10,6 +10,7 @@ module ifft_engine #(
   input  logic                       rst,
   input  logic                       test_enable,
   input  logic                       start,
+  input  logic                       xform_start,
   input  logic [$clog2(POINTS)-1:0]  scale,
   output logic                       busy,
   output logic                       ce,
@@ -63,8 +64,21 @@ module ifft_engine #(
     end
   end
 
+  // We take the scaling at the first fast edge of the part's transform-start pulse, in the quarter cycle in
+  // which the rotator and the mixer take their settings, and not at the start of the run. A commit that the
+  // datapath copies between the pulse and the run, which comes later by a margin that may change, then
+  // waits for the next symbol.
+  logic xform_seen;
+
   always_ff @(posedge clk) begin
-    if (start_accept)
+    if (rst)
+      xform_seen <= 1'b0;
+    else
+      xform_seen <= xform_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (xform_start && !xform_seen)
       scale_run <= scale;
   end
 

@@ -4,14 +4,15 @@
 // at -shift x p when nco_start has armed a new symbol (p = 144 or 160, so the phase is zero where
 // the cyclic prefix ends). Four lookups of one quarter-wave table give cos and sin of both phases,
 // and three cycles after the tick the shared serial multiplier mixes the word's four lanes with
-// them. The shift is the one taken at the symbol's transform start, or the live setting for a
-// symbol that had none since reset.
+// them. The shift is the one taken at the symbol's transform start, and for symbol 0 after the
+// alignment, which has none, the one that the datapath loads at the alignment.
 module nco_mixer (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        xform_start,
   input  logic [21:0] cfg_nco_shift,
+  input  logic        cfg_want,
   input  logic        nco_start,
   input  logic        nco_long,
 
@@ -23,22 +24,27 @@ module nco_mixer (
 
   // transform start snapshot
   logic        xform_seen;
-  logic        shift_pending_valid;
+  logic        xform_rise;
+  logic        alignment_open;
   logic [21:0] shift_pending;
 
+  assign xform_rise = xform_start && !xform_seen;
+
+  // The datapath holds cfg_want until it has loaded the set of the alignment, and we follow the shift
+  // until the first half edge that sees it low, as the rotator does for START.
   always_ff @(posedge clk) begin
     if (rst) begin
       xform_seen <= 1'b0;
-      shift_pending_valid <= 1'b0;
+      alignment_open <= 1'b1;
     end else begin
       xform_seen <= xform_start;
-      if (xform_start && !xform_seen)
-        shift_pending_valid <= 1'b1;
+      if (xform_rise || !cfg_want)
+        alignment_open <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (xform_start && !xform_seen)
+    if (xform_rise || alignment_open)
       shift_pending <= cfg_nco_shift;
   end
 
@@ -66,19 +72,16 @@ module nco_mixer (
   end
 
   // phase accumulators
-  logic [21:0] shift_next;
   logic [21:0] shift_active;
   logic [21:0] theta_restart;
   logic [21:0] theta;
 
-  assign shift_next = shift_pending_valid ? shift_pending : cfg_nco_shift;
-
   always_comb begin
     for (int ac = 0; ac < 2; ac++) begin
       if (armed_long)
-        theta_restart[11 * ac +: 11] = -((shift_next[11 * ac +: 11] << 7) + (shift_next[11 * ac +: 11] << 5));
+        theta_restart[11 * ac +: 11] = -((shift_pending[11 * ac +: 11] << 7) + (shift_pending[11 * ac +: 11] << 5));
       else
-        theta_restart[11 * ac +: 11] = -((shift_next[11 * ac +: 11] << 7) + (shift_next[11 * ac +: 11] << 4));
+        theta_restart[11 * ac +: 11] = -((shift_pending[11 * ac +: 11] << 7) + (shift_pending[11 * ac +: 11] << 4));
     end
   end
 
@@ -86,7 +89,7 @@ module nco_mixer (
     if (rst)
       shift_active <= 22'd0;
     else if (tick && armed)
-      shift_active <= shift_next;
+      shift_active <= shift_pending;
   end
 
   always_ff @(posedge clk) begin

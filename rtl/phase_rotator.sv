@@ -3,10 +3,11 @@
 // At the part's transform start we take the symbol's rotation set, step each antenna-carrier's
 // phase (START at the first symbol of a subframe, INC_LONG or INC_NORMAL otherwise) and ask the
 // shared CORDIC for the two phasors, which wait as pending until the drain flags the symbol's first
-// sample. The 30 kHz part rotates on four multipliers shared by AC0 and AC1 in two back-to-back
-// cycles, to meet its four-cycle path to the port. The 15 kHz part has 72 cycles per sample, so it
-// only captures the sample and hands it with its phasor to the serial multiplier it shares with
-// the NCO.
+// sample. Symbol 0 after the alignment has no transform start, so its phase is START of the set
+// that the datapath loads at the alignment. The 30 kHz part rotates on four multipliers shared by
+// AC0 and AC1 in two back-to-back cycles, to meet its four-cycle path to the port. The 15 kHz part
+// has 72 cycles per sample, so it only captures the sample and hands it with its phasor to the
+// serial multiplier it shares with the NCO.
 module phase_rotator #(
   parameter int POINTS = 1024
 ) (
@@ -18,6 +19,7 @@ module phase_rotator #(
   input  logic [31:0] cfg_start,
   input  logic [31:0] cfg_inc_normal,
   input  logic [31:0] cfg_inc_long,
+  input  logic        cfg_want,
 
   output logic        cordic_req,
   output logic [15:0] cordic_phase,
@@ -56,33 +58,29 @@ module phase_rotator #(
   // phase accumulation
   logic        subframe_first;
   logic        symbol_long;
-  logic        phase_known;
-  logic [31:0] phase;
-  logic [31:0] phase_base;
   logic [31:0] phase_step;
 
   assign subframe_first = (xform_symbol % 9'(SYMBOLS_PER_SUBFRAME)) == 9'd0;
   assign symbol_long = (xform_symbol % 9'(SYMBOLS_PER_HALF)) == 9'd0;
 
   always_comb begin
-    for (int ac = 0; ac < 2; ac++) begin
-      phase_base[16 * ac +: 16] = phase_known ? phase[16 * ac +: 16] : cfg_start[16 * ac +: 16];
+    for (int ac = 0; ac < 2; ac++)
       phase_step[16 * ac +: 16] = symbol_long ? cfg_inc_long[16 * ac +: 16] : cfg_inc_normal[16 * ac +: 16];
-    end
   end
 
-  // Symbol 0 after the alignment has no transform start, so we take its phase from START at its
-  // first drained sample, after the datapath has reloaded the committed configuration.
-  logic symbol_switch;
-
-  assign symbol_switch = d_valid && d_first;
+  // The datapath holds cfg_want from its reset until it has loaded the set of the alignment. We follow
+  // START until the first half edge that sees cfg_want low, so that symbol 0 keeps exactly that set and a
+  // commit copied later waits for symbol 1.
+  logic alignment_open;
 
   always_ff @(posedge clk) begin
     if (rst)
-      phase_known <= 1'b0;
-    else if (xform_rise || symbol_switch)
-      phase_known <= 1'b1;
+      alignment_open <= 1'b1;
+    else if (xform_rise || !cfg_want)
+      alignment_open <= 1'b0;
   end
+
+  logic [31:0] phase;
 
   always_ff @(posedge clk) begin
     if (xform_rise) begin
@@ -90,9 +88,9 @@ module phase_rotator #(
         if (subframe_first)
           phase[16 * ac +: 16] <= cfg_start[16 * ac +: 16];
         else
-          phase[16 * ac +: 16] <= phase_base[16 * ac +: 16] + phase_step[16 * ac +: 16];
+          phase[16 * ac +: 16] <= phase[16 * ac +: 16] + phase_step[16 * ac +: 16];
       end
-    end else if (symbol_switch && !phase_known) begin
+    end else if (alignment_open) begin
       phase <= cfg_start;
     end
   end
@@ -127,7 +125,10 @@ module phase_rotator #(
   end
 
   // phasor in use
+  logic        symbol_switch;
   logic [63:0] active;
+
+  assign symbol_switch = d_valid && d_first;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -102,18 +102,20 @@ def main():
     random_table = [int(w) for w in rng.integers(0, 1 << 32, size=256, dtype=np.uint64)]
     random_table[3] = 0x8000_8000
 
-    # scale, table, amplitude, twiddle read during the run, twiddle write meeting the start
+    # scale, table, amplitude, twiddle read during the run, twiddle write meeting the start, scale
+    # copied between the transform-start pulse and the run, quarter cycles from the pulse's end to the run
+    other = int(rng.integers(0, full + 1))
     cases = [
-        (full, intended, 32768, True, None),
-        (0x2B5 & full, intended, 32768, False, None),
-        (0, intended, 2048, False, None),
-        (int(rng.integers(0, full + 1)), random_table, 32768, False, None),
-        (full, intended, 32768, False, (1, 0x1234_7FFF)),
+        (full, intended, 32768, True, None, full, 0),
+        (0x2B5 & full, intended, 32768, False, None, ~0x2B5 & full, 0),
+        (0, intended, 2048, False, None, full, 3),
+        (int(rng.integers(0, full + 1)), random_table, 32768, False, None, other, 2),
+        (full, intended, 32768, False, (1, 0x1234_7FFF), 0, 0),
     ]
 
     manifest = []
     table = None
-    for number, (scale, case_table, amplitude, busy_read, meeting_write) in enumerate(cases):
+    for number, (scale, case_table, amplitude, busy_read, meeting_write, late_scale, delay) in enumerate(cases):
         reload = case_table is not table
         table = case_table
         grid = random_grid(rng, points, amplitude)
@@ -128,7 +130,7 @@ def main():
         write_hex(f"{args.out}/case{number}_expected.hex", bins_to_words(expected, points), digits)
         write_hex(f"{args.out}/case{number}_twiddle.hex", table, 8)
         manifest.append(f"{scale:x} {int(reload)} {int(busy_read)} {int(meeting_write is not None)} "
-                        f"{write_addr:x} {write_data:x}")
+                        f"{write_addr:x} {write_data:x} {late_scale:x} {delay}")
         if meeting_write is not None:
             table = run_table
 

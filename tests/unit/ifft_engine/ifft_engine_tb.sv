@@ -1,4 +1,4 @@
-// Unit test of ifft_engine: bit-exact results, cycle count and the twiddle handshake
+// Unit test of ifft_engine: bit-exact results, cycle count, scaling taken at the transform start and the twiddle handshake
 `timescale 1ps/1ps
 
 module ifft_engine_tb;
@@ -24,6 +24,7 @@ module ifft_engine_tb;
   // engine
   logic              rst = 1'b1;
   logic              start = 1'b0;
+  logic              xform_start = 1'b0;
   logic [STAGES-1:0] scale = '0;
   logic              busy;
   logic              ce;
@@ -45,6 +46,7 @@ module ifft_engine_tb;
     .rst         (rst),
     .test_enable (1'b0),
     .start       (start),
+    .xform_start (xform_start),
     .scale       (scale),
     .busy        (busy),
     .ce          (ce),
@@ -115,6 +117,17 @@ module ifft_engine_tb;
     start = 1'b0;
   endtask
 
+  // The part's transform-start pulse lasts one quarter cycle. The datapath may copy a new scaling at the
+  // quarter edge that ends it, before the run starts.
+  task automatic announce(input logic [STAGES-1:0] late_scale);
+    #100;
+    xform_start = 1'b1;
+    repeat (4) @(posedge clk);
+    #100;
+    xform_start = 1'b0;
+    scale = late_scale;
+  endtask
+
   // monitors
   int cycle = 0;
   int errors = 0;
@@ -170,6 +183,8 @@ module ifft_engine_tb;
     int meeting;
     int meeting_addr;
     int meeting_data;
+    int late_scale;
+    int delay;
     int mismatches;
     logic [31:0] read_value;
     logic [31:0] busy_read_value;
@@ -187,8 +202,8 @@ module ifft_engine_tb;
     repeat (4) @(posedge clk);
 
     for (int number = 0; number < case_count; number++) begin
-      if ($fscanf(manifest, "%h %d %d %d %h %h", scale_value, reload, busy_read, meeting, meeting_addr,
-                  meeting_data) != 6)
+      if ($fscanf(manifest, "%h %d %d %d %h %h %h %d", scale_value, reload, busy_read, meeting, meeting_addr,
+                  meeting_data, late_scale, delay) != 8)
         $fatal(1, "FAIL bad manifest line %0d", number);
 
       // twiddle table over the handshake, then read back
@@ -214,7 +229,9 @@ module ifft_engine_tb;
       meetings = 0;
       @(posedge clk);
 
-      // start, alone or in the cycle of a twiddle write grant
+      // transform-start pulse, then the run alone or in the cycle of a twiddle write grant
+      announce(STAGES'(late_scale));
+      repeat (4 * delay) @(posedge clk);
       if (meeting != 0) begin
         fork
           twiddle_access(1'b1, 8'(meeting_addr), meeting_data, read_value);
@@ -301,8 +318,8 @@ module ifft_engine_tb;
         end
       end
 
-      $display("case %0d: scale %h, %0d cycles from start, %0d word mismatches", number, scale_value,
-               busy_fall_cycle - start_cycle, mismatches);
+      $display("case %0d: scale %h (then %h after %0d quarter cycles), %0d cycles from start, %0d word mismatches",
+               number, scale_value, late_scale, delay, busy_fall_cycle - start_cycle, mismatches);
     end
 
     if (errors != 0)

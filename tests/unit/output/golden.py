@@ -156,7 +156,10 @@ def test_combiner(directory, count=4000, seed=3):
 
 
 def test_nco(directory, ticks=4600, seed=5):
-    """Word ticks with restarts, shift snapshots and a full sweep of the table."""
+    """Word ticks with restarts, shift snapshots and a full sweep of the table.
+
+    The datapath loads its first set before tick 0. The setting changes again at tick 2290, before the
+    first transform start at tick 2350, and the restart at tick 2300 must still use the first set."""
     rng = random.Random(seed)
     records = []
     live = 1 | ((2048 - 3) << 11)
@@ -164,14 +167,15 @@ def test_nco(directory, ticks=4600, seed=5):
     active = [0, 0]
     theta = [0, 0]
     for tick in range(ticks):
+        alignment_load = tick == 0
         restart = tick in (0, 2300) or (tick > 2300 and rng.random() < 0.02)
         long_symbol = rng.random() < 0.5
         xform = tick == 2350 or (tick > 2350 and rng.random() < 0.01)
         if tick == 2290 or (tick > 2300 and rng.random() < 0.03):
             live = rng.randint(0, 2047) | (rng.randint(0, 2047) << 11)
-        if xform:
+        if xform or alignment_load:
             pending = live
-        shift_word = pending if pending is not None else live
+        shift_word = pending
         shifts = [signed11(shift_word & 0x7FF), signed11(shift_word >> 11)]
         p = 160 if long_symbol else 144
         for ac in range(2):
@@ -185,7 +189,7 @@ def test_nco(directory, ticks=4600, seed=5):
         for ac in range(2):
             c, s = nco_phasor(theta[ac])
             mixed.extend(rotate(sample[2 * ac], sample[2 * ac + 1], c, s))
-        flags = int(restart) | (int(long_symbol) << 1) | (int(xform) << 2)
+        flags = int(restart) | (int(long_symbol) << 1) | (int(xform) << 2) | (int(alignment_load) << 3)
         records.append(hex_word(flags, 1) + hex_word(live, 6) + hex_word(pack_lanes(sample), 16)
                        + hex_word(pack_lanes(mixed), 16))
     write_lines(os.path.join(directory, "nco.hex"), records)
@@ -235,11 +239,11 @@ def config_line(cycle, config):
     return text
 
 
-def symbol_phases(count, subframe, half, xform_cycle, first_drain, schedule, offset):
+def symbol_phases(count, subframe, half, xform_cycle, alignment_load, schedule, offset):
     """Phase of every symbol of a part for its two rotation sets (offset 0 for 30 kHz, 2 for 15 kHz).
 
-    Symbol 0 has no transform start and takes START of the setting at its first drained sample."""
-    phases = [[schedule.at(first_drain)["start"][offset + ac] for ac in range(2)]]
+    Symbol 0 has no transform start and takes START of the set loaded at the alignment."""
+    phases = [[schedule.at(alignment_load)["start"][offset + ac] for ac in range(2)]]
     for index in range(1, count):
         config = schedule.at(xform_cycle(index))
         long_symbol = index % half == 0
@@ -255,7 +259,7 @@ def symbol_phases(count, subframe, half, xform_cycle, first_drain, schedule, off
     return phases
 
 
-def test_chain(directory, hb1_taps, symbols30=30, seed=7):
+def test_chain(directory, hb1_taps, symbols30=30, seed=7, alignment_load=30):
     rng = random.Random(seed)
     l15 = drain15_lead(hb1_taps)
     lead = nco_lead(hb1_taps)
@@ -269,9 +273,10 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
     def xform15(m):
         return instants[2 * m] + EGRESS_DELAY - l15 - XFORM_LEAD
 
-    # configuration: one set before reset, then changes next to transform starts
-    changes = [(0, random_config(rng))]
-    for cycle in (60, xform30(3) + 1, xform15(2) - 1, xform30(9), xform15(5) + 1, xform30(15) - 1,
+    # configuration: one set from reset, the set loaded at the alignment, two commits before the first
+    # transform start, then changes next to transform starts
+    changes = [(0, random_config(rng)), (alignment_load, random_config(rng))]
+    for cycle in (60, 200, xform30(3) + 1, xform15(2) - 1, xform30(9), xform15(5) + 1, xform30(15) - 1,
                   xform15(8), xform30(22) + 2, xform15(11) - 2, xform30(28) - 1):
         changes.append((cycle, random_config(rng)))
     changes.sort(key=lambda change: change[0])
@@ -309,8 +314,8 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
             samples15.append([random_sample(rng) for _ in range(4)])
 
     # phasors
-    phases30 = symbol_phases(symbols30 + 2, 28, 14, xform30, 572, schedule, 0)
-    phases15 = symbol_phases(symbols15 + 1, 14, 7, xform15, EGRESS_DELAY - l15, schedule, 2)
+    phases30 = symbol_phases(symbols30 + 2, 28, 14, xform30, alignment_load, schedule, 0)
+    phases15 = symbol_phases(symbols15 + 1, 14, 7, xform15, alignment_load, schedule, 2)
     phasors30 = [[cordic(p) for p in pair] for pair in phases30]
     phasors15 = [[cordic(p) for p in pair] for pair in phases15]
     phasors30[0] = [(0, 0), (0, 0)]
@@ -349,7 +354,7 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
         m = max(m for start, m in starts15_words if start <= j)
         u = j - instants[2 * m] // 9
         p = 160 if m % 7 == 0 else 144
-        shift_cycle = xform15(m) if m > 0 else EGRESS_DELAY - lead
+        shift_cycle = xform15(m) if m > 0 else alignment_load
         shifts = schedule.at(shift_cycle)["nco_shift"]
         mixed = []
         for ac in range(2):
@@ -393,7 +398,7 @@ def test_chain(directory, hb1_taps, symbols30=30, seed=7):
     write_lines(os.path.join(directory, "expect.hex"), expect)
     write_lines(os.path.join(directory, "chain.hex"), [hex_word(v, 8) for v in
                                                        (words, len(samples30), len(samples15), len(events),
-                                                        len(changes), l15)])
+                                                        len(changes), l15, alignment_load)])
 
 
 def main():

@@ -1,4 +1,4 @@
-// NCO table, phase rule, restart and shift snapshot against the reference
+// NCO table, phase rule, restart, shift snapshot and alignment set against the reference
 module tb_nco;
 
   localparam int TICKS = 4600;
@@ -11,6 +11,7 @@ module tb_nco;
 
   logic        xform_start = 1'b0;
   logic [21:0] cfg_nco_shift = '0;
+  logic        cfg_want = 1'b1;
   logic        nco_start = 1'b0;
   logic        nco_long = 1'b0;
   logic        tick = 1'b0;
@@ -24,6 +25,7 @@ module tb_nco;
     .rst           (rst),
     .xform_start   (xform_start),
     .cfg_nco_shift (cfg_nco_shift),
+    .cfg_want      (cfg_want),
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (tick),
@@ -65,8 +67,11 @@ module tb_nco;
       sample <= records[index - 1][127:64];
     end
     if (half >= FIRST - 18 && index < TICKS) begin
-      if (offset == 2)
+      if (offset == 2) begin
         cfg_nco_shift <= records[index][149:128];
+        if (records[index][155])
+          cfg_want <= 1'b0;
+      end
       xform_start <= (offset == 4 || offset == 5) && records[index][154];
       nco_start <= (offset == 8 || offset == 9) && records[index][152];
       nco_long <= (offset == 8 || offset == 9) && records[index][153];

@@ -51,6 +51,7 @@ module tb_output_chain #(
   logic        word_load = 1'b0;
   logic [3:0]  word_marks = '0;
   logic [21:0] cfg_nco_shift = '0;
+  logic        cfg_want = 1'b1;
   logic [63:0] cfg_rot_start = '0;
   logic [63:0] cfg_rot_inc_normal = '0;
   logic [63:0] cfg_rot_inc_long = '0;
@@ -107,6 +108,7 @@ module tb_output_chain #(
     .cfg_start      (cfg_rot_start[31:0]),
     .cfg_inc_normal (cfg_rot_inc_normal[31:0]),
     .cfg_inc_long   (cfg_rot_inc_long[31:0]),
+    .cfg_want       (cfg_want),
     .cordic_req     (cordic_req30),
     .cordic_phase   (cordic_phase30),
     .cordic_done    (cordic_done30),
@@ -133,6 +135,7 @@ module tb_output_chain #(
     .cfg_start      (cfg_rot_start[63:32]),
     .cfg_inc_normal (cfg_rot_inc_normal[63:32]),
     .cfg_inc_long   (cfg_rot_inc_long[63:32]),
+    .cfg_want       (cfg_want),
     .cordic_req     (cordic_req15),
     .cordic_phase   (cordic_phase15),
     .cordic_done    (cordic_done15),
@@ -205,6 +208,7 @@ module tb_output_chain #(
     .rst           (rst_half),
     .xform_start   (xform15_start),
     .cfg_nco_shift (cfg_nco_shift),
+    .cfg_want      (cfg_want),
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (hb2_valid),
@@ -226,7 +230,7 @@ module tb_output_chain #(
   );
 
   // vectors
-  logic [31:0]  chain [6];
+  logic [31:0]  chain [7];
   logic [67:0]  samples30 [MAX_WORDS];
   logic [67:0]  samples15 [MAX_SAMPLES15];
   logic [55:0]  events [MAX_EVENTS];
@@ -239,6 +243,7 @@ module tb_output_chain #(
   int count15;
   int event_count;
   int config_count;
+  int alignment_load;
   int half = 0;
   int next_event = 0;
   int next_config = 1;
@@ -252,6 +257,7 @@ module tb_output_chain #(
     count15 = chain[2];
     event_count = chain[3];
     config_count = chain[4];
+    alignment_load = chain[6];
     if (chain[5] != L15)
       $fatal(1, "FAIL: vectors made for L15 %0d, package gives %0d", chain[5], L15);
     $readmemh("d30.hex", samples30, 0, count30 - 1);
@@ -303,6 +309,8 @@ module tb_output_chain #(
         end
         next_event++;
       end
+      if (m == alignment_load)
+        cfg_want <= 1'b0;
       while (next_config < config_count && configs[next_config][247:216] == m) begin
         cfg_nco_shift <= configs[next_config][213:192];
         cfg_rot_start <= configs[next_config][191:128];
