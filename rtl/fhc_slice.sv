@@ -158,6 +158,8 @@ module fhc_slice #(
   );
 
   // symbol timing
+  logic       window30_close;
+  logic       window15_close;
   logic       xform30_start;
   logic [8:0] xform30_symbol;
   logic       drain30_start;
@@ -180,11 +182,13 @@ module fhc_slice #(
     .rst            (rst_quarter),
     .symbol_strobe  (symbol_strobe),
     .symbol_err     (symbol_err),
+    .window30_close (window30_close),
     .xform30_start  (xform30_start),
     .xform30_symbol (xform30_symbol),
     .drain30_start  (drain30_start),
     .drain30_symbol (drain30_symbol),
     .drain30_long   (drain30_long),
+    .window15_close (window15_close),
     .xform15_start  (xform15_start),
     .xform15_symbol (xform15_symbol),
     .drain15_start  (drain15_start),
@@ -255,14 +259,11 @@ module fhc_slice #(
   logic         prb_ac;
   logic [8:0]   prb_symbol;
   logic [5:0]   prb_index;
-  logic         prb_first;
   logic [3:0]   prb_exponent;
   logic [215:0] prb_mantissa;
   logic [383:0] prb_samples;
-  logic         section_early30;
-  logic         section_late30;
-  logic         section_early15;
-  logic         section_late15;
+  logic         backlog30;
+  logic         backlog15;
   logic         fill30_ce;
   logic         fill30_we;
   logic [1:0]   fill30_buffer;
@@ -284,6 +285,14 @@ module fhc_slice #(
     .s_axis_tready   (s_axis_tready),
     .cfg_eaxc_id     (cfg_eaxc_id),
     .cfg_eaxc_en     (cfg_eaxc_en),
+    .window30_open   (drain30_start),
+    .window30_close  (window30_close),
+    .window30_newest (open30_symbol),
+    .window15_open   (drain15_start),
+    .window15_close  (window15_close),
+    .window15_newest (open15_symbol),
+    .backlog30       (backlog30),
+    .backlog15       (backlog15),
     .prb_valid30     (prb_valid30),
     .prb_valid15     (prb_valid15),
     .prb_ready30     (prb_ready30),
@@ -291,13 +300,8 @@ module fhc_slice #(
     .prb_ac          (prb_ac),
     .prb_symbol      (prb_symbol),
     .prb_index       (prb_index),
-    .prb_first       (prb_first),
     .prb_exponent    (prb_exponent),
     .prb_mantissa    (prb_mantissa),
-    .section_early30 (section_early30),
-    .section_late30  (section_late30),
-    .section_early15 (section_early15),
-    .section_late15  (section_late15),
     .drop_malformed  (drop_malformed),
     .drop_eaxc       (drop_eaxc),
     .drop_early      (drop_early),
@@ -320,7 +324,6 @@ module fhc_slice #(
     .prb_ac        (prb_ac),
     .prb_symbol    (prb_symbol),
     .prb_index     (prb_index),
-    .prb_first     (prb_first),
     .prb_samples   (prb_samples),
     .open_event    (open30),
     .open_buffer   (open30_buffer),
@@ -332,9 +335,7 @@ module fhc_slice #(
     .fill_buffer   (fill30_buffer),
     .fill_addr     (fill30_addr),
     .fill_wdata    (fill30_wdata),
-    .fill_rdata    (fill30_rdata),
-    .section_early (section_early30),
-    .section_late  (section_late30)
+    .fill_rdata    (fill30_rdata)
   );
 
   grid_fill #(
@@ -347,7 +348,6 @@ module fhc_slice #(
     .prb_ac        (prb_ac),
     .prb_symbol    (prb_symbol),
     .prb_index     (prb_index),
-    .prb_first     (prb_first),
     .prb_samples   (prb_samples),
     .open_event    (open15),
     .open_buffer   (open15_buffer),
@@ -359,9 +359,7 @@ module fhc_slice #(
     .fill_buffer   (fill15_buffer),
     .fill_addr     (fill15_addr),
     .fill_wdata    (fill15_wdata),
-    .fill_rdata    (fill15_rdata),
-    .section_early (section_early15),
-    .section_late  (section_late15)
+    .fill_rdata    (fill15_rdata)
   );
 
   // grid banks, transforms and drains
@@ -374,6 +372,7 @@ module fhc_slice #(
     .rst           (rst_quarter),
     .test_enable   (scan_enable),
     .xform_start   (xform30_start),
+    .fill_backlog  (backlog30),
     .drain_start   (drain30_start),
     .drain_symbol  (drain30_symbol),
     .fill_ce       (fill30_ce),
@@ -452,6 +451,7 @@ module fhc_slice #(
     .rst           (rst_quarter),
     .test_enable   (scan_enable),
     .xform_start   (xform15_start),
+    .fill_backlog  (backlog15),
     .drain_start   (drain15_start),
     .drain_symbol  ({1'b0, drain15_symbol}),
     .fill_ce       (fill15_ce),

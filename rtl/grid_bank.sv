@@ -1,10 +1,11 @@
 // Grid buffers of one part with role rotation and macro pin muxes
 //
 // Three buffers rotate through the fill, transform and drain roles at the timer's transform and drain
-// starts. Each macro takes its pins from the register set of the role it serves, so only the muxes sit at
-// the macro, and its clock is gated by a fast register that is set while that role has an access pending.
-// Read data is captured for the fill and the drain at the divided edge that ends the access, and the
-// engine takes its read data straight from the mux.
+// starts. At a transform start the buffer stays with the fill until the ingress owes it no PRB accepted
+// before that start, and only then passes to the engine. Each macro takes its pins from the register set
+// of the role it serves, so only the muxes sit at the macro, and its clock is gated by a fast register that
+// is set while that role has an access pending. Read data is captured for the fill and the drain at the
+// divided edge that ends the access, and the engine takes its read data straight from the mux.
 module grid_bank #(
   parameter  int POINTS = 1024,
   localparam int WIDTH = POINTS / 4
@@ -16,6 +17,7 @@ module grid_bank #(
   input  logic             test_enable,
 
   input  logic             xform_start,
+  input  logic             fill_backlog,
   input  logic             drain_start,
   input  logic [8:0]       drain_symbol,
 
@@ -55,9 +57,14 @@ module grid_bank #(
   logic [2:0] next_buffer;
   logic       xform_valid;
   logic       started;
+  logic       handoff_wait;
+  logic       handoff;
 
   // The buffer after the drain buffer is always the next one to transform and then to drain.
   assign next_buffer = {role_drain[1:0], role_drain[2]};
+
+  // The wait ends within a few PRB sequences, far inside the transform's margin before the drain start.
+  assign handoff = (xform_start | handoff_wait) & ~fill_backlog;
 
   always_ff @(posedge clk_quarter) begin
     if (rst) begin
@@ -72,7 +79,7 @@ module grid_bank #(
       role_drain  <= next_buffer;
       xform_valid <= 1'b0;
       drain_valid <= xform_valid;
-    end else if (xform_start) begin
+    end else if (handoff) begin
       role_fill   <= ~(role_drain | next_buffer);
       role_xform  <= next_buffer;
       xform_valid <= 1'b1;
@@ -82,15 +89,17 @@ module grid_bank #(
   // fill and engine events
   always_ff @(posedge clk_quarter) begin
     if (rst) begin
-      started   <= 1'b0;
-      open      <= 1'b0;
-      close     <= 1'b0;
-      eng_start <= 1'b0;
+      started      <= 1'b0;
+      handoff_wait <= 1'b0;
+      open         <= 1'b0;
+      close        <= 1'b0;
+      eng_start    <= 1'b0;
     end else begin
-      started   <= 1'b1;
-      open      <= drain_start | ~started;
-      close     <= xform_start;
-      eng_start <= xform_start;
+      started      <= 1'b1;
+      handoff_wait <= (xform_start | handoff_wait) & fill_backlog;
+      open         <= drain_start | ~started;
+      close        <= handoff;
+      eng_start    <= handoff;
     end
   end
 
@@ -106,7 +115,7 @@ module grid_bank #(
   end
 
   always_ff @(posedge clk_quarter) begin
-    if (xform_start)
+    if (handoff)
       close_buffer <= {next_buffer[2], next_buffer[1]};
   end
 

@@ -2,7 +2,8 @@
 // We keep a table of the buffers that the bank has opened, clear each newly opened buffer with 256 zero
 // writes, and route every PRB to the buffer open for its symbol. A 30 kHz PRB covers one whole word and
 // one word shared with a neighbour, a 15 kHz PRB two of each, and each shared word is read, merged in its
-// own lanes and written back. A section with no open buffer is dropped at once and counted as early or late.
+// own lanes and written back. The ingress has judged every PRB against the receive window already, and the
+// bank keeps a closing buffer in the fill role until its last PRB is written.
 module grid_fill #(
   parameter  int POINTS = 1024,
   localparam int WIDTH = POINTS / 4
@@ -15,7 +16,6 @@ module grid_fill #(
   input  logic             prb_ac,
   input  logic [8:0]       prb_symbol,
   input  logic [5:0]       prb_index,
-  input  logic             prb_first,
   input  logic [383:0]     prb_samples,
 
   input  logic             open_event,
@@ -29,57 +29,29 @@ module grid_fill #(
   output logic [1:0]       fill_buffer,
   output logic [7:0]       fill_addr,
   output logic [WIDTH-1:0] fill_wdata,
-  input  logic [WIDTH-1:0] fill_rdata,
-
-  output logic             section_early,
-  output logic             section_late
+  input  logic [WIDTH-1:0] fill_rdata
 );
 
   localparam int LANES = POINTS / 128;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int SUBCARRIERS = (POINTS == 1024) ? 456 : 300;
-  localparam int SYMBOLS = (POINTS == 1024) ? 280 : 140;
   localparam int STEPS = (POINTS == 1024) ? 3 : 6;
 
   // open buffer table
   logic [2:0] buffer_open;
   logic [2:0] buffer_cleared;
   logic [8:0] buffer_symbol [3];
-  logic [8:0] newest_symbol;
-
-  // head classification
-  logic [2:0] hit;
-  logic       hit_any;
   logic [1:0] hit_buffer;
-  logic       section_dropped;
-  logic       continuing_drop;
-  logic       head_drop;
-  logic [9:0] distance;
-  logic       head_early;
 
-  // A closing buffer is left alone from the cycle of its close pulse on.
-  logic [2:0] open_now;
-
+  // buffer 0 unless 1 or 2 holds the symbol
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      open_now[b] = buffer_open[b] && !(close_event && close_buffer == 2'(b));
-      hit[b] = open_now[b] && buffer_symbol[b] == prb_symbol;
+    hit_buffer = 2'd0;
+    for (int b = 1; b < 3; b++) begin
+      if (buffer_open[b] && buffer_symbol[b] == prb_symbol) begin
+        hit_buffer = 2'(b);
+      end
     end
   end
-
-  assign hit_any = |hit;
-  assign hit_buffer = hit[2] ? 2'd2 : (hit[1] ? 2'd1 : 2'd0);
-  assign continuing_drop = !prb_first && section_dropped;
-  assign head_drop = continuing_drop || !hit_any;
-
-  always_comb begin
-    distance = {1'b0, prb_symbol} - {1'b0, newest_symbol};
-    if (distance[9]) begin
-      distance = distance + 10'(SYMBOLS);
-    end
-  end
-
-  assign head_early = distance != '0 && distance <= 10'(SYMBOLS / 2);
 
   // port arbitration
   logic [2:0] step;
@@ -90,37 +62,30 @@ module grid_fill #(
   logic [2:0] clear_wanted;
   logic       start_clear;
   logic [1:0] next_clear_buffer;
-  logic       take_drop;
   logic       start_sequence;
   logic       finish;
   logic       access;
-  logic       dropped_now;
 
   assign busy = step != '0;
   assign clear_wanted = buffer_open & ~buffer_cleared;
   assign start_clear = !busy && !clearing && clear_wanted != '0;
   assign next_clear_buffer = clear_wanted[0] ? 2'd0 : (clear_wanted[1] ? 2'd1 : 2'd2);
-  assign take_drop = prb_valid && !busy && head_drop;
-  assign start_sequence = prb_valid && !busy && !clearing && clear_wanted == '0 && !head_drop;
+  assign start_sequence = prb_valid && !busy && !clearing && clear_wanted == '0;
   assign finish = busy && step == 3'(STEPS - 1);
-  assign access = start_sequence || (busy && hit_any);
-  assign prb_ready = take_drop || finish;
-  // A buffer that closes during a sequence stays closed, so the PRB is found cut at its last step.
-  assign dropped_now = take_drop || (finish && !hit_any);
+  assign access = start_sequence || busy;
+  assign prb_ready = finish;
 
   // table and sequence state
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_open <= '0;
       buffer_cleared <= '0;
-      newest_symbol <= '0;
       step <= '0;
       clearing <= 1'b0;
-      section_dropped <= 1'b0;
     end else begin
-      if (clearing && (clear_addr == 8'hff || !open_now[clear_buffer])) begin
+      if (clearing && clear_addr == 8'hff) begin
         clearing <= 1'b0;
-        buffer_cleared[clear_buffer] <= open_now[clear_buffer];
+        buffer_cleared[clear_buffer] <= 1'b1;
       end else if (start_clear) begin
         clearing <= 1'b1;
       end
@@ -132,17 +97,12 @@ module grid_fill #(
       if (open_event) begin
         buffer_open[open_buffer] <= 1'b1;
         buffer_cleared[open_buffer] <= 1'b0;
-        newest_symbol <= open_symbol;
       end
 
       if (finish) begin
         step <= '0;
-      end else if (start_sequence || busy) begin
+      end else if (access) begin
         step <= step + 3'd1;
-      end
-
-      if (prb_valid && prb_ready) begin
-        section_dropped <= continuing_drop || dropped_now;
       end
     end
   end
@@ -156,17 +116,6 @@ module grid_fill #(
       clear_addr <= '0;
     end else if (clearing) begin
       clear_addr <= clear_addr + 8'd1;
-    end
-  end
-
-  // drop pulses, one per section
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      section_early <= 1'b0;
-      section_late <= 1'b0;
-    end else begin
-      section_early <= take_drop && !continuing_drop && head_early;
-      section_late <= dropped_now && !continuing_drop && !(take_drop && head_early);
     end
   end
 
@@ -238,7 +187,7 @@ module grid_fill #(
     if (rst) begin
       fill_ce <= 1'b0;
     end else begin
-      fill_ce <= clearing ? open_now[clear_buffer] : access;
+      fill_ce <= clearing || access;
     end
   end
 

@@ -2,8 +2,10 @@
 //
 // We count quarter cycles from the alignment in a position within the current 30 kHz symbol and a symbol
 // number, so that the quarter edge index of the current cycle is the symbol's instant plus the position.
-// Every event is a register loaded from a compare one position ahead. The symbol strobe is only compared
-// with the count, and a mismatch sets the sticky error.
+// Every event is a register loaded from a compare one position ahead. A window close is high in the cycle
+// that ends at a transform start edge, as a drain start is for its own edge, and the transform start pulse
+// follows it by one cycle. The symbol strobe is only compared with the count, and a mismatch sets the
+// sticky error.
 module symbol_timer #(
   parameter int HB1_TAPS = 31
 ) (
@@ -13,11 +15,13 @@ module symbol_timer #(
   input  logic       symbol_strobe,
   output logic       symbol_err,
 
+  output logic       window30_close,
   output logic       xform30_start,
   output logic [8:0] xform30_symbol,
   output logic       drain30_start,
   output logic [8:0] drain30_symbol,
   output logic       drain30_long,
+  output logic       window15_close,
   output logic       xform15_start,
   output logic [7:0] xform15_symbol,
   output logic       drain15_start,
@@ -36,10 +40,10 @@ module symbol_timer #(
 
   // compare positions, one before each pulse
   localparam int DRAIN30_AT = EGRESS_DELAY - DRAIN30_LEAD - 2;
-  localparam int XFORM30_NORMAL_AT = SYM30_NORMAL + EGRESS_DELAY - DRAIN30_LEAD - XFORM_LEAD - 1;
-  localparam int XFORM30_LONG_AT = SYM30_LONG + EGRESS_DELAY - DRAIN30_LEAD - XFORM_LEAD - 1;
+  localparam int CLOSE30_NORMAL_AT = SYM30_NORMAL + EGRESS_DELAY - DRAIN30_LEAD - XFORM_LEAD - 2;
+  localparam int CLOSE30_LONG_AT = SYM30_LONG + EGRESS_DELAY - DRAIN30_LEAD - XFORM_LEAD - 2;
   localparam int DRAIN15_AT = EGRESS_DELAY - L15 - 2;
-  localparam int XFORM15_AT = SYM30_NORMAL + EGRESS_DELAY - L15 - XFORM_LEAD - 1;
+  localparam int CLOSE15_AT = SYM30_NORMAL + EGRESS_DELAY - L15 - XFORM_LEAD - 2;
   localparam int NCO_AT = EGRESS_DELAY - NCO_LEAD - 1;
   localparam int MARK_AT = EGRESS_DELAY - 2;
 
@@ -79,17 +83,21 @@ module symbol_timer #(
   // events
   always_ff @(posedge clk) begin
     if (rst) begin
+      window30_close <= 1'b0;
       xform30_start <= 1'b0;
       drain30_start <= 1'b0;
+      window15_close <= 1'b0;
       xform15_start <= 1'b0;
       drain15_start <= 1'b0;
       nco_start     <= 1'b0;
       word_load     <= 1'b0;
       words_started <= 1'b0;
     end else begin
-      xform30_start <= (position == (long_symbol ? 14'(XFORM30_LONG_AT) : 14'(XFORM30_NORMAL_AT)));
+      window30_close <= (position == (long_symbol ? 14'(CLOSE30_LONG_AT) : 14'(CLOSE30_NORMAL_AT)));
+      xform30_start <= window30_close;
       drain30_start <= (position == 14'(DRAIN30_AT));
-      xform15_start <= symbol[0] & (position == 14'(XFORM15_AT));
+      window15_close <= symbol[0] & (position == 14'(CLOSE15_AT));
+      xform15_start <= window15_close;
       drain15_start <= ~symbol[0] & (position == 14'(DRAIN15_AT));
       nco_start     <= ~symbol[0] & (position == 14'(NCO_AT));
       word_load     <= (word_phase == 4'(QUARTER_PER_SAMPLE - 2)) & (words_started | mark_point);

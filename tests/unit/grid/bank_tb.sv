@@ -159,6 +159,7 @@ module bank_tb;
       .rst           (rst_quarter),
       .test_enable   (1'b0),
       .xform_start   (xform_start),
+      .fill_backlog  (1'b0),
       .drain_start   (drain_start),
       .drain_symbol  (drain_symbol),
       .fill_ce       (fill_ce),

@@ -83,13 +83,19 @@ def random_prb():
 
 
 class Model:
-    """Parser rules of the ingress as a byte stream, and the fill table of each part."""
+    """Parser rules of the ingress as a byte stream, and the receive window of each part.
+
+    Each beat carries a copy of the window as it stood when the beat was sent. A section is judged with the
+    window of the beat that holds the last byte of its header, and each PRB with that of its own last byte.
+    """
 
     def __init__(self):
-        self.table = {0: {}, 1: {}}
-        self.newest = {0: 0, 1: 0}
-        self.dropped = {0: False, 1: False}
+        # The bank opens buffer 1 for symbol 1 of each part after reset.
+        self.table = {0: {1: 1}, 1: {1: 1}}
+        self.newest = {0: 1, 1: 1}
         self.grid = {part: [[GARBAGE[part]] * 256 for _ in range(3)] for part in (0, 1)}
+        for part in (0, 1):
+            self.grid[part][1] = [0] * 256
         self.eaxc_id = list(EAXC_IDS)
         self.eaxc_en = [1, 1, 1, 1]
         self.counts = {"malformed": 0, "eaxc": 0, "early": 0, "late": 0}
@@ -111,7 +117,10 @@ class Model:
                 return entry & 1, entry >> 1
         return None
 
-    def packet(self, beats):
+    def window(self):
+        return {part: (dict(self.table[part]), self.newest[part]) for part in (0, 1)}
+
+    def packet(self, beats, windows):
         data = bytearray()
         keep_fault = False
         for index, (word, keep, last, _) in enumerate(beats):
@@ -157,31 +166,38 @@ class Model:
                 count = (header & 0xFF) or PRBS[part]
                 if (header >> 18) & 3 or start + count > PRBS[part]:
                     raise Fault("malformed")
+                table, newest = windows[(state["position"] - 1) // 8][part]
+                buffer = self.judge(part, symbol, table, newest)
                 for index in range(count):
                     chunk = take(28)
-                    self.fill(part, antenna, symbol, start + index, index == 0, chunk)
+                    if buffer is None:
+                        continue
+                    if windows[(state["position"] - 1) // 8][part][0].get(buffer) != symbol:
+                        self.count("late")
+                        buffer = None
+                        continue
+                    self.fill(part, antenna, buffer, start + index, chunk)
             if keep_fault or len(data) != state["expected"]:
                 raise Fault("malformed")
         except Fault as fault:
             self.count(fault.kind)
 
-    def fill(self, part, antenna, symbol, prb, first, chunk):
-        hit = [buffer for buffer, open_symbol in self.table[part].items() if open_symbol == symbol]
-        if not first and self.dropped[part]:
-            return
-        if not hit:
-            distance = (symbol - self.newest[part]) % SYMBOLS[part]
-            self.count("early" if 1 <= distance <= SYMBOLS[part] // 2 else "late")
-            self.dropped[part] = True
-            return
-        self.dropped[part] = False
+    def judge(self, part, symbol, table, newest):
+        for buffer, open_symbol in table.items():
+            if open_symbol == symbol:
+                return buffer
+        distance = (symbol - newest) % SYMBOLS[part]
+        self.count("early" if 1 <= distance <= SYMBOLS[part] // 2 else "late")
+        return None
+
+    def fill(self, part, antenna, buffer, prb, chunk):
         exponent = chunk[0] & 0xF
         bits = int.from_bytes(chunk[1:], "big")
         values = []
         for n in range(24):
             raw = (bits >> (9 * (23 - n))) & 0x1FF
             values.append(expand(raw - 512 if raw & 0x100 else raw, exponent))
-        words = self.grid[part][hit[0]]
+        words = self.grid[part][buffer]
         for i in range(12):
             subcarrier = 12 * prb + i
             grid_bin = (subcarrier - PRBS[part] * 6) % POINTS[part]
@@ -197,13 +213,16 @@ class Script:
         self.model = model
         self.lines = []
         self.pending = []
+        self.windows = []
 
     def send(self, beats):
         for word, keep, last, gap in beats:
             self.lines.append(f"B {word:016x} {keep:02x} {last} {gap}")
+            self.windows.append(self.model.window())
         if beats[-1][2]:
-            self.model.packet(self.pending + beats)
+            self.model.packet(self.pending + beats, self.windows)
             self.pending = []
+            self.windows = []
         else:
             self.pending += beats
 
@@ -253,10 +272,6 @@ def sections_of(spec):
 def build(script):
     model = script.model
 
-    # first buffers after reset, as the bank opens them
-    script.open(0, 1, 1)
-    script.open(1, 1, 1)
-
     # good packets of every entry, PRBs across words, two sections meeting in one word
     script.good(0, 1, sections_of([(0, 6), (6, 2), (3, 1)]))
     script.good(1, 1, [section_bytes(0, [random_prb() for _ in range(38)], count_field=0)])
@@ -276,12 +291,15 @@ def build(script):
     script.lines.append("N 2")
     script.check()
 
+    # A window closes in the middle of a section, which keeps its PRBs accepted before and is counted late once.
+    script.good(0, 1, sections_of([(0, 38)]), gap=0, event_after=60, event=lambda: script.close(0, 1))
+    script.good(2, 1, sections_of([(0, 25)]), gap=0, event_after=40, event=lambda: script.close(1, 1))
+    script.check()
+
     # A buffer opens while the other buffer of the part takes a long packet.
     script.good(2, 2, sections_of([(0, 25)]), gap=0, event_after=40, event=lambda: script.open(1, 0, 3))
     script.good(0, 2, sections_of([(0, 38)]), gap=0, event_after=60, event=lambda: script.open(0, 0, 3))
     script.check()
-    script.close(0, 0)
-    script.close(1, 0)
 
     # early and late sections, boundaries of half a frame
     for symbol in (4, 143, 144, 3, 279, 200):
@@ -343,24 +361,20 @@ def build(script):
     script.eaxc(EAXC_IDS, [1, 1, 1, 1])
     script.check()
 
-    # A buffer closes in the middle of a section, which is then counted late once.
-    script.good(0, 1, sections_of([(0, 38)]), gap=0, event_after=60, event=lambda: script.close(0, 1))
-
     # Dropped sections never stop the port, even while the part clears a buffer.
-    script.open(0, 0, 3)
+    script.close(0, 2)
+    script.open(0, 1, 4)
     script.lines.append("N 1")
     for symbol in (1, 7, 100, 0):
         script.good(0, symbol, sections_of([(0, 3)]), gap=0)
         script.good(1, symbol, sections_of([(4, 1), (5, 2)]), gap=0)
     script.lines.append("N 0")
     script.good(1, 3, sections_of([(8, 4)]))
-    script.good(2, 1, sections_of([(0, 25)]), gap=0, event_after=40, event=lambda: script.close(1, 1))
-    script.open(1, 0, 3)
+    script.good(2, 2, sections_of([(0, 25)]), gap=0, event_after=40, event=lambda: script.close(1, 2))
+    script.open(1, 1, 4)
     script.good(2, 3, sections_of([(0, 25)]))
     script.good(3, 2, sections_of([(6, 2)]))
-    script.good(2, 1, sections_of([(6, 2)]))
-    script.open(0, 1, 4)
-    script.open(1, 1, 4)
+    script.good(2, 4, sections_of([(6, 2)]))
     script.check()
 
     # counters stop at 65535

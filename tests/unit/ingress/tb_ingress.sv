@@ -17,16 +17,12 @@ module tb_ingress;
   logic        s_axis_tready;
   logic [63:0] cfg_eaxc_id = {16'h2002, 16'h2001, 16'h1002, 16'h1001};
   logic [3:0]  cfg_eaxc_en = 4'hf;
-  logic        open30 = 1'b0;
-  logic [1:0]  open30_buffer = '0;
-  logic [8:0]  open30_symbol = '0;
-  logic        close30 = 1'b0;
-  logic [1:0]  close30_buffer = '0;
-  logic        open15 = 1'b0;
-  logic [1:0]  open15_buffer = '0;
-  logic [8:0]  open15_symbol = '0;
-  logic        close15 = 1'b0;
-  logic [1:0]  close15_buffer = '0;
+  logic        window30_open = 1'b0;
+  logic        window30_close = 1'b0;
+  logic        window15_open = 1'b0;
+  logic        window15_close = 1'b0;
+  logic [1:0]  event_buffer = '0;
+  logic [8:0]  event_symbol = '0;
 
   // units as wired in the top
   logic [15:0]  drop_malformed;
@@ -40,14 +36,11 @@ module tb_ingress;
   logic         prb_ac;
   logic [8:0]   prb_symbol;
   logic [5:0]   prb_index;
-  logic         prb_first;
   logic [3:0]   prb_exponent;
   logic [215:0] prb_mantissa;
   logic [383:0] prb_samples;
-  logic         section_early30;
-  logic         section_late30;
-  logic         section_early15;
-  logic         section_late15;
+  logic         backlog30;
+  logic         backlog15;
   logic         fill30_ce;
   logic         fill30_we;
   logic [1:0]   fill30_buffer;
@@ -61,6 +54,71 @@ module tb_ingress;
   logic [127:0] fill15_wdata;
   logic [127:0] fill15_rdata;
 
+  // Bank stand-in: announces an open at the edge that ends the window's open pulse, as the bank does at a
+  // drain start, and takes a closing buffer from the fill once the ingress owes it no PRB.
+  logic        open30;
+  logic [1:0]  open30_buffer;
+  logic [8:0]  open30_symbol;
+  logic        close30;
+  logic [1:0]  close30_buffer;
+  logic        open15;
+  logic [1:0]  open15_buffer;
+  logic [8:0]  open15_symbol;
+  logic        close15;
+  logic [1:0]  close15_buffer;
+  logic        xform30;
+  logic        xform15;
+  logic        wait30;
+  logic        wait15;
+  logic        handoff30;
+  logic        handoff15;
+  logic        started;
+
+  assign handoff30 = (xform30 || wait30) && !backlog30;
+  assign handoff15 = (xform15 || wait15) && !backlog15;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      started <= 1'b0;
+      open30 <= 1'b0;
+      open15 <= 1'b0;
+      open30_buffer <= 2'd1;
+      open30_symbol <= 9'd1;
+      open15_buffer <= 2'd1;
+      open15_symbol <= 9'd1;
+      close30 <= 1'b0;
+      close15 <= 1'b0;
+      xform30 <= 1'b0;
+      xform15 <= 1'b0;
+      wait30 <= 1'b0;
+      wait15 <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      open30 <= window30_open || !started;
+      open15 <= window15_open || !started;
+      if (window30_open) begin
+        open30_buffer <= event_buffer;
+        open30_symbol <= event_symbol;
+      end
+      if (window15_open) begin
+        open15_buffer <= event_buffer;
+        open15_symbol <= event_symbol;
+      end
+      if (window30_close) begin
+        close30_buffer <= event_buffer;
+      end
+      if (window15_close) begin
+        close15_buffer <= event_buffer;
+      end
+      xform30 <= window30_close;
+      xform15 <= window15_close;
+      wait30 <= (xform30 || wait30) && backlog30;
+      wait15 <= (xform15 || wait15) && backlog15;
+      close30 <= handoff30;
+      close15 <= handoff15;
+    end
+  end
+
   ingress_parser u_ingress_parser (
     .clk             (clk),
     .rst             (rst),
@@ -71,6 +129,14 @@ module tb_ingress;
     .s_axis_tready   (s_axis_tready),
     .cfg_eaxc_id     (cfg_eaxc_id),
     .cfg_eaxc_en     (cfg_eaxc_en),
+    .window30_open   (window30_open),
+    .window30_close  (window30_close),
+    .window30_newest (open30_symbol),
+    .window15_open   (window15_open),
+    .window15_close  (window15_close),
+    .window15_newest (open15_symbol),
+    .backlog30       (backlog30),
+    .backlog15       (backlog15),
     .prb_valid30     (prb_valid30),
     .prb_valid15     (prb_valid15),
     .prb_ready30     (prb_ready30),
@@ -78,13 +144,8 @@ module tb_ingress;
     .prb_ac          (prb_ac),
     .prb_symbol      (prb_symbol),
     .prb_index       (prb_index),
-    .prb_first       (prb_first),
     .prb_exponent    (prb_exponent),
     .prb_mantissa    (prb_mantissa),
-    .section_early30 (section_early30),
-    .section_late30  (section_late30),
-    .section_early15 (section_early15),
-    .section_late15  (section_late15),
     .drop_malformed  (drop_malformed),
     .drop_eaxc       (drop_eaxc),
     .drop_early      (drop_early),
@@ -107,7 +168,6 @@ module tb_ingress;
     .prb_ac        (prb_ac),
     .prb_symbol    (prb_symbol),
     .prb_index     (prb_index),
-    .prb_first     (prb_first),
     .prb_samples   (prb_samples),
     .open_event    (open30),
     .open_buffer   (open30_buffer),
@@ -119,9 +179,7 @@ module tb_ingress;
     .fill_buffer   (fill30_buffer),
     .fill_addr     (fill30_addr),
     .fill_wdata    (fill30_wdata),
-    .fill_rdata    (fill30_rdata),
-    .section_early (section_early30),
-    .section_late  (section_late30)
+    .fill_rdata    (fill30_rdata)
   );
 
   grid_fill #(
@@ -134,7 +192,6 @@ module tb_ingress;
     .prb_ac        (prb_ac),
     .prb_symbol    (prb_symbol),
     .prb_index     (prb_index),
-    .prb_first     (prb_first),
     .prb_samples   (prb_samples),
     .open_event    (open15),
     .open_buffer   (open15_buffer),
@@ -146,9 +203,7 @@ module tb_ingress;
     .fill_buffer   (fill15_buffer),
     .fill_addr     (fill15_addr),
     .fill_wdata    (fill15_wdata),
-    .fill_rdata    (fill15_rdata),
-    .section_early (section_early15),
-    .section_late  (section_late15)
+    .fill_rdata    (fill15_rdata)
   );
 
   // Bench grid memories start all ones, so a missing clear shows up in the compare.
@@ -333,31 +388,22 @@ module tb_ingress;
         end
         "O": begin
           code = $fscanf(fd, "%d %d %d", part, buffer, symbol);
-          if (part == 0) begin
-            open30 = 1'b1;
-            open30_buffer = 2'(buffer);
-            open30_symbol = 9'(symbol);
-          end else begin
-            open15 = 1'b1;
-            open15_buffer = 2'(buffer);
-            open15_symbol = 9'(symbol);
-          end
+          event_buffer = 2'(buffer);
+          event_symbol = 9'(symbol);
+          window30_open = part == 0;
+          window15_open = part != 0;
           next_cycle();
-          open30 = 1'b0;
-          open15 = 1'b0;
+          window30_open = 1'b0;
+          window15_open = 1'b0;
         end
         "C": begin
           code = $fscanf(fd, "%d %d", part, buffer);
-          if (part == 0) begin
-            close30 = 1'b1;
-            close30_buffer = 2'(buffer);
-          end else begin
-            close15 = 1'b1;
-            close15_buffer = 2'(buffer);
-          end
+          event_buffer = 2'(buffer);
+          window30_close = part == 0;
+          window15_close = part != 0;
           next_cycle();
-          close30 = 1'b0;
-          close15 = 1'b0;
+          window30_close = 1'b0;
+          window15_close = 1'b0;
         end
         "K": begin
           code = $fscanf(fd, "%h %h", cfg_eaxc_id, cfg_eaxc_en);
