@@ -72,13 +72,13 @@ Data path
      - Function
    * - ``ingress_parser``
      - quarter
-     - eCPRI and O-RAN header checks, eAxC lookup, PRB realignment, drop counters
+     - eCPRI and O-RAN header checks, eAxC lookup, PRB realignment, receive window, drop counters
    * - ``bfp_expand``
      - quarter
      - 9-bit mantissa and exponent to 16-bit I and Q
    * - ``grid_fill`` (x2)
      - quarter
-     - buffer clear, section routing by symbol, word merge by read-modify-write, early and late drops
+     - buffer clear, PRB routing by symbol, word merge by read-modify-write
    * - ``grid_bank`` (x2)
      - fast pins
      - three grid memories, role rotation, pin multiplexers, read capture registers
@@ -142,6 +142,13 @@ start after their symbol instant and both parts' first samples leave on the same
 takes 10,240 fast cycles (2,560 quarter cycles), which leaves 440 quarter cycles before the drain start.
 The 512-point pair takes 9,216 fast cycles. A buffer fills for almost two symbol periods, so two buffers of
 a part can be open at once and the fill routes each section by its symbol number.
+
+The parser judges each section, and each PRB, against the window as it stood at the quarter edge that
+accepted its last byte. Each buffered beat keeps one bit per part telling whether two symbols were open at
+that edge, so a beat parsed a few cycles later is still judged at its own edge. PRBs accepted before the
+transform start may still be on their way to the memory when it comes, so the bank hands the buffer to the
+engine only when none is left. The wait is at most about 20 quarter cycles (two buffered beats and the
+output register, each a PRB of up to six accesses), against the 440 above.
 
 Transform engines
 ~~~~~~~~~~~~~~~~~

@@ -307,7 +307,8 @@ module ingress_parser (
   assign half_frame = state.part ? 9'd70 : 9'd140;
 
   // After a drain start since the accept edge the window then held only the symbol before the newest.
-  assign in_window = opened_since ? distance == last_distance : distance == '0 || (beat_pair && distance == last_distance);
+  assign in_window = opened_since ? distance == last_distance
+                                  : distance == '0 || (beat_pair && distance == last_distance);
   assign ahead = opened_since ? distance < half_frame : distance <= half_frame;
 
   always_comb begin
@@ -451,8 +452,10 @@ module ingress_parser (
   logic other_pair15;
 
   assign {other_pair15, other_pair30} = beat_store[!read_slot][74:73];
-  assign backlog30 = (beat_count != '0 && beat_pair30) || (beat_count == 2'd2 && other_pair30) || (prb_valid30 && out_pair);
-  assign backlog15 = (beat_count != '0 && beat_pair15) || (beat_count == 2'd2 && other_pair15) || (prb_valid15 && out_pair);
+  assign backlog30 = (beat_count != '0 && beat_pair30) || (beat_count == 2'd2 && other_pair30)
+                  || (prb_valid30 && out_pair);
+  assign backlog15 = (beat_count != '0 && beat_pair15) || (beat_count == 2'd2 && other_pair15)
+                  || (prb_valid15 && out_pair);
 
   // drop counters
   saturating_counter u_malformed (

@@ -12,6 +12,8 @@ module timer_tb;
   logic       rst = 1'b1;
   logic       symbol_strobe = 1'b0;
   logic       symbol_err;
+  logic       window30_close;
+  logic       window15_close;
   logic       xform30_start;
   logic [8:0] xform30_symbol;
   logic       drain30_start;
@@ -34,11 +36,13 @@ module timer_tb;
     .rst            (rst),
     .symbol_strobe  (symbol_strobe),
     .symbol_err     (symbol_err),
+    .window30_close (window30_close),
     .xform30_start  (xform30_start),
     .xform30_symbol (xform30_symbol),
     .drain30_start  (drain30_start),
     .drain30_symbol (drain30_symbol),
     .drain30_long   (drain30_long),
+    .window15_close (window15_close),
     .xform15_start  (xform15_start),
     .xform15_symbol (xform15_symbol),
     .drain15_start  (drain15_start),
@@ -126,6 +130,8 @@ module timer_tb;
 
       // transform and drain starts of the 30 kHz part
       expected_time = symbol_time[k_xform30] + 572 - 3000;
+      if (window30_close !== (m == expected_time - 1))
+        fail($sformatf("%s window30_close %0b", name, window30_close), m);
       expected = (m == expected_time);
       if (xform30_start !== expected)
         fail($sformatf("%s xform30_start %0b", name, xform30_start), m);
@@ -149,6 +155,8 @@ module timer_tb;
 
       // transform and drain starts of the 15 kHz part
       expected_time = symbol_time[2 * m_xform15] + 576 - L15 - 3000;
+      if (window15_close !== (m == expected_time - 1))
+        fail($sformatf("%s window15_close %0b", name, window15_close), m);
       expected = (m == expected_time);
       if (xform15_start !== expected)
         fail($sformatf("%s xform15_start %0b", name, xform15_start), m);
