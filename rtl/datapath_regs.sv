@@ -11,6 +11,7 @@ module datapath_regs (
   input  logic [300:0] cfg_committed,
   output logic         cfg_ack,
   input  logic         cfg_keep,
+  output logic         cfg_aligning,
   output logic [63:0]  cfg_eaxc_id,
   output logic [3:0]   cfg_eaxc_en,
   output logic [9:0]   cfg_scale30,
@@ -51,6 +52,10 @@ module datapath_regs (
   always_ff @(posedge clk) begin
     rst_late <= rst;
   end
+
+  // The set in place one edge after the reset, which includes a commit loaded at the release, is the set of
+  // symbol 0. The rotators and the mixer follow the copy until they see this level low.
+  assign cfg_aligning = rst_late;
 
   // A request is loaded only out of reset, because the committed set may change while the acknowledge is
   // held at 0 in reset. The clear reaches one edge past the reset, because apb_presetn drops the request

@@ -60,6 +60,7 @@ module fhc_slice #(
   logic         cfg_req;
   logic         cfg_ack;
   logic         cfg_keep;
+  logic         cfg_aligning;
   logic [300:0] cfg_committed;
   logic         tw30_req;
   logic         tw30_write;
@@ -139,6 +140,7 @@ module fhc_slice #(
     .cfg_committed      (cfg_committed),
     .cfg_ack            (cfg_ack),
     .cfg_keep           (cfg_keep),
+    .cfg_aligning       (cfg_aligning),
     .cfg_eaxc_id        (cfg_eaxc_id),
     .cfg_eaxc_en        (cfg_eaxc_en),
     .cfg_scale30        (cfg_scale30),
@@ -572,7 +574,7 @@ module fhc_slice #(
     .cfg_start      (cfg_rot_start[31:0]),
     .cfg_inc_normal (cfg_rot_inc_normal[31:0]),
     .cfg_inc_long   (cfg_rot_inc_long[31:0]),
-    .cfg_want       (cfg_want),
+    .cfg_aligning       (cfg_aligning),
     .cordic_req     (cordic_req30),
     .cordic_phase   (cordic_phase30),
     .cordic_done    (cordic_done30),
@@ -599,7 +601,7 @@ module fhc_slice #(
     .cfg_start      (cfg_rot_start[63:32]),
     .cfg_inc_normal (cfg_rot_inc_normal[63:32]),
     .cfg_inc_long   (cfg_rot_inc_long[63:32]),
-    .cfg_want       (cfg_want),
+    .cfg_aligning       (cfg_aligning),
     .cordic_req     (cordic_req15),
     .cordic_phase   (cordic_phase15),
     .cordic_done    (cordic_done15),
@@ -672,7 +674,7 @@ module fhc_slice #(
     .rst           (rst_half),
     .xform_start   (xform15_start),
     .cfg_nco_shift (cfg_nco_shift),
-    .cfg_want      (cfg_want),
+    .cfg_aligning      (cfg_aligning),
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (hb2_valid),

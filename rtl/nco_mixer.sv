@@ -12,7 +12,7 @@ module nco_mixer (
 
   input  logic        xform_start,
   input  logic [21:0] cfg_nco_shift,
-  input  logic        cfg_want,
+  input  logic        cfg_aligning,
   input  logic        nco_start,
   input  logic        nco_long,
 
@@ -30,7 +30,7 @@ module nco_mixer (
 
   assign xform_rise = xform_start && !xform_seen;
 
-  // The datapath holds cfg_want until it has loaded the set of the alignment, and we follow the shift
+  // The datapath holds cfg_aligning until the set of the alignment is in place, and we follow the shift
   // until the first half edge that sees it low, as the rotator does for START.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -38,7 +38,7 @@ module nco_mixer (
       alignment_open <= 1'b1;
     end else begin
       xform_seen <= xform_start;
-      if (xform_rise || !cfg_want)
+      if (xform_rise || !cfg_aligning)
         alignment_open <= 1'b0;
     end
   end

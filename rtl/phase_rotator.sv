@@ -19,7 +19,7 @@ module phase_rotator #(
   input  logic [31:0] cfg_start,
   input  logic [31:0] cfg_inc_normal,
   input  logic [31:0] cfg_inc_long,
-  input  logic        cfg_want,
+  input  logic        cfg_aligning,
 
   output logic        cordic_req,
   output logic [15:0] cordic_phase,
@@ -68,15 +68,15 @@ module phase_rotator #(
       phase_step[16 * ac +: 16] = symbol_long ? cfg_inc_long[16 * ac +: 16] : cfg_inc_normal[16 * ac +: 16];
   end
 
-  // The datapath holds cfg_want from its reset until it has loaded the set of the alignment. We follow
-  // START until the first half edge that sees cfg_want low, so that symbol 0 keeps exactly that set and a
-  // commit copied later waits for symbol 1.
+  // The datapath holds cfg_aligning from its reset until one quarter edge after it, when the set of the
+  // alignment is in place. We follow START until the first half edge that sees it low, so that symbol 0
+  // keeps exactly that set and a commit copied later waits for symbol 1.
   logic alignment_open;
 
   always_ff @(posedge clk) begin
     if (rst)
       alignment_open <= 1'b1;
-    else if (xform_rise || !cfg_want)
+    else if (xform_rise || !cfg_aligning)
       alignment_open <= 1'b0;
   end
 

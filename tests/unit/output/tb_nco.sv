@@ -11,7 +11,7 @@ module tb_nco;
 
   logic        xform_start = 1'b0;
   logic [21:0] cfg_nco_shift = '0;
-  logic        cfg_want = 1'b1;
+  logic        cfg_aligning = 1'b1;
   logic        nco_start = 1'b0;
   logic        nco_long = 1'b0;
   logic        tick = 1'b0;
@@ -25,7 +25,7 @@ module tb_nco;
     .rst           (rst),
     .xform_start   (xform_start),
     .cfg_nco_shift (cfg_nco_shift),
-    .cfg_want      (cfg_want),
+    .cfg_aligning      (cfg_aligning),
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (tick),
@@ -70,7 +70,7 @@ module tb_nco;
       if (offset == 2) begin
         cfg_nco_shift <= records[index][149:128];
         if (records[index][155])
-          cfg_want <= 1'b0;
+          cfg_aligning <= 1'b0;
       end
       xform_start <= (offset == 4 || offset == 5) && records[index][154];
       nco_start <= (offset == 8 || offset == 9) && records[index][152];

@@ -51,7 +51,7 @@ module tb_output_chain #(
   logic        word_load = 1'b0;
   logic [3:0]  word_marks = '0;
   logic [21:0] cfg_nco_shift = '0;
-  logic        cfg_want = 1'b1;
+  logic        cfg_aligning = 1'b1;
   logic [63:0] cfg_rot_start = '0;
   logic [63:0] cfg_rot_inc_normal = '0;
   logic [63:0] cfg_rot_inc_long = '0;
@@ -108,7 +108,7 @@ module tb_output_chain #(
     .cfg_start      (cfg_rot_start[31:0]),
     .cfg_inc_normal (cfg_rot_inc_normal[31:0]),
     .cfg_inc_long   (cfg_rot_inc_long[31:0]),
-    .cfg_want       (cfg_want),
+    .cfg_aligning       (cfg_aligning),
     .cordic_req     (cordic_req30),
     .cordic_phase   (cordic_phase30),
     .cordic_done    (cordic_done30),
@@ -135,7 +135,7 @@ module tb_output_chain #(
     .cfg_start      (cfg_rot_start[63:32]),
     .cfg_inc_normal (cfg_rot_inc_normal[63:32]),
     .cfg_inc_long   (cfg_rot_inc_long[63:32]),
-    .cfg_want       (cfg_want),
+    .cfg_aligning       (cfg_aligning),
     .cordic_req     (cordic_req15),
     .cordic_phase   (cordic_phase15),
     .cordic_done    (cordic_done15),
@@ -208,7 +208,7 @@ module tb_output_chain #(
     .rst           (rst_half),
     .xform_start   (xform15_start),
     .cfg_nco_shift (cfg_nco_shift),
-    .cfg_want      (cfg_want),
+    .cfg_aligning      (cfg_aligning),
     .nco_start     (nco_start),
     .nco_long      (nco_long),
     .tick          (hb2_valid),
@@ -310,7 +310,7 @@ module tb_output_chain #(
         next_event++;
       end
       if (m == alignment_load)
-        cfg_want <= 1'b0;
+        cfg_aligning <= 1'b0;
       while (next_config < config_count && configs[next_config][247:216] == m) begin
         cfg_nco_shift <= configs[next_config][213:192];
         cfg_rot_start <= configs[next_config][191:128];
