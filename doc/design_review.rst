@@ -48,8 +48,10 @@ flow run that was run on the design as it stands and shows the case handled.
      - moderate
      - Reset states are synchronized across. Accesses that need the datapath complete with
        ``apb_pslverr`` while it is in reset. Request payloads have no reset (see C5). The datapath
-       reloads the committed set after ``rst_n`` (see C2).
-     - bench run ``resets``; unit test ``tests/unit/control``
+       holds its copy through ``rst_n`` while the APB side keeps a commit, and clears it otherwise, so it
+       leaves reset with the last committed set without a request that ``COMMIT`` would show (see C2).
+     - bench run ``resets``; unit tests ``tests/unit/control`` (``tb_commit_reset`` for commits around
+       ``rst_n`` and ``apb_presetn``)
    * - R4
      - With every role changing at the drain start, a buffer filled for one symbol period. The 30 kHz and
        15 kHz receive windows were disjoint, so no single timing advance served both parts.

@@ -274,7 +274,11 @@ kHz symbol m is T\ :sub:`2m` + 576 - L15 and its transform start 3000 quarter cy
 latency of the 15 kHz pipeline, 9 ``HB1_TAPS`` + 60 quarter cycles (267 at the default of 23 taps). A section is written if a buffer of its part is open for its
 symbol. Otherwise it is dropped and counted as early when its symbol lies 1 to half a frame (140 or 70 symbols)
 after the newest open symbol, modulo the symbols of a frame, and as late otherwise. A section is judged
-when its header is accepted. Relative to a symbol's first
+when its header is accepted, at the quarter edge that accepts the last byte of its header. A header accepted
+at the edge of the drain start of S-2 is inside the window of S, and one accepted at the edge of the
+transform start of S is outside. Every PRB of a written section that is accepted before the transform start
+of its symbol is written whole. A PRB accepted at or after it is not written, and the section is then
+counted once in ``DROP_LATE``. No PRB is written in part. Relative to a symbol's first
 sample at the egress port, the window is about 71 to 11 us for the 30 kHz part and about 142 to 12 us for
 the 15 kHz part, so one timing advance of 20 to 60 us before air time serves both.
 
@@ -318,7 +322,7 @@ When two enabled ``EAXC`` entries hold the same identifier, the lower entry is u
    * - ``DROP_EARLY``
      - sections whose symbol is after every open buffer
    * - ``DROP_LATE``
-     - sections whose symbol is before every open buffer
+     - sections whose symbol is before every open buffer, and sections that lose PRBs at the transform start
 
 Counters are 16 bits, stop at 65535, and are cleared by ``rst_n``.
 
@@ -484,7 +488,8 @@ the fast domain is in reset, counter reads while the quarter domain is in reset 
 the frame strobe). A twiddle request that is waiting when ``apb_presetn`` falls is either completed whole
 or dropped, never written with changed address or data. When the datapath leaves reset it loads the last
 committed configuration again, and keeps its reset values if none was committed since the last
-``apb_presetn``.
+``apb_presetn``. ``COMMIT`` does not show this reload, so a commit can be written while the datapath is in
+reset.
 
 Registers
 ---------

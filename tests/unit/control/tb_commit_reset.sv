@@ -44,6 +44,7 @@ module tb_commit_reset;
   logic         cfg_req;
   logic         cfg_ack;
   logic         cfg_keep;
+  logic         cfg_aligning;
   logic [300:0] cfg_committed;
   logic         tw30_req;
   logic         tw30_write;
@@ -118,6 +119,7 @@ module tb_commit_reset;
     .cfg_committed      (cfg_committed),
     .cfg_ack            (cfg_ack),
     .cfg_keep           (cfg_keep),
+    .cfg_aligning       (cfg_aligning),
     .cfg_eaxc_id        (datapath_set[63:0]),
     .cfg_eaxc_en        (datapath_set[67:64]),
     .cfg_scale30        (datapath_set[77:68]),
@@ -173,6 +175,17 @@ module tb_commit_reset;
       check(1'b0, "datapath set changed away from the expected set");
       expect_stable = 1'b0;
     end
+  end
+
+  // The set in place at the edge where cfg_aligning falls is the one that symbol 0 uses.
+  logic [300:0] alignment_set;
+  logic         aligning_seen = 1'b0;
+
+  always @(posedge clk_quarter) begin
+    #1;
+    if (aligning_seen && !cfg_aligning)
+      alignment_set = datapath_set;
+    aligning_seen = cfg_aligning;
   end
 
   // where each accepted commit fell
@@ -469,6 +482,7 @@ module tb_commit_reset;
     wait_aligned();
     wait_commit_loaded("commit in reset");
     check_holds(set_of(2), "commit in reset");
+    check(alignment_set === set_of(2), "commit in reset: not in the set of symbol 0");
     repeat (100) @(posedge apb_pclk);
     check_holds(set_of(2), "commit in reset, later");
 
@@ -486,6 +500,7 @@ module tb_commit_reset;
       begin
         wait_aligned();
         check_holds(set_of(2), "alignment without a commit");
+        check(alignment_set === set_of(2), "alignment without a commit: not in the set of symbol 0");
       end
     join
     expect_stable = 1'b0;

@@ -137,6 +137,7 @@ module tb_control;
     .cfg_committed      (cfg_committed),
     .cfg_ack            (cfg_ack),
     .cfg_keep           (cfg_keep),
+    .cfg_aligning       (),
     .cfg_eaxc_id        (cfg_eaxc_id),
     .cfg_eaxc_en        (cfg_eaxc_en),
     .cfg_scale30        (cfg_scale30),
