@@ -80,7 +80,8 @@
       "+test=strobes +fault=early",
       "+test=ingress +gaps=1",
       "+test=apb",
-      "+test=saturated"
+      "+test=saturated",
+      "+test=windows"
     ]
   },
   "spec": "doc/interface.rst",

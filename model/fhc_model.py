@@ -118,6 +118,9 @@ class ReceiveWindow:
                 return sorted(times)
             symbol += 1
 
+    def closing(self, part, symbol):
+        return transform_start(part, symbol, self.l15)
+
     def classify(self, part, symbol, time):
         frame_symbols = SYMBOLS_PER_FRAME[part]
         open_now = self.open_symbols(part, time)
@@ -184,15 +187,23 @@ PRE_FRAME = None
 OP_WRITE = 1
 OP_READ = 2
 OP_WRITE_FAIL = 3
+# COMMIT written against a transform start: cycle is that start, data the setup lead in fast cycles
+OP_COMMIT_AT_START = 4
 
 
 class Registers:
-    """APB view: working registers, commits in time order and the twiddle memories."""
+    """APB view: working registers, commits in time order and the twiddle memories.
 
-    def __init__(self):
+    A commit written against a transform start lands just before it, so that the symbol takes it, unless
+    its number among such commits is in late_commits.
+    """
+
+    def __init__(self, late_commits=()):
         self.working = Config()
         self.commits = []
         self.twiddles = {PART_30: [None] * 256, PART_15: [None] * 256}
+        self.late_commits = set(late_commits)
+        self.commits_at_start = 0
 
     def read(self, address, cycle):
         address &= 0xFFC
@@ -222,6 +233,11 @@ class Registers:
                 op.data = value
             elif op.data != value:
                 raise ValueError(f"read of 0x{address:03x} expects 0x{op.data:08x}, model has 0x{value:08x}")
+            return
+        if op.op == OP_COMMIT_AT_START:
+            late = self.commits_at_start in self.late_commits
+            self.commits_at_start += 1
+            self.commits.append((op.cycle if late else op.cycle - 1, self.working.copy()))
             return
         if op.op != OP_WRITE:
             return
@@ -274,8 +290,8 @@ class SliceModel:
         self.l15 = l15
         self.window = ReceiveWindow(l15)
 
-    def run(self, beats, apb_ops, word_count):
-        registers = Registers()
+    def run(self, beats, apb_ops, word_count, late_commits=()):
+        registers = Registers(late_commits)
         for op in apb_ops:
             registers.apply(op)
         stats = {}
@@ -284,14 +300,15 @@ class SliceModel:
         counters = {"malformed": 0, "eaxc": 0, "early": 0, "late": 0}
         writes = []
         packets = []
+        # A beat offered from Q_m is taken at edge Q_m+1 at the earliest, and the first at Q_3.
         accepted = 2
         for packet in split_packets(beats):
             times = []
             for beat in packet:
-                accepted = max(beat.cycle, accepted + 1, 3)
+                accepted = max(beat.cycle + 1, accepted + 1, 3)
                 times.append(accepted)
             config = registers.config_at(times[0])
-            result = parse_packet(packet, times, config.lookup, self.window.classify)
+            result = parse_packet(packet, times, config.lookup, self.window.classify, self.window.closing)
             packets.append(result)
             if result.outcome == "malformed":
                 counters["malformed"] += 1

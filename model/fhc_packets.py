@@ -40,6 +40,8 @@ class Beat:
     data: int
     keep: int
     last: bool
+    # the case needs this beat taken at edge cycle + 1, because a window edge lies next to it
+    timed: bool = False
 
 
 # builder
@@ -153,12 +155,13 @@ def unpack_prb(chunk):
     return Prb(chunk[0] & 0xF, mantissas, chunk[0] >> 4)
 
 
-def parse_packet(beats, times, lookup, classify):
+def parse_packet(beats, times, lookup, classify, closing=None):
     """Parse one packet.
 
-    lookup(eaxc) gives (antenna, part) or None, classify(part, symbol, time) gives
-    ("open", absolute symbol), ("early", None) or ("late", None). A fault at byte position f
-    drops everything from f on, so a PRB is written only when all its bytes lie before f.
+    times holds the quarter edge that accepts each beat. lookup(eaxc) gives (antenna, part) or None,
+    classify(part, symbol, time) gives ("open", absolute symbol), ("early", None) or ("late", None), and
+    closing(part, absolute symbol) gives the edge of that symbol's transform start. A fault at byte
+    position f drops everything from f on, so a PRB is written only when all its bytes lie before f.
     """
     result = PacketResult()
     data = bytearray()
@@ -237,10 +240,19 @@ def parse_packet(beats, times, lookup, classify):
                 result.early += 1
             else:
                 result.late += 1
+
+            # a PRB whose last byte comes at or after the transform start is not written
+            close = None if write is None or closing is None else closing(part, absolute)
             for _ in range(count):
+                last_byte = state["position"] + PRB_BYTES - 1
                 prb = unpack_prb(take(PRB_BYTES))
-                if write is not None:
-                    write.prbs.append(prb)
+                if write is None:
+                    continue
+                if close is not None and time_of(last_byte) >= close:
+                    result.late += 1
+                    write = None
+                    continue
+                write.prbs.append(prb)
         if keep_fault is not None:
             raise Fault("malformed", min(keep_fault, expected))
         if available != expected:

@@ -8,14 +8,18 @@ import sys
 import numpy as np
 
 import fhc_dsp as dsp
-from case_files import NO_WORD, read_case, write_case
+from case_files import NO_WORD, read_case, read_words, write_case
 from fhc_model import (ADDRESS_CONTROL, ADDRESS_TWIDDLE15, ADDRESS_TWIDDLE30, CENTRE, DEFAULT_HB1_TAPS,
-                       DEFAULT_L15, EGRESS_DELAY, OP_READ, OP_WRITE, POINTS, PRE_FRAME, ApbOp, SliceModel,
-                       part_instant, symbol_word, transform_start, window_margin, word_cycle)
+                       DEFAULT_L15, EGRESS_DELAY, OP_COMMIT_AT_START, OP_READ, OP_WRITE, POINTS, PRE_FRAME,
+                       ApbOp, SliceModel, drain_start, part_instant, part_word, symbol_word, transform_start,
+                       window_margin, word_cycle)
 from fhc_packets import PART_15, PART_30, PRBS, Prb, Section, build_packet, to_beats
 
-CASES = ("workload", "errors", "commit", "limited_lane", "exact_limits")
-SEEDS = {"workload": 101, "errors": 202, "commit": 303, "limited_lane": 404, "exact_limits": 505}
+CASES = ("workload", "errors", "commit", "limited_lane", "exact_limits", "window_edges", "commit_edges")
+SEEDS = {"workload": 101, "errors": 202, "commit": 303, "limited_lane": 404, "exact_limits": 505,
+         "window_edges": 606, "commit_edges": 707}
+# cases that put sections or commits on window edges and transform starts on purpose
+EDGE_CASES = ("window_edges", "commit_edges")
 EAXC_IDS = (0x1100, 0x1101, 0x2100, 0x2101)
 # 30 us before air time, in quarter cycles
 ADVANCE = 8294
@@ -382,12 +386,219 @@ def check_exact_limits(result):
                 raise RuntimeError(f"{name} is flagged where it is not one step past a limit")
 
 
+# Sections on the edges of the receive windows. Each packet is placed so that a chosen beat is taken at a
+# chosen quarter edge, and those beats are marked timed, so the testbench fails if the port takes them at
+# another edge. Items, by the edge of the decisive beat:
+#   Q309   15 kHz symbol 2, header on the edge that opens its buffer: written. Its PRB then waits for
+#          the buffer clear, which holds the port.
+#   Q315   30 kHz symbol 2, header 257 cycles before its buffer opens at Q572: early, though its PRB
+#          reaches the grid after the opening.
+#   Q7579  30 kHz symbol 1, three one-PRB sections: the first PRB ends one edge before the transform
+#          start and is written, the second section's header shares that beat but its PRB ends after
+#          the start (late, not written), and the third header comes after it (late).
+#   Q10580 30 kHz symbol 3, header on the edge that opens its buffer: written.
+#   Q17180 15 kHz symbol 1, 25 PRBs a beat every 3 cycles: PRBs 0 to 12 end before the transform
+#          start and are written, 13 on are not, and the section counts late once.
+#   Q17443 30 kHz symbol 2, 38 PRBs: PRB 21 ends one edge before the transform start, the rest later.
+#   Q20180 15 kHz symbol 3, header one edge before its buffer opens: early.
+#   Q20443 30 kHz symbol 4, header one edge before its buffer opens: early.
+#   Q27308 30 kHz symbol 3, 38 PRBs: PRB 20 ends on the transform start edge and is not written.
+WINDOW_EDGE_COUNTS = {"malformed": 0, "eaxc": 0, "early": 3, "late": 5}
+
+
+def prb_end_beat(prb):
+    """Beat that holds the last byte of PRB prb of a packet's first section."""
+    return (12 + 4 + 28 * prb + 27) // 8
+
+
+class EdgeSchedule:
+    """Packets placed so that beat `key` of each is taken at a given quarter edge."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.beats = []
+        self.packets = []
+        self.plans = []
+
+    def place(self, message, part, key, edge, timed, spacing=1, outcome=None):
+        start = edge - 1 - spacing * key
+        beats = to_beats(message, start, filler=int(self.rng.integers(0, 1 << 63)))
+        for index, beat in enumerate(beats):
+            beat.cycle = start + spacing * index
+            beat.timed = index in timed
+        if self.beats and beats[0].cycle <= self.beats[-1].cycle:
+            raise RuntimeError(f"packet for edge {edge} overlaps the one before")
+        self.beats.extend(beats)
+        self.packets.append((part, beats[0].cycle, beats[-1].cycle))
+        self.plans.append(outcome)
+
+
+def one_section(rng, part, antenna, symbol, start, count):
+    entry = antenna + (0 if part == PART_30 else 2)
+    section = Section(start, random_prbs(rng, count), section_id=1)
+    return build_packet(EAXC_IDS[entry], part, symbol, [section], sequence=symbol)
+
+
+def case_window_edges(rng):
+    config = base_config(rng, 0x155, 0x155, (604, -604))
+    ops = pre_frame_ops(config)
+    schedule = EdgeSchedule(rng)
+    head = 1
+
+    # 15 kHz opening at Q309, and a 30 kHz section judged before its own opening at Q572
+    opening15 = drain_start(PART_15, 0)
+    schedule.place(one_section(rng, PART_15, 0, 2, 6, 1), PART_15, head, opening15, {head},
+                   outcome=([(PART_15, 2, 6, 1)], 0, 0))
+    schedule.place(one_section(rng, PART_30, 0, 2, 10, 1), PART_30, head, opening15 + 6, {head},
+                   outcome=([], 1, 0))
+
+    # 30 kHz symbol 1 around its transform start
+    close = transform_start(PART_30, 1)
+    sections = [Section(5 + i, random_prbs(rng, 1), section_id=i + 1) for i in range(3)]
+    message = build_packet(EAXC_IDS[0], PART_30, 1, sections, sequence=1)
+    schedule.place(message, PART_30, prb_end_beat(0), close - 1, {head, prb_end_beat(0)},
+                   outcome=([(PART_30, 1, 5, 1), (PART_30, 1, 6, 0)], 0, 2))
+
+    # 30 kHz symbol 3 on the edge of its opening
+    schedule.place(one_section(rng, PART_30, 0, 3, 37, 1), PART_30, head, drain_start(PART_30, 1), {head},
+                   outcome=([(PART_30, 3, 37, 1)], 0, 0))
+
+    # 15 kHz symbol 1 across its transform start, a beat every 3 cycles so that the fill keeps up
+    close = transform_start(PART_15, 1)
+    schedule.place(one_section(rng, PART_15, 1, 1, 0, 25), PART_15, prb_end_beat(12), close - 1,
+                   {head, prb_end_beat(12)}, spacing=3, outcome=([(PART_15, 1, 0, 13)], 0, 1))
+
+    # 30 kHz symbol 2 across its transform start
+    close = transform_start(PART_30, 2)
+    schedule.place(one_section(rng, PART_30, 1, 2, 0, 38), PART_30, prb_end_beat(21), close - 1,
+                   {head, prb_end_beat(21)}, outcome=([(PART_30, 2, 0, 22)], 0, 1))
+
+    # one edge before the openings at Q20181 (15 kHz symbol 3) and Q20444 (30 kHz symbol 4)
+    schedule.place(one_section(rng, PART_15, 0, 3, 3, 1), PART_15, head, drain_start(PART_15, 1) - 1, {head},
+                   outcome=([], 1, 0))
+    schedule.place(one_section(rng, PART_30, 1, 4, 3, 1), PART_30, head, drain_start(PART_30, 2) - 1, {head},
+                   outcome=([], 1, 0))
+
+    # 30 kHz symbol 3: PRB 20 ends on the transform start edge
+    close = transform_start(PART_30, 3)
+    schedule.place(one_section(rng, PART_30, 0, 3, 0, 38), PART_30, prb_end_beat(20), close,
+                   {head, prb_end_beat(19), prb_end_beat(20)}, outcome=([(PART_30, 3, 0, 20)], 0, 1))
+    return schedule, ops, symbol_word(4)
+
+
+def check_window_edges(schedule, result):
+    """Every packet must come out of the model as the comment above says."""
+    for index, (plan, packet) in enumerate(zip(schedule.plans, result.packets)):
+        writes, early, late = plan
+        got = [(w.part, w.symbol, w.start, len(w.prbs)) for w in packet.writes]
+        if packet.outcome != "ok" or got != writes or (packet.early, packet.late) != (early, late):
+            raise RuntimeError(f"window_edges: packet {index} gives {packet.outcome} {got} early {packet.early} "
+                               f"late {packet.late}, planned {writes} early {early} late {late}")
+    if result.counters != WINDOW_EDGE_COUNTS:
+        raise RuntimeError(f"window_edges: counters {result.counters}, planned {WINDOW_EDGE_COUNTS}")
+
+
+# Commits against transform starts, each on one part and one antenna-carrier, so that every symbol that
+# can take either configuration has words of its own: 30 kHz symbol 1 on AC0, 15 kHz symbol 1 on AC1,
+# 15 kHz symbol 2 on AC0 and 30 kHz symbol 5 on AC1. Each commit changes the scaling of its part and
+# START, INC_NORMAL and INC_LONG of its own rotation set, and a 15 kHz one the NCO shift of its
+# antenna-carrier, so a symbol that mixed the two configurations matches neither. No rotation set takes
+# two such commits, since every later phase of the set would then depend on the first. Before all of
+# them a commit at Q150 changes START0, START3 and NCO_SHIFT1 alone, and must leave symbol 0 of both
+# parts on the set loaded at the alignment, so the first two blocks also hold the phases and the NCO
+# shift that symbol 0 hands on. The setup leads are in fast cycles, for the testbench.
+COMMIT_EDGES = (
+    (PART_30, 1, 0, 23, 0x2AB),
+    (PART_15, 1, 1, 20, 0x1D5),
+    (PART_15, 2, 0, 14, 0x0AB),
+    (PART_30, 5, 1, 14, 0x1AD),
+)
+SYMBOL0_COMMIT = 150
+# Moves the transform starts against the APB clock. With it the last two setups come 16 to 17 fast cycles
+# before their transform starts, where the RTL before the repair mixed the two configurations, and the
+# first two about 24 and 21 cycles before theirs.
+STROBE_DELAYS = {"commit_edges": 3}
+COMMIT_WRITE_LEAD = 1500
+
+
+def rotation_writes(rng, rotation):
+    return {0x080 + 16 * rotation + offset: int(rng.integers(1, 1 << 16)) for offset in (0x0, 0x4, 0x8)}
+
+
+def case_commit_edges(rng):
+    config = base_config(rng, 0x155, 0x155, (604, -604))
+    ops = pre_frame_ops(config)
+    requests = []
+    for part, symbol, antenna, _, _ in COMMIT_EDGES:
+        entry = antenna + (0 if part == PART_30 else 2)
+        sections = split_sections(rng, part, 0, PRBS[part], 3)
+        message = build_packet(EAXC_IDS[entry], part, symbol, sections, sequence=symbol)
+        requests.append((air_time(part, symbol) - ADVANCE, part, message))
+    schedule = schedule_requests(rng, requests)
+
+    # START0, START3 and NCO_SHIFT1 alone, copied before the first sample of symbol 0
+    cycle = SYMBOL0_COMMIT - 100
+    for address, value in ((0x080, int(rng.integers(1, 1 << 16))), (0x0B0, int(rng.integers(1, 1 << 16))),
+                           (0x034, 311 & 0x7FF)):
+        ops.append(ApbOp(cycle, OP_WRITE, address, value))
+        cycle += 20
+    ops.append(ApbOp(SYMBOL0_COMMIT, OP_WRITE, ADDRESS_CONTROL, 1))
+
+    for part, symbol, antenna, lead, scale in COMMIT_EDGES:
+        start = transform_start(part, symbol)
+        update = {0x020 if part == PART_30 else 0x024: scale}
+        update.update(rotation_writes(rng, antenna + (0 if part == PART_30 else 2)))
+        if part == PART_15:
+            update[0x030 + 4 * antenna] = int(rng.integers(-1024, 1024)) & 0x7FF
+        cycle = start - COMMIT_WRITE_LEAD
+        for address, value in sorted(update.items()):
+            ops.append(ApbOp(cycle, OP_WRITE, address, value))
+            cycle += 20
+        ops.append(ApbOp(start, OP_COMMIT_AT_START, ADDRESS_CONTROL, lead))
+    return schedule, ops, part_word(PART_15, 3) + 40
+
+
+def commit_blocks(model, schedule, ops, word_count, result):
+    """Words of each symbol that may take either configuration, as a block number per antenna-carrier.
+
+    Block b + 1 covers the fields that change when commit b alone comes after its transform start. The
+    blocks must not overlap, and the words with every commit late must be the blocks' late words.
+    """
+    fields = [[0, 0] for _ in range(word_count)]
+    late_all = model.run(schedule.beats, ops, word_count, late_commits=range(len(COMMIT_EDGES)))
+    for index in range(len(COMMIT_EDGES)):
+        late = model.run(schedule.beats, ops, word_count, late_commits=(index,))
+        changed = 0
+        for j, (new, old) in enumerate(zip(result.words, late.words)):
+            for antenna in range(2):
+                shift = 30 * antenna
+                if (new >> shift) & 0x3FFFFFFF != (old >> shift) & 0x3FFFFFFF:
+                    if fields[j][antenna]:
+                        raise RuntimeError(f"commit_edges: word {j} AC{antenna} depends on two commits")
+                    fields[j][antenna] = index + 1
+                    if (old >> shift) & 0x3FFFFFFF != (late_all.words[j] >> shift) & 0x3FFFFFFF:
+                        raise RuntimeError(f"commit_edges: word {j} AC{antenna} differs with every commit late")
+                    changed += 1
+        if changed < 1000:
+            raise RuntimeError(f"commit_edges: commit {index} changes only {changed} fields")
+    for j, (new, old) in enumerate(zip(result.words, late_all.words)):
+        if new != old and not all(fields[j]):
+            for antenna in range(2):
+                shift = 30 * antenna
+                if not fields[j][antenna] and (new >> shift) & 0x3FFFFFFF != (old >> shift) & 0x3FFFFFFF:
+                    raise RuntimeError(f"commit_edges: word {j} AC{antenna} differs outside every block")
+    return late_all, [f"{fields[j][1]:01x}{fields[j][0]:01x}" for j in range(word_count)]
+
+
 BUILDERS = {"workload": case_workload, "errors": case_errors, "commit": case_commit,
-            "limited_lane": case_limited_lane, "exact_limits": case_exact_limits}
+            "limited_lane": case_limited_lane, "exact_limits": case_exact_limits,
+            "window_edges": case_window_edges, "commit_edges": case_commit_edges}
 
 
 def check_timing(name, schedule, ops):
     """Keep the vectors free of the 15 kHz latency and of the crossing latencies."""
+    if name == "window_edges":
+        return None
     worst = None
     for part, first, last in schedule.packets:
         margin = window_margin(part, first, last + 300, L15_CHECK)
@@ -395,11 +606,17 @@ def check_timing(name, schedule, ops):
         if margin < WINDOW_MARGIN:
             raise RuntimeError(f"{name}: packet at {first} to {last} is {margin} cycles from a window edge")
     for op in ops:
-        if op.cycle is PRE_FRAME or op.address != ADDRESS_CONTROL or op.op != OP_WRITE:
+        if op.cycle is PRE_FRAME or op.address != ADDRESS_CONTROL or op.op not in (OP_WRITE, OP_COMMIT_AT_START):
             continue
         for part, symbol, l15 in itertools.product((PART_30, PART_15), range(1, 8), L15_CHECK):
             distance = abs(transform_start(part, symbol, l15) - op.cycle)
-            if distance < COMMIT_MARGIN:
+            # a commit against one transform start must still keep clear of the other part's
+            if op.op == OP_COMMIT_AT_START:
+                if distance == 0 or l15 != DEFAULT_L15:
+                    continue
+                if distance < 200:
+                    raise RuntimeError(f"{name}: commit at {op.cycle} is {distance} cycles from another start")
+            elif distance < COMMIT_MARGIN:
                 raise RuntimeError(f"{name}: commit at {op.cycle} is {distance} cycles from a transform")
     return worst
 
@@ -417,12 +634,18 @@ def generate(name, hb1_taps, output_root):
         check_limited_lane(result)
     if name == "exact_limits":
         check_exact_limits(result)
+    if name == "window_edges":
+        check_window_edges(schedule, result)
+    extra = None
+    if name == "commit_edges":
+        late_all, blocks = commit_blocks(model, schedule, ops, word_count, result)
+        extra = {"alternative.hex": [f"{word:016x}" for word in late_all.words], "blocks.hex": blocks}
     if not any(result.limited) and any(model.run(schedule.beats, ops, word_count + STATUS_TAIL).limited):
         raise RuntimeError(f"{name}: a word limited by the combiner leaves before STATUS is read")
     last_runtime = max([op.cycle for op in ops if op.cycle is not PRE_FRAME] + [0])
     last_cycle = max(word_cycle(word_count - 1) + 2 * 9, schedule.beats[-1].cycle + 1000, last_runtime + 3000)
     write_case(os.path.join(output_root, name), schedule.beats, ops, result.words, result.counters,
-               hb1_taps, last_cycle, result.limited)
+               hb1_taps, last_cycle, result.limited, extra, STROBE_DELAYS.get(name))
     return {"beats": len(schedule.beats), "apb": len(ops), "words": word_count, "last_cycle": last_cycle,
             "counters": result.counters, "margin": margin, "stats": result.stats}
 
@@ -453,6 +676,13 @@ def check(name, folder):
         if expected != modelled:
             if failures < 10:
                 print(f"{name}: word {j} at cycle {word_cycle(j)}: file {decode(expected)}, model {decode(modelled)}")
+            failures += 1
+    alternative = read_words(os.path.join(folder, name), "alternative.hex")
+    if alternative is not None:
+        commits = sum(1 for op in ops if op.op == OP_COMMIT_AT_START)
+        late = SliceModel(hb1_taps=meta["hb1_taps"]).run(beats, ops, meta["words"], late_commits=range(commits))
+        if late.words != alternative:
+            print(f"{name}: alternative.hex differs from the model with every commit late")
             failures += 1
     print(f"{name}: {'FAIL' if failures else 'PASS'}, {failures} differences over {len(words)} words")
     return failures

@@ -66,6 +66,8 @@ module fhc_slice_tb;
   int word_limit = 0;
   int gaps = 0;
   int fault_symbol = 1;
+  int commit_lead = -1;
+  int strobe_delay = -1;
 
   // Clocks
   logic clk_fast = 1'b0;
@@ -315,6 +317,12 @@ module fhc_slice_tb;
   logic [107:0] beat_file [0:MAX_BEATS-1];
   logic [79:0] apb_file [0:MAX_APB-1];
   logic [63:0] expect_file [0:MAX_WORDS-1];
+
+  // Words if every commit against a transform start comes after it, and per word the block of each
+  // antenna-carrier (AC1 in bits 7 to 4, AC0 in 3 to 0) whose symbol may take either configuration
+  logic [63:0] alternative_file [0:MAX_WORDS-1];
+  logic [7:0] block_file [0:MAX_WORDS-1];
+  bit alternatives = 1'b0;
   int beat_count = 0;
   int apb_count = 0;
   int expect_count = 0;
@@ -333,6 +341,71 @@ module fhc_slice_tb;
   logic [63:0] held_word = '0;
   bit held_valid = 1'b0;
   logic status_mask_errors = 1'b0;
+
+  // A block passes if all its fields match the new configuration or all match the old one
+  localparam int MAX_BLOCKS = 16;
+  real commit_leads [0:MAX_BLOCKS-1];
+  int commits_at_start = 0;
+  longint block_fields [0:MAX_BLOCKS-1];
+  string block_new_difference [0:MAX_BLOCKS-1];
+  string block_old_difference [0:MAX_BLOCKS-1];
+
+  function automatic void clear_blocks();
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      block_fields[b] = 0;
+      block_new_difference[b] = "";
+      block_old_difference[b] = "";
+    end
+  endfunction
+
+  function automatic void compare_with_alternatives(longint j, logic [63:0] word);
+    logic [63:0] wanted;
+    logic [63:0] other;
+    logic [29:0] field;
+    int b;
+    wanted = expect_file[j[15:0]];
+    other = alternative_file[j[15:0]];
+    if (word[63:60] !== wanted[63:60])
+      fail($sformatf("word %0d is %h, expected marks %h", j, word, wanted[63:60]));
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      field = word[30*antenna +: 30];
+      b = int'(block_file[j[15:0]][4*antenna +: 4]);
+      if (b == 0) begin
+        if (field !== wanted[30*antenna +: 30])
+          fail($sformatf("word %0d is %h, expected %h", j, word, wanted));
+      end else begin
+        block_fields[b]++;
+        if (field !== wanted[30*antenna +: 30] && block_new_difference[b] == "")
+          block_new_difference[b] = $sformatf("word %0d AC%0d is %h, new %h", j, antenna, field,
+                                              wanted[30*antenna +: 30]);
+        if (field !== other[30*antenna +: 30] && block_old_difference[b] == "")
+          block_old_difference[b] = $sformatf("word %0d AC%0d is %h, old %h", j, antenna, field,
+                                              other[30*antenna +: 30]);
+      end
+    end
+  endfunction
+
+  // Each block belongs to the commit of the same number against a transform start
+  task automatic judge_blocks();
+    int blocks;
+    blocks = 0;
+    for (int b = 1; b < MAX_BLOCKS; b++) begin
+      if (block_fields[b] == 0)
+        continue;
+      blocks++;
+      if (block_new_difference[b] == "")
+        $display("block %0d, setup %0.1f fast cycles ahead: %0d fields, new configuration whole", b,
+                 commit_leads[b], block_fields[b]);
+      else if (block_old_difference[b] == "")
+        $display("block %0d, setup %0.1f fast cycles ahead: %0d fields, old configuration whole", b,
+                 commit_leads[b], block_fields[b]);
+      else
+        fail($sformatf("block %0d, setup %0.1f fast cycles ahead, matches neither configuration whole: %s; %s", b,
+                       commit_leads[b], block_new_difference[b], block_old_difference[b]));
+    end
+    if (blocks != commits_at_start)
+      fail($sformatf("%0d blocks compared for %0d commits against a transform start", blocks, commits_at_start));
+  endtask
 
   // Egress samples kept for comparisons between symbols
   localparam int RECORD_WORDS = 4400;
@@ -357,6 +430,7 @@ module fhc_slice_tb;
     logic [63:0] data;
     int index;
     int length;
+    bit timed;
   } beat_t;
 
   beat_t beat_queue [$];
@@ -366,6 +440,7 @@ module fhc_slice_tb;
   longint beats_accepted = 0;
   longint first_accept_q = -1;
   longint last_accept_q = -1;
+  longint timed_beats = 0;
   int driven_index = 0;
   int driven_length = 0;
   logic tready_quarter = 1'b0;
@@ -453,7 +528,9 @@ module fhc_slice_tb;
           fail($sformatf("word %0d marks %b, expected %b", j, egress_data[63:60], word_marks(j)));
         if (compare_case && j < compare_words) begin
           wanted = expect_file[j[15:0]];
-          if (egress_data !== wanted)
+          if (alternatives && block_file[j[15:0]] != 8'h00)
+            compare_with_alternatives(j, egress_data);
+          else if (egress_data !== wanted)
             fail($sformatf("word %0d is %h, expected %h", j, egress_data, wanted));
           words_compared++;
         end else if (j < SAMPLES_LONG) begin
@@ -485,6 +562,15 @@ module fhc_slice_tb;
           if (first_accept_q < 0)
             first_accept_q = m - 1;
           last_accept_q = m - 1;
+
+          // A beat next to a window edge must be taken at the edge that the case was computed for
+          if (beat_queue[0].timed) begin
+            timed_beats++;
+            if (m != beat_queue[0].cycle + 1)
+              fail($sformatf("timed beat offered from Q_%0d taken at edge Q_%0d, the case needs Q_%0d",
+                             beat_queue[0].cycle, m, beat_queue[0].cycle + 1));
+          end
+
           // Gaps go inside packets only, and not while the beats run late, so that no section leaves its window
           if (gaps != 0 && !beat_queue[0].last && (beats_accepted % 5) < 2 && beat_queue.size() > 1 &&
               m - beat_queue[1].cycle < 64)
@@ -799,6 +885,17 @@ module fhc_slice_tb;
     end
     if (expect_count > 0)
       $readmemh({folder, "expect.hex"}, expect_file, 0, expect_count - 1);
+    alternatives = file_exists({folder, "alternative.hex"});
+    if (alternatives) begin
+      if (!file_exists({folder, "blocks.hex"})) begin
+        fail($sformatf("case %s has alternative.hex without blocks.hex", name));
+        finish_run();
+      end
+      $readmemh({folder, "alternative.hex"}, alternative_file, 0, expect_count - 1);
+      $readmemh({folder, "blocks.hex"}, block_file, 0, expect_count - 1);
+    end
+    clear_blocks();
+    commits_at_start = 0;
 
     // Word 0 always carries zero samples, so a 0 here is a meta.hex written without the prediction.
     if (meta[9] == 32'h0 || meta[10] == 32'h0) begin
@@ -823,6 +920,7 @@ module fhc_slice_tb;
       beat.data = beat_file[i][63:0];
       beat.index = i - start;
       beat.length = 0;
+      beat.timed = beat_file[i][73];
       beat_queue.push_back(beat);
       if (beat.last)
         start = i + 1;
@@ -847,6 +945,7 @@ module fhc_slice_tb;
       4'd1: apb_write(addr, data);
       4'd2: apb_expect(addr, data, mask);
       4'd3: apb_expect_error(1'b1, addr, data, apb_hang_limit);
+      4'd4: commit_at_start(longint'(cycle), (commit_lead >= 0) ? commit_lead : int'(data));
       default: fail($sformatf("APB operation %0d has unknown code %0d", i, op));
     endcase
   endtask
@@ -864,17 +963,59 @@ module fhc_slice_tb;
     end
   endtask
 
-  // Timed APB operations start at or after their quarter edge
+  // Timed APB operations start at or after their quarter edge. A commit against a transform start
+  // starts early enough for its own placement.
   task automatic case_timed_ops(longint last_q);
     for (int i = 0; i < apb_count; i++) begin
       longint cycle;
       cycle = longint'(apb_file[i][79:48]);
+      if (apb_file[i][47:44] == 4'd4)
+        cycle = cycle - 40;
       if (apb_file[i][79:48] != 32'hFFFF_FFFF && cycle <= last_q) begin
         while (quarter_now() < cycle)
           @(negedge apb_pclk);
         case_apb_op(i);
       end
     end
+  endtask
+
+  // COMMIT with its setup phase sampled by the last rising pclk edge that comes at least `lead` fast
+  // cycles before the transform start edge Q_start
+  task automatic commit_at_start(longint start, int lead);
+    realtime start_time;
+    realtime setup_time;
+    real ahead;
+    logic [31:0] rdata;
+    bit err;
+    int waits;
+    while (apb_lock)
+      @(negedge apb_pclk);
+    apb_lock = 1'b1;
+    forever begin
+      @(negedge apb_pclk);
+      start_time = fast_rise_time + (q0 + 4 * start - fast_edge) * fast_period_seen;
+      setup_time = $realtime + APB_PERIOD / 2;
+      ahead = (start_time - setup_time) / fast_period_seen;
+      if (ahead < real'(lead)) begin
+        fail($sformatf("commit for the transform start at Q_%0d came %0.1f fast cycles ahead, %0d wanted", start,
+                       ahead, lead));
+        break;
+      end
+      if (ahead - APB_PERIOD / fast_period_seen < real'(lead))
+        break;
+    end
+    commits_at_start++;
+    if (commits_at_start < MAX_BLOCKS)
+      commit_leads[commits_at_start] = ahead;
+    $display("commit %0d: setup %0.2f fast cycles before the transform start at Q_%0d", commits_at_start, ahead,
+             start);
+    apb_free_at = $realtime;
+    apb_lock = 1'b0;
+    apb_xfer(1'b1, ADDR_CONTROL, 32'h1, rdata, err, waits);
+    apb_check_waits(ADDR_CONTROL, waits);
+    if (err)
+      fail($sformatf("commit %0d against the transform start at Q_%0d completed with pslverr", commits_at_start,
+                     start));
   endtask
 
   // Twiddle word the case loads before the frame strobe
@@ -932,7 +1073,7 @@ module fhc_slice_tb;
                  longint'(meta[8]);
     if (case_end_q < EGRESS_DELAY + QUARTERS_PER_WORD * compare_words)
       case_end_q = EGRESS_DELAY + QUARTERS_PER_WORD * compare_words + 8;
-    watchdog_edges = 4 * case_end_q + 600000;
+    watchdog_edges = fast_edge + 4 * case_end_q + 600000;
     power_up(random_start, RST_MIN_FAST);
     random_idle = 1'b0;
     wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
@@ -940,12 +1081,15 @@ module fhc_slice_tb;
     apb_expect_error(1'b0, ADDR_DROP_MALFORMED, 32'h0, apb_in_reset_limit);
   endtask
 
+  // meta.hex line 12, where a case has it, delays the frame strobe by that many fast cycles, which moves
+  // its transform starts against the APB clock
   task automatic case_start();
     beat_queue.delete();
     queue_case_beats();
     compare_case = 1'b1;
     expect_limited_word(case_first_limited);
     words_compared = 0;
+    wait_fast((strobe_delay >= 0) ? strobe_delay : int'(meta[11]));
     send_frame_strobe(1'b1);
     fork
       case_timed_ops(case_end_q);
@@ -962,7 +1106,10 @@ module fhc_slice_tb;
       fail($sformatf("%0d beats were never accepted", beat_queue.size()));
     if (check_counters)
       expect_counters(meta[3][15:0], meta[4][15:0], meta[5][15:0], meta[6][15:0]);
-    $display("compared %0d egress words, %0d beats accepted", words_compared, beats_accepted);
+    if (alternatives && words_compared == compare_words && compare_words == longint'(expect_count))
+      judge_blocks();
+    $display("compared %0d egress words, %0d beats accepted, %0d timed beats", words_compared, beats_accepted,
+             timed_beats);
   endtask
 
   task automatic print_cadence();
@@ -1061,6 +1208,7 @@ module fhc_slice_tb;
       beat.last = (b == beats - 1);
       beat.index = b;
       beat.length = beats;
+      beat.timed = 1'b0;
       beat_queue.push_back(beat);
     end
   endtask
@@ -1158,6 +1306,7 @@ module fhc_slice_tb;
     beat.last = 1'b1;
     beat.index = 0;
     beat.length = 1;
+    beat.timed = 1'b0;
     beat_queue.push_back(beat);
   endtask
 
@@ -1353,6 +1502,14 @@ module fhc_slice_tb;
     apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
+  // 1,000 fast cycles after rst_n alone, while the datapath waits for the frame strobe
+  task automatic quiet_commit_after_rst_n();
+    while (fast_edge + 1 < rst_rise_edge + 1000)
+      @(negedge clk_fast);
+    apb_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
   // Run 6: each reset alone and both together, in traffic, at their minimum lengths
   task automatic run_resets();
     logic [31:0] entry;
@@ -1408,10 +1565,26 @@ module fhc_slice_tb;
     expect_status_bit(STATUS_COMMIT_PENDING, 1'b0, "COMMIT_PENDING");
     reset_mid_packet(0, RST_MIN_FAST, 1'b0);
 
-    // Segment B: the committed configuration comes back after rst_n
+    // Segment B: the committed configuration comes back after rst_n without showing in COMMIT
+    quiet_commit_after_rst_n();
     align_after_reset();
     counted_segment(1'b1);
     reset_mid_packet(1, RST_MIN_FAST, 1'b0);
+
+    // Segment B2: a commit while the datapath waits for the frame strobe, every eAxC entry disabled
+    quiet_commit_after_rst_n();
+    for (int i = 0; i < 4; i++)
+      apb_write(ADDR_EAXC0 + 12'(4 * i), 32'h0);
+    apb_write(ADDR_CONTROL, 32'h1);
+    apb_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF);
+    expect_status_bit(STATUS_COMMIT_PENDING, 1'b1, "COMMIT_PENDING");
+    align_after_reset();
+    counted_segment(1'b0);
+    apb_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
+    reset_mid_packet(2, RST_MIN_FAST, 1'b0);
+    quiet_commit_after_rst_n();
+    case_preops(PREOPS_CONFIG);
+    apb_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF);
 
     // Segment C: apb_presetn alone in traffic, during a register read
     align_after_reset();
@@ -1623,6 +1796,20 @@ module fhc_slice_tb;
       ingress_limits();
   endtask
 
+  // Run 12: sections on the edges of the receive windows, each decisive beat taken at its planned edge
+  task automatic run_windows();
+    if (case_name == "")
+      case_name = "window_edges";
+    case_setup(1'b0);
+    case_preops(PREOPS_ALL);
+    case_start();
+    case_finish(word_limit == 0);
+    if (word_limit == 0 && timed_beats == 0)
+      fail("no timed beat was checked");
+    expect_status_clean();
+    print_cadence();
+  endtask
+
   // Run 10: register file, twiddle windows, commit handshake
   task automatic run_apb();
     logic [31:0] data;
@@ -1763,6 +1950,16 @@ module fhc_slice_tb;
     end
     case_finish(word_limit == 0);
     expect_status_clean();
+
+    // Commits against transform starts, and one before the first sample of symbol 0, from both resets
+    if (word_limit == 0) begin
+      case_name = "commit_edges";
+      case_setup(1'b0);
+      case_preops(PREOPS_ALL);
+      case_start();
+      case_finish(1'b1);
+      expect_status_clean();
+    end
   endtask
 
   // Run 11: STATUS.SATURATED, polled through three cases, each after rst_n
@@ -1877,11 +2074,12 @@ module fhc_slice_tb;
     saturated_events++;
   endtask
 
-  // The datapath leaving reset asks for the last commit again, so COMMIT_PENDING is 1 if there was one.
-  task automatic cleared_by_rst_n(bit commit_pending);
+  // The datapath loads the last commit again as it leaves reset, without showing it in COMMIT
+  task automatic cleared_by_rst_n();
     reset_fast(RST_MIN_FAST);
     wait_status_bit(STATUS_FAST_RESET, 1'b0, "FAST_RESET", 20);
-    apb_expect(ADDR_STATUS, 32'(commit_pending) << STATUS_COMMIT_PENDING, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
   endtask
 
   task automatic run_saturated();
@@ -1900,9 +2098,9 @@ module fhc_slice_tb;
     // Each lane at both limits exactly, then I alone one step past them
     saturated_case_start("exact_limits");
     saturated_case_finish();
-    cleared_by_rst_n(1'b1);
+    cleared_by_rst_n();
 
-    // apb_presetn drops the commit that the datapath asks for again
+    // apb_presetn drops the committed set
     reset_apb_then_read_id(PRESET_MIN_PCLK);
 
     // Limited sums across instants and antenna-carriers between words, then AC1 Q alone
@@ -1920,13 +2118,13 @@ module fhc_slice_tb;
     repeat (SATURATED_LAG_PCLK) @(negedge apb_pclk);
     saturated_case_finish();
 
-    // rst_n alone clears it, and apb_presetn has dropped the commit
-    cleared_by_rst_n(1'b0);
+    // rst_n alone clears it
+    cleared_by_rst_n();
 
     // Large gains, so that every stage clips
     saturated_case_start("saturation");
     saturated_case_finish();
-    cleared_by_rst_n(1'b1);
+    cleared_by_rst_n();
 
     // Reads on both sides of the strobe and of edge 4, or the window was never probed where it matters
     $display("SATURATED reads: %0d at the last pclk edge before the strobe, %0d %0d %0d %0d at edges 1 to 4",
@@ -1955,6 +2153,10 @@ module fhc_slice_tb;
       gaps = value;
     if ($value$plusargs("symbol=%d", value))
       fault_symbol = value;
+    if ($value$plusargs("lead=%d", value))
+      commit_lead = value;
+    if ($value$plusargs("strobe_delay=%d", value))
+      strobe_delay = value;
     apb_idle_bus();
     #(1ns);
     $display("test %s, fast period %0.6f ns", test_name, period_ns);
@@ -1968,6 +2170,7 @@ module fhc_slice_tb;
       "ingress": run_ingress();
       "apb": run_apb();
       "saturated": run_saturated();
+      "windows": run_windows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", fast_edge);

@@ -24,7 +24,9 @@ def test_case_files_match_model(name):
 def test_generator_is_deterministic(name, tmp_path):
     meta = read_case(os.path.join(CASES_DIR, name))[0]
     gen_vectors.generate(name, meta["hb1_taps"], str(tmp_path))
-    for file_name in ("meta.hex", "beats.hex", "apb.hex", "expect.hex"):
+    written = sorted(os.listdir(tmp_path / name))
+    assert written == sorted(os.listdir(os.path.join(CASES_DIR, name)))
+    for file_name in written:
         assert filecmp.cmp(tmp_path / name / file_name, os.path.join(CASES_DIR, name, file_name), shallow=False)
 
 
