@@ -233,7 +233,42 @@ module grid_bank #(
   end
 
   // read data
-  assign eng_rdata = ({WIDTH{role_xform[0]}} & ram_rdata[0]) | ({WIDTH{role_xform[1]}} & ram_rdata[1]) | ({WIDTH{role_xform[2]}} & ram_rdata[2]);
+  // The engine's read mux has one fast cycle from the quarter edge that changes role_xform, and one register
+  // driving all 3 x WIDTH gates of the mux missed it. Each quarter of the word has its own copy of the
+  // select, kept because synthesis merges equal registers.
+  localparam int SLICE = WIDTH / 4;
+
+  logic [2:0] read_select0;
+  logic [2:0] read_select1;
+  logic [2:0] read_select2;
+  logic [2:0] read_select3;
+  logic [2:0] read_select_next;
+
+  always_comb begin
+    if (rst)
+      read_select_next = 3'b001;
+    else if (drain_start)
+      read_select_next = 3'b000;
+    else if (handoff)
+      read_select_next = next_buffer;
+    else
+      read_select_next = role_xform;
+  end
+
+  (* keep *) always_ff @(posedge clk_quarter) read_select0 <= read_select_next;
+  (* keep *) always_ff @(posedge clk_quarter) read_select1 <= read_select_next;
+  (* keep *) always_ff @(posedge clk_quarter) read_select2 <= read_select_next;
+  (* keep *) always_ff @(posedge clk_quarter) read_select3 <= read_select_next;
+
+  logic [11:0] read_selects;
+
+  assign read_selects = {read_select3, read_select2, read_select1, read_select0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_read_slices
+    assign eng_rdata[c*SLICE +: SLICE] = ({SLICE{read_selects[3*c]}} & ram_rdata[0][c*SLICE +: SLICE]) |
+                                         ({SLICE{read_selects[3*c+1]}} & ram_rdata[1][c*SLICE +: SLICE]) |
+                                         ({SLICE{read_selects[3*c+2]}} & ram_rdata[2][c*SLICE +: SLICE]);
+  end
 
   // The macros drive X while ce is low, so both captures load at the divided edge that ends the access.
   always_ff @(posedge clk_quarter) begin
