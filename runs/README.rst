@@ -231,3 +231,15 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 62,994 synthesized
      - 10,406
+   * - `21 <21_rtl_repair.rst>`_
+     - 598cd01 in a clean clone; 6854079 (run 21)
+     - 598cd01's layout with the spare islands of the clock channel (spares pass at 21.55 um, sign-off not run);
+       run 21, the first layout of the receive-window and commit mends, stopped at ``clock_repair`` on DRT-1231
+       after -167.2 ps at global route on the engine's read-mux select
+     - +10.3 (SS, 598cd01); -167.2 at global route (run 21)
+     - 0
+     - +0.58 (FF, 598cd01)
+     - not read
+     - not run
+     - 64,042 synthesized (run 21)
+     - not read

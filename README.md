@@ -21,6 +21,16 @@ the committed rows among them, passed every own check and exited 0 after 3 hours
 the power recovery will hold fixed is the release's, with the later change to case `commit` (5b3806e, in
 Release 2.0 below), and `runs/power_baseline.rst` gives the power baseline beside Release 1.4's.
 
+**Main's RTL is ahead of every layout.** It mends four rules of the interface specification that Release 2.0
+breaks: a section is now judged at the edge that accepts its header, with no PRB written in part at a transform
+start; `COMMIT` reads 0 after `rst_n` and a commit in the datapath's reset is accepted; every setting of a symbol
+is taken in its transform-start quarter cycle; symbol 0 keeps the set of the alignment. The bench (twelve runs,
+with the new run `windows` and case `commit_edges`), the unit benches and coverage pass on it, and each new test
+was seen to fail before its mend. Its first layout, run 21, stopped at `clock_repair` after -167.2 ps at global
+route on the engine's read-mux select, now copied four times (fc6b3f7); no layout of the mended RTL has been
+finished or signed off (`runs/21_rtl_repair.rst`). The released GDS is still Release 2.0's, whose RTL lacks the
+mends.
+
 **Release 2.1, power recovery, is in progress and not released.** Its goal is at most 45.20 mW at TT over the
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
 gates made by synthesis measured 43.73 mW on their first build (run 20, build 20a, against 47.00 mW for Release
@@ -36,7 +46,10 @@ layout and Release 1.4's ECO on it (`runs/17_saturated.rst`).
 after it (ab45b9d): the divider registers now drive only their clock multiplexers, and the divider stops in
 a long reset so that the ports close from power-up. Releases 1.2 and 1.3 change no RTL, and Release 1.4's change
 was a patch on a copy. Release 2.0 changes the RTL twice: the fold of that patch (e69dfe5, whose synthesis has
-the checksum of Release 1.4's copy) and the bottom-select copies (9e727cb).
+the checksum of Release 1.4's copy) and the bottom-select copies (9e727cb). After Release 2.0, main changes it
+for the four mends above and the read-select copies (merged at 54e6ef7, fc6b3f7). The metal-only ECO trial's change
+list (`tests/cases/eco/trial.txt`) names cells of Release 2.0's netlist, so `make eco-metal` runs as recorded at
+0f1029a and needs a new list for the next layout.
 
 ## Targets and results
 
@@ -119,7 +132,9 @@ Build 20a, from the RTL to the GDS (flow of 0b6adf9):
 
 Open: a build that passes every own check (20e misses the spare check: this placement put 15 registers into the
 clock channel, which had no island; three islands on the channel's axis, f5cd9a6, bring the spare stage's farthest
-register on 20e's placement from 38.1 to 21.6 um, but the layout has not been built again with them), then its
+register on 20e's placement from 38.1 to 21.6 um; 598cd01's layout with them, built in a clean clone, passes the
+spare check at 21.55 um with setup +10.3 ps and hold +0.58 ps in the flow's own timing, `runs/21_rtl_repair.rst`,
+but its sign-off was not run and its RTL lacks the mends of main), then its
 sign-off with `--record` and `--release` from main, the
 hand-off and the ECO trial on it, `make signoff` in a fresh clone, and the README's targets table, which still
 gives Release 2.0. Hold at FF is thin on both builds (+0.13 and +0.055 ps). The nested enables (0.41 mW measured
