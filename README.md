@@ -309,7 +309,7 @@ pytest. `.ci/run` installs make and the Python packages.
 
 The test command is `make ci`: the model tests, the vector check, the unit benches, `signoff run --only
 lock,design,bench,mutants` and `--only coverage`, the flow through placement with its checks, the
-floorplan and scan check, `signoff run --early` on the placed database, the spare stage with the
+floorplan and scan check with its bad copies (`check-floorplan-bad`), `signoff run --early` on the placed database, the spare stage with the
 utilization check. A clean clone ran it in 17
 minutes with an empty HOME (commit ddcfe3e, Release 1.0), in 17 minutes at commit 41fc239 (Release 1.2's
 layout and records), in 15 minutes at commit 7cae473 (Release 1.3, with the spare stage), and in 19 minutes at
@@ -317,8 +317,10 @@ commit bff5261 (Release 1.4, with the ECO's patched copy), in 17 minutes at comm
 in 41 minutes at commit c15a127 (Release 2.0's RTL and flow, beside two sign-off runs and an ECO trial), in
 18 minutes at commit 0f1029a (Release 2.0), in 20 minutes at b2882a3 (the bench's new commit placement, beside
 the release run's flow), in 16 minutes at 7ce9236 (run 19's records) and in 14 minutes at 2fe245e (Release 2.1's
-synthesis with clock gates, beside build 20e) and in 13 minutes at f5cd9a6 (the clock channel's spare islands);
-at fb78aa8 it had failed in `check-shift`, since mended.
+synthesis with clock gates, beside build 20e), in 13 minutes at f5cd9a6 (the clock channel's spare islands) and
+in 22 minutes at fc6b3f7 (the RTL mends, the twelfth bench run and `check-floorplan-bad`, beside a layout run);
+at fb78aa8 it had failed in `check-shift`, since mended. `make ci` does not run a layout, so it does not show
+that the mended RTL closes timing.
 
 `make signoff` builds everything from the RTL to the GDS in `build/flow/` (stages `synth`, `floorplan`,
 `scan`, `pdn`, `place`, `spares`, `cts`, `hold`, `grt`, `grt_hold_func`, `grt_hold`, `route`, `clock_repair`,
