@@ -2,6 +2,7 @@
 # early local trees and larger cells in late ones, then an incremental route of the nets that changed
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance_procs.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 source [file join [file dirname [info script]] clock_window.tcl]
 set_thread_count 8
 
@@ -128,6 +129,6 @@ foreach name [dict keys $touched] {
 puts "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
-detailed_route -or_seed 42 -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route_retrying $reports
 global_connect
 save_stage clock_balance

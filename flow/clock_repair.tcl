@@ -7,6 +7,7 @@
 # route of the changed nets.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance_procs.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 set_thread_count 8
 
 set reports $flow_dir/clock_repair
@@ -138,7 +139,7 @@ puts "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
 if {[dict size $touched]} {
-  detailed_route -or_seed 42 -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1
+  detailed_route_retrying $reports
 }
 global_connect
 save_stage clock_repair

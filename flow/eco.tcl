@@ -1,6 +1,7 @@
 # ECO on the routed database with extracted parasitics: hold at the fast corner in each mode, each buffer bounded by
 # the slow corner's setup slack, then an incremental route of the changed nets
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 set_thread_count 8
 
 set mode $::env(ECO_MODE)
@@ -581,6 +582,6 @@ report_slack $reports/after.rpt
 # Only the changed nets lose their wires. The untouched wires are the router's own, since the extractor ran in a
 # session of its own; the detailed router crashed in runs 04 and 07 on wires that an extraction had rewritten.
 global_route -end_incremental -allow_congestion
-detailed_route -or_seed 42 -output_drc $reports/drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route_retrying $reports
 global_connect
 save_stage $output

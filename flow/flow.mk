@@ -150,7 +150,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 # The designed tree's clock slew is repaired and its leaves balanced on the routed database with extracted
 # parasitics before the ECO, each step with its own extraction.
 $(FLOW_DIR)/clock_repair.key: $(FLOW_DIR)/route.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/clock_repair.tcl flow/clock_balance_procs.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/route.odb $(FAST_LIBS) $(SLOW_LIBS),$(CLOCK_TREE))
+	$(call stage_key,flow/clock_repair.tcl flow/route_retry.tcl flow/clock_balance_procs.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/route.odb $(FAST_LIBS) $(SLOW_LIBS),$(CLOCK_TREE))
 $(FLOW_DIR)/clock_repair.odb: $(FLOW_DIR)/clock_repair.key
 	@mkdir -p $(FLOW_DIR)/clock_repair
 	STAGE=route SPEF=$(FLOW_DIR)/clock_repair/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/clock_repair/extract.log flow/extract.tcl
@@ -158,7 +158,7 @@ $(FLOW_DIR)/clock_repair.odb: $(FLOW_DIR)/clock_repair.key
 	rm -f $(FLOW_DIR)/clock_repair/extracted.spef
 
 $(FLOW_DIR)/clock_balance.key: $(FLOW_DIR)/clock_repair.odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/clock_balance.tcl flow/clock_balance_procs.tcl flow/clock_window.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/clock_repair.odb $(FAST_LIBS) $(SLOW_LIBS),$(CLOCK_TREE))
+	$(call stage_key,flow/clock_balance.tcl flow/route_retry.tcl flow/clock_balance_procs.tcl flow/clock_window.tcl flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/clock_repair.odb $(FAST_LIBS) $(SLOW_LIBS),$(CLOCK_TREE))
 $(FLOW_DIR)/clock_balance.odb: $(FLOW_DIR)/clock_balance.key
 	@mkdir -p $(FLOW_DIR)/clock_balance
 	STAGE=clock_repair SPEF=$(FLOW_DIR)/clock_balance/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/clock_balance/extract.log flow/extract.tcl
@@ -169,7 +169,7 @@ ECO_INPUT := $(if $(filter designed,$(CLOCK_TREE)),clock_balance,route)
 # The ECO reads the balance procedures on the designed tree only.
 ECO_PROCS := $(if $(filter designed,$(CLOCK_TREE)),flow/clock_balance_procs.tcl)
 $(FLOW_DIR)/eco_func.key: $(FLOW_DIR)/$(ECO_INPUT).odb $(FAST_LIBS) FORCE
-	$(call stage_key,flow/eco.tcl $(ECO_PROCS) flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/$(ECO_INPUT).odb $(FAST_LIBS) $(SLOW_LIBS),func $(CLOCK_TREE))
+	$(call stage_key,flow/eco.tcl flow/route_retry.tcl $(ECO_PROCS) flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/$(ECO_INPUT).odb $(FAST_LIBS) $(SLOW_LIBS),func $(CLOCK_TREE))
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	@mkdir -p $(FLOW_DIR)/eco_func
 	STAGE=$(ECO_INPUT) SPEF=$(FLOW_DIR)/eco_func/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco_func/extract.log flow/extract.tcl
@@ -177,7 +177,7 @@ $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	rm -f $(FLOW_DIR)/eco_func/extracted.spef
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/eco_func.odb FORCE
-	$(call stage_key,flow/eco.tcl $(ECO_PROCS) flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_func.odb $(FAST_LIBS),shift $(CLOCK_TREE))
+	$(call stage_key,flow/eco.tcl flow/route_retry.tcl $(ECO_PROCS) flow/extract.tcl flow/common.tcl $(SDC_FILES) $(FLOW_DIR)/eco_func.odb $(FAST_LIBS),shift $(CLOCK_TREE))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	@mkdir -p $(FLOW_DIR)/eco
 	STAGE=eco_func SPEF=$(FLOW_DIR)/eco/extracted.spef $(OPENROAD) -log $(FLOW_DIR)/eco/extract.log flow/extract.tcl
