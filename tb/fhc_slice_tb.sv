@@ -334,6 +334,7 @@ module fhc_slice_tb;
 
   // Egress checking per alignment
   bit compare_case = 1'b0;
+  longint compare_from = 0;
   longint compare_words = 0;
   longint words_seen = 0;
   longint words_compared = 0;
@@ -526,7 +527,7 @@ module fhc_slice_tb;
           recorded[j] = egress_data[59:0];
         if (egress_data[63:60] !== word_marks(j))
           fail($sformatf("word %0d marks %b, expected %b", j, egress_data[63:60], word_marks(j)));
-        if (compare_case && j < compare_words) begin
+        if (compare_case && j >= compare_from && j < compare_words) begin
           wanted = expect_file[j[15:0]];
           if (alternatives && block_file[j[15:0]] != 8'h00)
             compare_with_alternatives(j, egress_data);
@@ -779,6 +780,7 @@ module fhc_slice_tb;
     aligned = 1'b0;
     held_valid = 1'b0;
     compare_case = 1'b0;
+    compare_from = 0;
     beat_queue.delete();
     gap_left = 0;
     repeat (low_cycles) @(negedge clk_fast);
@@ -1510,6 +1512,78 @@ module fhc_slice_tb;
     apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
+  // Timed operations of the case after apb_presetn alone. Working registers read their reset values. A commit
+  // would change the words, so a case that holds one here can't be used.
+  task automatic case_ops_after_apb_reset(longint after_q, longint last_q);
+    for (int i = 0; i < apb_count; i++) begin
+      longint cycle;
+      logic [3:0] op;
+      logic [11:0] word;
+      cycle = longint'(apb_file[i][79:48]);
+      op = apb_file[i][47:44];
+      word = {apb_file[i][43:34], 2'b00};
+      if (op == 4'd4)
+        cycle = cycle - 40;
+      if (apb_file[i][79:48] == 32'hFFFF_FFFF || cycle <= after_q || cycle > last_q)
+        continue;
+      if (op == 4'd4 || (op == 4'd1 && word == ADDR_CONTROL)) begin
+        fail($sformatf("case %s commits at Q_%0d, after apb_presetn", case_name, cycle));
+        continue;
+      end
+      while (quarter_now() < cycle)
+        @(negedge apb_pclk);
+      if (op == 4'd2 && word >= ADDR_EAXC0 && word <= 12'h0BC)
+        apb_expect(word, register_reset(word), 32'hFFFF_FFFF);
+      else
+        case_apb_op(i);
+    end
+  endtask
+
+  // apb_presetn alone inside a packet of the case. The datapath goes on with the set committed before it, so
+  // every word after the release and the counters at the end are the case's.
+  task automatic case_through_apb_reset(longint ops_after_q);
+    longint end_q;
+    longint first_word;
+
+    // Reset inside a packet
+    end_q = longint'(meta[8]);
+    while (!(drive_valid && s_axis_tready === 1'b1 && driven_index >= 1) && quarter_now() < end_q)
+      @(negedge clk_fast);
+    if (quarter_now() >= end_q) begin
+      fail("no beat of the case left for apb_presetn");
+      return;
+    end
+    reset_apb_then_read_id(PRESET_MIN_PCLK);
+
+    // Words from the next strobe to the end of the case
+    first_word = floor_div(quarter_now() - EGRESS_DELAY, QUARTERS_PER_WORD) + 1;
+    if (first_word >= longint'(expect_count)) begin
+      fail($sformatf("apb_presetn at Q_%0d leaves no word of the case to compare", quarter_now()));
+      return;
+    end
+    compare_from = first_word;
+    compare_words = longint'(expect_count);
+    words_compared = 0;
+    $display("apb_presetn released by Q_%0d, words %0d to %0d compared on the committed configuration",
+             quarter_now(), first_word, expect_count - 1);
+
+    apb_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_EAXC0, 32'h0, 32'hFFFF_FFFF);
+    case_ops_after_apb_reset(ops_after_q, end_q);
+    wait_quarter(end_q);
+    while (apb_lock)
+      @(negedge apb_pclk);
+    if (words_compared != longint'(expect_count) - first_word)
+      fail($sformatf("compared %0d words after apb_presetn, expected %0d", words_compared,
+                     longint'(expect_count) - first_word));
+    if (beat_queue.size() != 0)
+      fail($sformatf("%0d beats were never accepted", beat_queue.size()));
+    expect_counters(meta[3][15:0], meta[4][15:0], meta[5][15:0], meta[6][15:0]);
+    expect_status_clean();
+    check_twiddles(256, 2);
+    $display("%0d words and the drop counters compared after apb_presetn", words_compared);
+  endtask
+
   // Run 6: each reset alone and both together, in traffic, at their minimum lengths
   task automatic run_resets();
     logic [31:0] entry;
@@ -1645,6 +1719,9 @@ module fhc_slice_tb;
     check_twiddles(0, 2);
     check_twiddles(256, 2);
     $display("%0d alignments, %0d words compared after the last reset", alignments, words_compared);
+
+    // Segment G: apb_presetn alone in the same traffic, and the rest of the case on the committed set
+    case_through_apb_reset(case_end_q);
   endtask
 
   // Runs 7 and 8: missing or misplaced symbol strobe, and a misplaced frame strobe
