@@ -15,6 +15,7 @@ include flow/pictures.mk
 include flow/handoff.mk
 include tests/long/long.mk
 include tests/reset_phase/reset_phase.mk
+include tests/commit_sweep/commit_sweep.mk
 
 # generated sources
 rtl/hb_coeffs_pkg.sv: model/hb_coeffs.py

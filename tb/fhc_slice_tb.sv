@@ -165,11 +165,23 @@ module fhc_slice_tb;
 
   // The APB clock starts at an offset that is no multiple of the fast period, so its edges walk
   // through every phase of the fast clock during a run.
+  // A task may lengthen one low phase by apb_low_stretch to place the next rising edge. It is read half a
+  // period after the falling edge, so a task woken by that edge sets it in time.
+  realtime apb_low_stretch = 0;
+
   initial begin : apb_clock
     #(3.217ns);
     forever begin
       #(APB_PERIOD / 2);
-      apb_pclk = ~apb_pclk;
+      if (apb_low_stretch > 0) begin
+        // verilator lint_off ZERODLY
+        #(apb_low_stretch);
+        // verilator lint_on ZERODLY
+        apb_low_stretch = 0;
+      end
+      apb_pclk = 1'b1;
+      #(APB_PERIOD / 2);
+      apb_pclk = 1'b0;
     end
   end
 
@@ -184,6 +196,13 @@ module fhc_slice_tb;
       rises_at_limited_strobe = apb_rises;
     end
   end
+
+  // Last rising pclk edge that sampled a setup phase
+  realtime setup_rise_time = 0;
+
+  always @(posedge apb_pclk)
+    if (apb_psel === 1'b1 && apb_penable === 1'b0)
+      setup_rise_time = $realtime;
 
   // An APB edge at the same instant as the strobe does not count as after it.
   always @(posedge apb_pclk) begin
@@ -979,15 +998,35 @@ module fhc_slice_tb;
     end
   endtask
 
+  // Part and symbol whose transform starts at Q_start, from the drain offsets of each part
+  function automatic string transform_symbol(longint start);
+    longint l15;
+    int k;
+    k = symbol_at(start + 3000 - DRAIN30_START);
+    if (k >= 0)
+      return $sformatf("30 kHz symbol %0d", k);
+    l15 = 9 * longint'(meta[7]) + 60;
+    k = symbol_at(start + 3000 + l15 - EGRESS_DELAY);
+    if (k >= 0 && k % 2 == 0)
+      return $sformatf("15 kHz symbol %0d", k / 2);
+    return "no symbol";
+  endfunction
+
   // COMMIT with its setup phase sampled by the last rising pclk edge that comes at least `lead` fast
-  // cycles before the transform start edge Q_start
+  // cycles before the transform start edge Q_start.
+  // With +lead we stretch the pclk low phase before that edge, so that it comes lead + 0.5 fast cycles
+  // ahead. The free-running edges alone give one lead in every 11 fast cycles, and the half cycle keeps
+  // the edge apart from every fast edge.
   task automatic commit_at_start(longint start, int lead);
     realtime start_time;
     realtime setup_time;
+    real wanted;
     real ahead;
+    int index;
     logic [31:0] rdata;
     bit err;
     int waits;
+    wanted = (commit_lead >= 0) ? real'(lead) + 0.5 : real'(lead);
     while (apb_lock)
       @(negedge apb_pclk);
     apb_lock = 1'b1;
@@ -996,26 +1035,33 @@ module fhc_slice_tb;
       start_time = fast_rise_time + (q0 + 4 * start - fast_edge) * fast_period_seen;
       setup_time = $realtime + APB_PERIOD / 2;
       ahead = (start_time - setup_time) / fast_period_seen;
-      if (ahead < real'(lead)) begin
+      if (ahead < wanted) begin
         fail($sformatf("commit for the transform start at Q_%0d came %0.1f fast cycles ahead, %0d wanted", start,
                        ahead, lead));
         break;
       end
-      if (ahead - APB_PERIOD / fast_period_seen < real'(lead))
+      if (ahead - APB_PERIOD / fast_period_seen < wanted) begin
+        if (commit_lead >= 0)
+          apb_low_stretch = (ahead - wanted) * fast_period_seen;
         break;
+      end
     end
     commits_at_start++;
-    if (commits_at_start < MAX_BLOCKS)
-      commit_leads[commits_at_start] = ahead;
-    $display("commit %0d: setup %0.2f fast cycles before the transform start at Q_%0d", commits_at_start, ahead,
-             start);
+    index = commits_at_start;
+
     apb_free_at = $realtime;
     apb_lock = 1'b0;
     apb_xfer(1'b1, ADDR_CONTROL, 32'h1, rdata, err, waits);
     apb_check_waits(ADDR_CONTROL, waits);
+
+    // setup from the pclk edge that sampled it
+    ahead = (start_time - setup_rise_time) / fast_period_seen;
+    if (index < MAX_BLOCKS)
+      commit_leads[index] = ahead;
+    $display("commit %0d: setup %0.2f fast cycles before the transform start at Q_%0d (%s)", index, ahead, start,
+             transform_symbol(start));
     if (err)
-      fail($sformatf("commit %0d against the transform start at Q_%0d completed with pslverr", commits_at_start,
-                     start));
+      fail($sformatf("commit %0d against the transform start at Q_%0d completed with pslverr", index, start));
   endtask
 
   // Twiddle word the case loads before the frame strobe
