@@ -1,5 +1,7 @@
 # Clock slew repair on the routed database of the designed tree: each input pin of a clock net that its extracted
-# wire leaves over 55 ps at SS gets a repeater halfway from the driver, and the changed nets are routed again. The clock-balance stage that follows reads the new arrivals on extracted wires.
+# wire leaves over 55 ps at SS gets a repeater halfway from the driver, or, behind a tap, a second tap of its own,
+# and the changed nets are routed again. The clock-balance stage that follows reads the new arrivals on extracted
+# wires.
 #
 # The tree stage plans the top wires short enough for 60 ps, but a wire can route much longer than planned: in run
 # 13 a quarter-rate level-2 net with 83 um of planned wire routed as 150 um round a macro and read 62.7 ps at its far
@@ -56,6 +58,7 @@ proc clear_point {x y} {
 set log {}
 set index 0
 set repeaters {}
+set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
     continue
@@ -69,6 +72,46 @@ foreach net [$block getNets] {
   if {![llength $over]} {
     continue
   }
+
+  # split tap
+  # A repeater in series behind a tap adds a buffer's delay to the local trees that are already the tap's latest:
+  # in run 22 three of them behind clktap_clk_quarter_14 left its far local trees at up to 407.4 ps against the
+  # quarter window's 400. A tap's over-slew pins therefore move to a second tap of the same size, fed from the tap's
+  # own input net and placed at their centre, so that they keep the tap's depth with a shorter wire.
+  set tap [$driver getInst]
+  if {[string match clktap_* [$tap getName]]} {
+    set sx 0.0
+    set sy 0.0
+    foreach entry $over {
+      lassign [[lindex $entry 0] getAvgXY] found lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    lassign [clear_point [expr {$sx / [llength $over]}] [expr {$sy / [llength $over]}]] x y
+    set name [$tap getName]_split
+    set split [odb::dbInst_create $block [$tap getMaster] $name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$split findITerm A] connect [[$tap findITerm A] getNet]
+    [$split findITerm Y] connect $output
+    foreach entry $over {
+      lassign $entry iterm slew
+      $iterm disconnect
+      $iterm connect $output
+      lappend log [format "%-40s driver %-28s pin %-32s %5.1f ps: %s at (%.1f, %.1f) um" [$net getName] \
+        [$tap getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $slew $name \
+        [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$y / [$block getDbUnitsPerMicron]}]]
+    }
+    $split setLocation [expr {int($x)}] [expr {int($y)}]
+    $split setPlacementStatus PLACED
+    lappend repeaters $split
+    lappend split_nets [$net getName]
+    continue
+  }
+
   lassign [$driver getAvgXY] found dx dy
   foreach entry $over {
     lassign $entry iterm slew
@@ -128,6 +171,10 @@ foreach inst [$block getInsts] {
       dict set touched [[$iterm getNet] getName] 1
     }
   }
+}
+# A split tap's old net keeps the wires to the pins that left it.
+foreach name $split_nets {
+  dict set touched $name 1
 }
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
