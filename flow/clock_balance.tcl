@@ -51,6 +51,7 @@ set log [balance_round $taps tap_latest 21 0 $goals]
 foreach round {22 23 24 25} {
   lappend log {*}[window_round $round]
 }
+read_spef $::env(SPEF)
 report_local_arrivals [local_arrivals] $reports/after.rpt
 read_constraints
 set file [open $reports/changes.rpt w]

@@ -67,16 +67,22 @@ proc restore_delay {root name master orient x y} {
 }
 
 # Each move is a pair of scripts, one to make it and one to undo it.
-proc window_moves {root name} {
+proc window_moves {root name late} {
   set moves {}
-  foreach master $::delay_sizes {
-    lappend moves [list "delay $master" [list add_delay $root $name $master] [list remove_named_delay $root $name]]
+  foreach step {-1 1} {
+    lappend moves [list [expr {$step < 0 ? "root smaller" : "root larger"}] [list resize_root $root $step] \
+      [list resize_root $root [expr {-$step}]]]
+  }
+  if {!$late} {
+    foreach master $::delay_sizes {
+      lappend moves [list "delay $master" [list add_delay $root $name $master] [list remove_named_delay $root $name]]
+    }
   }
   set buffer [delay_in_front $root]
   if {$buffer ne ""} {
     set master [[$buffer getMaster] getName]
     set position [lsearch $::delay_sizes $master]
-    foreach step {-1 1} {
+    foreach step [expr {$late ? {-1} : {-1 1}}] {
       set next [expr {$position + $step}]
       if {$position >= 0 && $next >= 0 && $next < [llength $::delay_sizes]} {
         lappend moves [list "delay to [lindex $::delay_sizes $next]" \
@@ -86,14 +92,15 @@ proc window_moves {root name} {
     lappend moves [list "delay removed" [list remove_delay $root $buffer] \
       [list restore_delay $root [$buffer getName] $master [$buffer getOrient] {*}[$buffer getLocation]]]
   }
-  foreach step {-1 1} {
-    lappend moves [list [expr {$step < 0 ? "root smaller" : "root larger"}] [list resize_root $root $step] \
-      [list resize_root $root [expr {-$step}]]]
-  }
   return $moves
 }
 
+# Each round starts from the stage's extracted wires again. A tried move that disconnects a pin leaves that pin
+# without its extracted wire for the rest of the session, and an undo does not bring it back: in run 22 the local
+# trees behind clktap_clk_quarter_14 read 14 to 23 ps early after such tries, and the final extraction found them at
+# up to 430 ps. Sizing moves go first for the same reason, and a late tree tries no move that adds delay.
 proc window_round {round} {
+  read_spef $::env(SPEF)
   set log {}
   set index 0
   foreach root [local_roots] {
@@ -111,7 +118,8 @@ proc window_round {round} {
     incr index
     set best ""
     set best_score $before
-    foreach move [window_moves $root $name] {
+    set late [expr {[mean_of $times] > ([lindex $range 0] + [lindex $range 1]) / 2.0}]
+    foreach move [window_moves $root $name $late] {
       lassign $move label make undo
       if {[uplevel #0 $make] eq "0"} {
         continue
