@@ -21,15 +21,17 @@ the committed rows among them, passed every own check and exited 0 after 3 hours
 the power recovery will hold fixed is the release's, with the later change to case `commit` (5b3806e, in
 Release 2.0 below), and `runs/power_baseline.rst` gives the power baseline beside Release 1.4's.
 
-**Main's RTL is ahead of every layout.** It mends four rules of the interface specification that Release 2.0
-breaks: a section is now judged at the edge that accepts its header, with no PRB written in part at a transform
-start; `COMMIT` reads 0 after `rst_n` and a commit in the datapath's reset is accepted; every setting of a symbol
-is taken in its transform-start quarter cycle; symbol 0 keeps the set of the alignment. The bench (twelve runs,
-with the new run `windows` and case `commit_edges`), the unit benches and coverage pass on it, and each new test
-was seen to fail before its mend. Its first layout, run 21, stopped at `clock_repair` after -167.2 ps at global
-route on the engine's read-mux select, now copied four times (fc6b3f7); no layout of the mended RTL has been
-finished or signed off (`runs/21_rtl_repair.rst`). The released GDS is still Release 2.0's, whose RTL lacks the
-mends.
+**Main's RTL mends four rules of the interface specification that Release 2.0 breaks**: a section is now judged at
+the edge that accepts its header, with no PRB written in part at a transform start; `COMMIT` reads 0 after `rst_n`
+and a commit in the datapath's reset is accepted; every setting of a symbol is taken in its transform-start quarter
+cycle; symbol 0 keeps the set of the alignment. The bench (twelve runs, with run `windows`, case `commit_edges` and
+the words after `apb_presetn` alone in run `resets`), the unit benches, coverage (99.8% of lines, 99.3% of
+branches) and mutants (29 of 30, 18 of 20 in control logic, at 46e47fb) pass on it, each new test was seen to fail
+before its mend, and `make commit-sweep` sets a commit up 12 to 34 fast cycles before a transform start in both
+parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout is run 22
+(`runs/22_layout.rst`): the first build's own clock-tree check failed on one quarter-rate tap (430.3 ps against
+420), whose trees the clock-balance stage had misread, and the layout of record, 22c, is built with the mended
+clock stages. The released GDS is still Release 2.0's, whose RTL lacks the mends.
 
 **Release 2.1, power recovery, is in progress and not released.** Its goal is at most 45.20 mW at TT over the
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
@@ -318,7 +320,9 @@ in 41 minutes at commit c15a127 (Release 2.0's RTL and flow, beside two sign-off
 18 minutes at commit 0f1029a (Release 2.0), in 20 minutes at b2882a3 (the bench's new commit placement, beside
 the release run's flow), in 16 minutes at 7ce9236 (run 19's records) and in 14 minutes at 2fe245e (Release 2.1's
 synthesis with clock gates, beside build 20e), in 13 minutes at f5cd9a6 (the clock channel's spare islands) and
-in 22 minutes at fc6b3f7 (the RTL mends, the twelfth bench run and `check-floorplan-bad`, beside a layout run);
+in 22 minutes at fc6b3f7 (the RTL mends, the twelfth bench run and `check-floorplan-bad`, beside a layout run)
+and in 21 minutes at d91d8d5 (the bench's check after `apb_presetn`, the commit sweep's target and the mended
+clock stages, beside two layout runs and a sign-off);
 at fb78aa8 it had failed in `check-shift`, since mended. `make ci` does not run a layout, so it does not show
 that the mended RTL closes timing.
 
@@ -333,7 +337,7 @@ the two trees never share a database.
 `make eco-metal ECO_CHANGES=FILE` applies a change list to the final database with metal changes only, in
 `build/eco_metal/NAME/`, and `signoff run signoff/fhc_slice_eco.toml -D trial=build/eco_metal/NAME` judges the
 result with `frozen` against the base. The configuration's name is `fhc_slice`, so its sign-off runs with a work
-folder of its own (`--out build/signoff/eco_trial`), outside `make signoff`, after the base's report is kept. `make vectors` regenerates `tests/cases/`. `make long-run` replays a whole frame (outside CI, about two
+folder of its own (`--out build/signoff/eco_trial`), outside `make signoff`, after the base's report is kept. `make vectors` regenerates `tests/cases/`. `make commit-sweep` runs run `apb` at every commit lead from 12 to 34 fast cycles (outside CI, about 8 minutes with the bench's build). `make long-run` replays a whole frame (outside CI, about two
 minutes on the RTL; `LONG_NETLIST=build/flow/final.v` runs it on a netlist in about nine), and `make
 reset-phase-gl` simulates the reset phases on the final netlist. `make enable-shares` simulates the workload on
 the registers of synthesis with their enables and gives each register group's hold share, and `make
