@@ -103,7 +103,11 @@ flow run that was run on the design as it stands and shows the case handled.
        (``runs/13_designed_tree.rst``). Runs 14 and 15, the third version (run 15 is the release run of
        Release 1.2), meet every window at SS: fast 326.6 to 345.4 ps, half 353.8 to 391.4 ps, quarter 361.4 to 398.8 ps, worst
        crossing 67.0 ps; at FF the trees' skews are within 33.3 ps and the crossings within 46.0 ps. Both
-       checks pass (``runs/14_designed_tree.rst``). Closed.
+       checks pass (``runs/14_designed_tree.rst``). Closed for Releases 1.2 to 2.0. Open again on the layout
+       of the receive-window and commit mends: on run 22c's final database the check fails at SS with quarter
+       leaves up to 410 ps (141 outside the window, the latest behind one quarter-rate tap whose far local tree
+       the tree stage placed 52 um away) and crossings of 90.5 ps (half to quarter) and 84.0 ps (quarter to
+       fast); at FF it passes with 58.0 ps (``runs/22_layout.rst``).
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

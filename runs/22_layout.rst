@@ -79,4 +79,44 @@ Mends (in main):
 Run 22c
 -------
 
-The build of 22c is running; its figures, sign-off and own checks follow here.
+22b's ``clock_repair`` moved the three over-slew pins of ``clktap_clk_quarter_14`` to
+``clktap_clk_quarter_14_split`` at (168.0, 65.9) um, the centre of those pins, and routed without ``DRT-1231``.
+22c's ``clock_balance`` read the quarter trees at 357.3 to 423.7 ps before its moves (the far trees behind the new
+tap at 394.6 to 402.3 ps, the four that stayed on the old tap at 402.3 to 423.7 ps, later than in run 22) and at
+357.3 to 404.4 ps after them, ``clkgate_split_19_10`` and ``clkfree_clk_quarter_10`` still over the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of 22c
+     - Figure
+   * - ``eco_func``, ``eco``
+     - 26 and 56 hold buffers, 553 and 82 nets routed again
+   * - ``vt_swap``
+     - setup +10.3 ps before recovery, +10.2 ps after; hold at FF +1.09 ps (func), +0.36 ps (shift); SLVT cells
+       7,175 to 1,888; SS leakage 2.452 to 2.217 mW
+   * - ``final.timing``
+     - func at SS: fast +10.2, half +10.8, quarter +177.9 ps; hold at FF +1.1 ps (func), +6.1 ps (shift)
+   * - own checks (``make -k own-checks`` from main at 490ce59 on 22c's database)
+     - pass: scan chains (8 chains, 8,944 flops), reset X, latency (3.50 to 4.00), utilization (54.8%), SLVT
+       (2.4%), spares (1,377 in 81 islands, every register within 25 um), clock tree at FF (quarter 277 ps,
+       crossing skew 58.0 ps), gate enables. Fail: clock tree at SS and clock slew, below.
+
+``make check-clock-tree-slow``::
+
+    clk_fast: 2 leaves outside 320 to 350 ps
+    clk_quarter: 141 leaves outside 350 to 400 ps
+    clk_half to clk_quarter crossing skew -90.5 ps over 80
+    clk_quarter to clk_fast crossing skew -84.0 ps over 80
+    CLOCK TREE FAIL (slow corner): insertion clk_fast 349 ps, clk_half 392 ps, clk_quarter 410 ps
+
+``make check-clock-slew-func-slow``: 11,597 pins, worst 72.5 ps at ``clktap_clk_quarter_14_split/A``, two over
+60 ps (69.7 ps at TT, 70.2 ps at FF). The second tap hangs on the top-level net about 66 um from that net's
+driver (``clktop_clk_quarter_3_7`` at (234.4, 87.8) um), and that branch is now the slow wire.
+
+What these show: the quarter clock's latest leaf came from 430.3 ps (run 22) to 410 ps, and the balance's
+reading (404.4 ps) now comes within 6 ps of the final extraction, but the cause lies upstream of both stages. The tree stage placed
+``clkfree_clk_quarter_9`` at (163.9, 35.9) um, about the centre of its nine leaves (kept copies of the read-mux
+select in ``u_grid_bank30``, seven of them 26 to 33 um up), 52 um below its tap, and the tap's net read 88.4 ps
+at that pin in run 22. A mend belongs in the tree stage's plan (a tap near those leaves, or the copies held
+together by placement), which needs a run from the tree stage; none was started.
