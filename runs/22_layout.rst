@@ -120,3 +120,22 @@ reading (404.4 ps) now comes within 6 ps of the final extraction, but the cause 
 select in ``u_grid_bank30``, seven of them 26 to 33 um up), 52 um below its tap, and the tap's net read 88.4 ps
 at that pin in run 22. A mend belongs in the tree stage's plan (a tap near those leaves, or the copies held
 together by placement), which needs a run from the tree stage; none was started.
+
+Sign-off of 22c
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/fhc_slice.toml --record --out build/signoff/fhc_slice`` from main at 490ce59 on 22c's
+database (the rows of ``runs/signoff.csv`` are from this run)::
+
+    PASS  lock, size, structure, design, placement, crossings, bench, coverage, grid, lvs, macros, power, drc,
+          equiv, ir, mutants, gatesim, rtl, routing, electrical, parasitics, slack, corners, constrained,
+          clocks, sdc, exceptions, goals
+    figures: synth_cells=64331 cell_area_um2=10259 wire_length_um=7.4028e+05 power_mw=43.593
+             setup_slack_ns=0.010221 hold_slack_ns=0.00036 timed_endpoints=31375 excepted_endpoints=9988
+    SIGNOFF PASS fhc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off passes, 43.593 mW under the power goal of 45.20 mW among its goals, but the project's own checks do not:
+the clock tree at SS and the six clock-slew checks fail as above. Not run on 22c: the hand-off views, the
+crossing table, ``make long-run`` and ``make reset-phase-gl`` on its netlist, and a metal-only ECO trial
+(``tests/cases/eco/trial.txt`` names Release 2.0's cells and runs at 0f1029a).
+

@@ -245,12 +245,14 @@ includes a memory path is an estimate.
      - not read
    * - `22 <22_layout.rst>`_
      - 03a16bd (run 22), ef69339 (22b, from ``clock_repair``), d91d8d5 (22c, from ``clock_balance``)
-     - layout of the mends: run 22 to the GDS, sign-off SIGNOFF FAIL on ``record`` alone (28 checks pass), own
-       clock-tree check failed (quarter leaves to 430.3 ps); 22c with the mended clock stages
-     - +10.2 (SS, run 22); -23.2 at global route
+     - layout of the mends: run 22 to the GDS, sign-off FAIL on ``record`` alone (28 checks pass), own clock-tree
+       check failed (quarter leaves to 430.3 ps); 22c with the mended clock stages: ``--record`` SIGNOFF PASS
+       (28 checks, 43.593 mW), own checks fail on the clock tree at SS (quarter to 410 ps, crossings 90.5 ps)
+       and on clock slew (72.5 ps at one tap's input)
+     - +10.2 (SS, 22c); -23.2 at global route
      - 0
-     - +0.2 (FF, run 22)
+     - +0.36 (FF, 22c)
      - not read
-     - 0 (router), DRC deck clean (run 22)
-     - 64,339 synthesized
-     - 10,262 (run 22, sign-off)
+     - 0 (router), DRC deck clean (22c)
+     - 64,331 synthesized
+     - 10,259 (22c)

@@ -13,8 +13,8 @@ the metal layers alone, is now part of `rtl/`, `model/`, `tb/` and `tests/`, and
 the RTL on Release 1.3's footprint: die 289.44 x 146.88 um, every pin in its place, the LEF with Release 1.3's
 checksum. The 1024-point transform has four copies of its bottom-select register (the path that bound Releases
 1.3 and 1.4), and a new last flow stage swaps LVT gates on paths short of 10 ps to their SLVT twins on the routed
-database. The release layout is run 18 (`runs/18_revision.rst`), whose `signoff run --record` wrote the rows of
-`runs/signoff.csv` (commit aea6eac). The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
+database. The release layout is run 18 (`runs/18_revision.rst`), whose `signoff run --record` wrote the rows that
+`runs/signoff.csv` held until run 22c's (commit aea6eac). The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
 clone of the release commit 0f1029a, with an empty build folder, built the same `final.odb` (sha256 `4a158f47...`)
 from the RTL for the third time, ended its sign-off in SIGNOFF PASS with 29 checks, `lock` and `record` against
 the committed rows among them, passed every own check and exited 0 after 3 hours 25 minutes. The bench that
@@ -29,9 +29,9 @@ the words after `apb_presetn` alone in run `resets`), the unit benches, coverage
 branches) and mutants (29 of 30, 18 of 20 in control logic, at 46e47fb) pass on it, each new test was seen to fail
 before its mend, and `make commit-sweep` sets a commit up 12 to 34 fast cycles before a transform start in both
 parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout is run 22
-(`runs/22_layout.rst`): the first build's own clock-tree check failed on one quarter-rate tap (430.3 ps against
-420), whose trees the clock-balance stage had misread, and the layout of record, 22c, is built with the mended
-clock stages. The released GDS is still Release 2.0's, whose RTL lacks the mends.
+(`runs/22_layout.rst`), whose layout of record, 22c, passes sign-off (SIGNOFF PASS, 28 checks, `--record`) but
+fails two of the project's own checks behind one quarter-rate clock tap (table below), so it is not released.
+The released GDS is still Release 2.0's, whose RTL lacks the mends.
 
 **Release 2.1, power recovery, is in progress and not released.** Its goal is at most 45.20 mW at TT over the
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
@@ -52,6 +52,25 @@ the checksum of Release 1.4's copy) and the bottom-select copies (9e727cb). Afte
 for the four mends above and the read-select copies (merged at 54e6ef7, fc6b3f7). The metal-only ECO trial's change
 list (`tests/cases/eco/trial.txt`) names cells of Release 2.0's netlist, so `make eco-metal` runs as recorded at
 0f1029a and needs a new list for the next layout.
+
+## Main's layout (run 22c)
+
+Run 22c is the layout of main's RTL (flow of d91d8d5, sign-off and own checks from main at 490ce59), on Release
+2.0's die and pins. Figures from its sign-off run with `--record` and from `make -k own-checks`
+(`runs/22_layout.rst`).
+
+| Target | Limit | Run 22c | State |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; rows of `runs/signoff.csv` | met |
+| Setup at SS, hold at FF | slack >= 0 | +10.2 ps, +0.36 ps (sign-off `slack`) | met |
+| Bench, gate level, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 16 items; 24 of 24 netlist runs; 99.8% and 99.3%; 29 of 30 and 18 of 20 | met |
+| Size | at most 103,500 synthesized cells | 64,331 | met |
+| Power goal of Release 2.1 | at most 45.20 mW at TT over the workload bench | 43.593 mW | met |
+| Clock-tree slew, every pin | 60 ps at SS, TT and FF in both modes | 72.5 ps at SS, 69.7 ps at TT, 70.2 ps at FF on `clktap_clk_quarter_14_split/A` (2, 1 and 1 pins over) | missed |
+| Insertion delay and windows at SS | fast 350, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps | fast 349, half 392, quarter 410 ps; 2 fast and 141 quarter leaves outside their windows | missed (windows) |
+| Skew across crossings | 80 ps | 90.5 ps half to quarter and 84.0 ps quarter to fast at SS; 58.0 ps at FF | missed at SS |
+| Scan chains, reset X, latency, utilization, SLVT, spares, gate enables | own checks | all pass (8 chains of 8,944 flops; 3.50 to 4.00 quarter cycles; 54.8%; 2.4%; 1,377 spares, every register within 25 um; 317 gates) | met |
+| Hand-off views, crossing table, long run and reset phases on the netlist, ECO trial | built and checked | not run on 22c | open |
 
 ## Targets and results
 
