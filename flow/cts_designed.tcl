@@ -144,6 +144,9 @@ proc halve {taps} {
 # divided trees' paths and their leaves 25 to 40 ps later, past their windows.
 set repeat_um 60.0
 
+# The widest span of a tap's loads. The fast and half taps of run 22c spanned at most 38.9 um.
+set tap_span_um 40.0
+
 proc build_top {node input_net clock level index} {
   lassign $node x y left right
   if {[llength $node] == 3} {
@@ -255,6 +258,48 @@ proc design_clock {clock source_net tap_count source_point} {
     set halves [lindex [kmeans [lmap position $group {lindex $points $position}] 2] 0]
     set members [lreplace $members $largest $largest {*}[lmap half $halves {lmap position $half {lindex $group $position}}]]
   }
+  # A tap's loads span at most tap_span_um. K-means leaves a wide group where few loads lie apart from the rest: in
+  # run 22c one clk_quarter tap took loads over 61.4 um, and the far free branch, 52 um below the tap, read 88.4 ps
+  # of slew at SS. The widest group is halved, and the two groups whose union spans least are merged, so the count
+  # stays a power of two, until every group spans at most the limit or no union fits within it.
+  set rounds 0
+  while {$rounds < 2 * $tap_count} {
+    set spans [lmap group $members {span_um [lmap position $group {lindex $points $position}]}]
+    set widest [lindex [lsort -real -decreasing -indices $spans] 0]
+    if {[lindex $spans $widest] <= $::tap_span_um || [llength [lindex $members $widest]] < 2} {
+      break
+    }
+    set group [lindex $members $widest]
+    set halves [lsearch -all -inline -not [lindex [kmeans [lmap position $group {lindex $points $position}] 2] 0] {}]
+    if {[llength $halves] < 2} {
+      break
+    }
+    set trial [lreplace $members $widest $widest {*}[lmap half $halves {lmap position $half {lindex $group $position}}]]
+    set best {}
+    set best_span inf
+    for {set i 0} {$i < [llength $trial]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $trial]} {incr j} {
+        set union [concat [lindex $trial $i] [lindex $trial $j]]
+        set span [span_um [lmap position $union {lindex $points $position}]]
+        if {$span < $best_span} {
+          set best [list $i $j]
+          set best_span $span
+        }
+      }
+    }
+    if {$best_span > $::tap_span_um} {
+      puts $::plan_file [format "%s: a tap's loads span %.1f um, and no two groups merge within %.1f um" \
+        $clock [lindex $spans $widest] $::tap_span_um]
+      break
+    }
+    lassign $best i j
+    set union [concat [lindex $trial $i] [lindex $trial $j]]
+    set members [lreplace [lreplace $trial $j $j] $i $i $union]
+    puts $::plan_file [format "%s: loads over %.1f um halved, two groups merged over %.1f um" $clock \
+      [lindex $spans $widest] $best_span]
+    incr rounds
+  }
+
   set taps {}
   set index 0
   foreach group $members {
