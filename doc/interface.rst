@@ -610,10 +610,12 @@ Twiddle access
 
 A twiddle read or write is carried out in the fast domain while its transform engine is idle. If the engine
 is running, the access waits for the end of the transform, at most 2,600 quarter cycles (9.4 us). A
-transform never sees a twiddle word half written. A twiddle access and a transform start in the same cycle
-are served access first, and the transform then starts within 8 fast cycles, which does not move the
-output. A counter read, and a twiddle access while its engine is idle, complete within 5 wait states at the
-rated clocks.
+transform never sees a twiddle word half written. The engine starts at the transform start, or once the
+PRBs accepted before it are written, at most 12 quarter cycles later. A twiddle access that reaches the
+engine before it starts is served first, and the transform then starts within 8 fast cycles after it, which
+does not move the output. A counter read, and a twiddle access while its engine is idle, complete within 5
+wait states at the rated clocks, and a counter read whose setup phase directly follows the end of another
+counter read within 6.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -625,7 +627,7 @@ Requests that meet
      - Outcome
    * - APB twiddle access while the engine runs
      - the access waits until the transform ends
-   * - twiddle access and transform start in one cycle
+   * - twiddle access before the engine starts, up to 12 quarter cycles after a transform start
      - access first, output timing unchanged
    * - two sections on one grid word
      - merged in arrival order, each writes only its bins

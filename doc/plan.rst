@@ -147,8 +147,10 @@ The parser judges each section, and each PRB, against the window as it stood at 
 accepted its last byte. Each buffered beat keeps one bit per part telling whether two symbols were open at
 that edge, so a beat parsed a few cycles later is still judged at its own edge. PRBs accepted before the
 transform start may still be on their way to the memory when it comes, so the bank hands the buffer to the
-engine only when none is left. The wait is at most about 20 quarter cycles (two buffered beats and the
-output register, each a PRB of up to six accesses), against the 440 above.
+engine only when none is left. The wait is at most 12 quarter cycles, against the 440 above: the PRB in the
+output register and at most one more ending in the two buffered beats (four words, where a PRB takes seven),
+each of up to six accesses at 15 kHz and three at 30 kHz. Buffer clears follow drain starts and end long
+before any transform start, so nothing else holds the fill then.
 
 Transform engines
 ~~~~~~~~~~~~~~~~~
