@@ -107,7 +107,14 @@ flow run that was run on the design as it stands and shows the case handled.
        of the receive-window and commit mends: on run 22c's final database the check fails at SS with quarter
        leaves up to 410 ps (141 outside the window, the latest behind one quarter-rate tap whose far local tree
        the tree stage placed 52 um away) and crossings of 90.5 ps (half to quarter) and 84.0 ps (quarter to
-       fast); at FF it passes with 58.0 ps (``runs/22_layout.rst``).
+       fast); at FF it passes with 58.0 ps (``runs/22_layout.rst``). Run 23 (tree stage of 768dded, taps
+       within 40 um) brings every leaf into its window at SS (fast 323.6 to 345.7 ps, half 355.2 to
+       390.7 ps, quarter 355.4 to 399.4 ps) and passes the clock-slew checks, but misses one crossing:
+       88.1 ps from the quarter register ``u_symbol_timer/xform15_start`` to the fast clock gate of
+       ``u_ifft15/scale_run``, whose clock pin sits one level above the fast leaves. The mend of the
+       commit rule loads ``scale_run`` in both engines on an enable taken from the quarter-rate transform-start
+       pulse, so that fast-clock gate's enable no longer comes from fast registers as this row's measure says
+       (``runs/23_layout.rst``). At FF the check passes with 51.0 ps.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

@@ -256,3 +256,15 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean (22c)
      - 64,331 synthesized
      - 10,259 (22c)
+   * - `23 <23_layout.rst>`_
+     - 768dded, from the tree stage on (22c's placement)
+     - layout of the mends with taps within 40 um: ``--record`` SIGNOFF PASS (28 checks, 43.646 mW); own checks
+       pass but the clock tree at SS on one crossing (88.1 ps, quarter register into a fast clock gate); every
+       leaf in its window, clock slew 54.1 ps
+     - +10.2 (SS); -18.5 at global route
+     - 0
+     - +0.028 (FF)
+     - not read
+     - 0 (router), DRC deck clean
+     - 64,331 synthesized
+     - 10,306

@@ -14,7 +14,7 @@ the RTL on Release 1.3's footprint: die 289.44 x 146.88 um, every pin in its pla
 checksum. The 1024-point transform has four copies of its bottom-select register (the path that bound Releases
 1.3 and 1.4), and a new last flow stage swaps LVT gates on paths short of 10 ps to their SLVT twins on the routed
 database. The release layout is run 18 (`runs/18_revision.rst`), whose `signoff run --record` wrote the rows that
-`runs/signoff.csv` held until run 22c's (commit aea6eac). The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
+`runs/signoff.csv` held until run 22c's (commit aea6eac); it now holds run 23's. The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
 clone of the release commit 0f1029a, with an empty build folder, built the same `final.odb` (sha256 `4a158f47...`)
 from the RTL for the third time, ended its sign-off in SIGNOFF PASS with 29 checks, `lock` and `record` against
 the committed rows among them, passed every own check and exited 0 after 3 hours 25 minutes. The bench that
@@ -28,10 +28,11 @@ cycle; symbol 0 keeps the set of the alignment. The bench (twelve runs, with run
 the words after `apb_presetn` alone in run `resets`), the unit benches, coverage (99.8% of lines, 99.3% of
 branches) and mutants (29 of 30, 18 of 20 in control logic, at 46e47fb) pass on it, each new test was seen to fail
 before its mend, and `make commit-sweep` sets a commit up 12 to 34 fast cycles before a transform start in both
-parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout is run 22
-(`runs/22_layout.rst`), whose layout of record, 22c, passes sign-off (SIGNOFF PASS, 28 checks, `--record`) but
-fails two of the project's own checks behind one quarter-rate clock tap (table below), so it is not released.
-The released GDS is still Release 2.0's, whose RTL lacks the mends.
+parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout of record is run 23
+(`runs/23_layout.rst`), which passes sign-off (SIGNOFF PASS, 28 checks, `--record`) and every own check but
+one crossing's clock skew at the slow corner (88.1 ps against 80, into a fast clock gate whose enable the commit
+mend took from a quarter-rate register; table below), so it is not released. The released GDS is still Release
+2.0's, whose RTL lacks the mends.
 
 **Release 2.1, power recovery, is in progress and not released.** Its goal is at most 45.20 mW at TT over the
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
@@ -53,24 +54,33 @@ for the four mends above and the read-select copies (merged at 54e6ef7, fc6b3f7)
 list (`tests/cases/eco/trial.txt`) names cells of Release 2.0's netlist, so `make eco-metal` runs as recorded at
 0f1029a and needs a new list for the next layout.
 
-## Main's layout (run 22c)
+## Main's layout (run 23)
 
-Run 22c is the layout of main's RTL (flow of d91d8d5, sign-off and own checks from main at 490ce59), on Release
-2.0's die and pins. Figures from its sign-off run with `--record` and from `make -k own-checks`
-(`runs/22_layout.rst`).
+Run 23 is the layout of main's RTL (flow of 768dded, whose tree stage keeps each tap's loads within 40 um; sign-off
+and own checks from main at b937d87), on Release 2.0's die and pins. It replaces run 22c (`runs/22_layout.rst`) as
+main's layout. Figures from its sign-off run with `--record`, from `make -k own-checks` and from the views named
+(`runs/23_layout.rst`).
 
-| Target | Limit | Run 22c | State |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; rows of `runs/signoff.csv` | met |
-| Setup at SS, hold at FF | slack >= 0 | +10.2 ps, +0.36 ps (sign-off `slack`) | met |
-| Bench, gate level, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 16 items; 24 of 24 netlist runs; 99.8% and 99.3%; 29 of 30 and 18 of 20 | met |
-| Size | at most 103,500 synthesized cells | 64,331 | met |
-| Power goal of Release 2.1 | at most 45.20 mW at TT over the workload bench | 43.593 mW | met |
-| Clock-tree slew, every pin | 60 ps at SS, TT and FF in both modes | 72.5 ps at SS, 69.7 ps at TT, 70.2 ps at FF on `clktap_clk_quarter_14_split/A` (2, 1 and 1 pins over) | missed |
-| Insertion delay and windows at SS | fast 350, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps | fast 349, half 392, quarter 410 ps; 2 fast and 141 quarter leaves outside their windows | missed (windows) |
-| Skew across crossings | 80 ps | 90.5 ps half to quarter and 84.0 ps quarter to fast at SS; 58.0 ps at FF | missed at SS |
-| Scan chains, reset X, latency, utilization, SLVT, spares, gate enables | own checks | all pass (8 chains of 8,944 flops; 3.50 to 4.00 quarter cycles; 54.8%; 2.4%; 1,377 spares, every register within 25 um; 317 gates) | met |
-| Hand-off views, crossing table, long run and reset phases on the netlist, ECO trial | built and checked | not run on 22c | open |
+| Target | Limit | Run 23 | Run 22c | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks | met |
+| Setup at SS, hold at FF | slack >= 0 | +10.2 ps, +0.028 ps (sign-off `slack`) | +10.2 ps, +0.36 ps | met, hold thin |
+| Bench, gate level, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 16 items; 24 of 24 netlist runs; 29 of 30 and 18 of 20 | the same | met |
+| Size | at most 103,500 synthesized cells | 64,331 | 64,331 | met |
+| Power goal of Release 2.1 | at most 45.20 mW at TT over the workload bench | 43.646 mW | 43.593 mW | met |
+| Clock-tree slew, every pin | 60 ps at SS, TT and FF in both modes | 54.1 ps at SS, 51.5 ps at TT, 51.3 ps at FF on `clktop_clk_quarter_1_1/A`, none over | 72.5 ps, 2 pins over | met |
+| Insertion delay and windows at SS | fast 350, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps | fast 323.6 to 345.7, half 355.2 to 390.7, quarter 355.4 to 399.4 ps, every leaf in its window | quarter to 410 ps, 143 leaves outside | met |
+| Skew across crossings | 80 ps | 88.1 ps at SS from the quarter register `u_symbol_timer/xform15_start` to the fast clock gate of `u_ifft15/scale_run`; every other crossing within 61.9 ps; 51.0 ps at FF | 90.5 and 84.0 ps at SS | missed at SS |
+| Scan chains, reset X, latency, utilization, SLVT, spares, gate enables | own checks | all pass (8 chains of 8,944 flops; 3.50 to 4.00 quarter cycles; 54.8%; 2.4%; 1,377 spares, every register within 25 um; 317 gates) | the same | met |
+| Crossing table | every cell >= 0 | every cell non-negative, tightest setup +18.5 ps (quarter to fast, SS), tightest hold +31.5 ps (quarter to fast, FF) (`runs/23_crossing_table.rst`) | not run | met |
+| Egress strobe after the frame strobe, on the routed netlist | E0 + 2308 | E0 + 2308 in release phases 0, 1 and 2 (`make reset-phase-gl`) | not run | met |
+| Hand-off views | built, models within flat timing | all built (`runs/23_handoff_manifest.txt`); models within 0.27 ps at SS and 0.15 ps at FF; LEF and SDC files with Release 2.0's checksums | not run | met |
+| Long run and ECO trial on the netlist | built and checked | `make long-run LONG_NETLIST=build/flow/final.v`: 311,900 words of one frame and the start of the next as the model; no ECO trial (the trial list names Release 2.0's cells) | not run | long run met; ECO trial open |
+
+The crossing miss starts in the RTL: the mend of the commit rule loads each engine's `scale_run` on an enable taken
+from the quarter-rate transform-start pulse, and design review R6 rests on fast-clock gate enables coming from fast
+registers. `runs/23_layout.rst` gives the two mends found, one in the RTL and one in the clock balance; neither
+was run.
 
 ## Targets and results
 
