@@ -64,21 +64,27 @@ module ifft_engine #(
     end
   end
 
-  // We take the scaling at the first fast edge of the part's transform-start pulse, in the quarter cycle in
+  // We take the scaling at the second fast edge of the part's transform-start pulse, in the quarter cycle in
   // which the rotator and the mixer take their settings, and not at the start of the run. A commit that the
   // datapath copies between the pulse and the run, which comes later by a margin that may change, then
-  // waits for the next symbol.
+  // waits for the next symbol. The pulse is registered in this domain first, so the load's enable, and the
+  // clock gate that synthesis makes of it, comes from fast registers alone; the settings change only at
+  // quarter edges, so the second fast edge takes the set of the first.
+  logic xform_now;
   logic xform_seen;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      xform_now <= 1'b0;
       xform_seen <= 1'b0;
-    else
-      xform_seen <= xform_start;
+    end else begin
+      xform_now <= xform_start;
+      xform_seen <= xform_now;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (xform_start && !xform_seen)
+    if (xform_now && !xform_seen)
       scale_run <= scale;
   end
 
