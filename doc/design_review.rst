@@ -114,7 +114,9 @@ flow run that was run on the design as it stands and shows the case handled.
        ``u_ifft15/scale_run``, whose clock pin sits one level above the fast leaves. The mend of the
        commit rule loads ``scale_run`` in both engines on an enable taken from the quarter-rate transform-start
        pulse, so that fast-clock gate's enable no longer comes from fast registers as this row's measure says
-       (``runs/23_layout.rst``). At FF the check passes with 51.0 ps.
+       (``runs/23_layout.rst``). At FF the check passes with 51.0 ps. Since 7b71ce0 each engine registers the
+       pulse in the fast domain before that load, and in a synthesis of it the gate's enable comes from two
+       fast registers; no layout of it has been run, so the check has not been seen to pass on it.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

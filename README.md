@@ -31,8 +31,9 @@ before its mend, and `make commit-sweep` sets a commit up 12 to 34 fast cycles b
 parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout of record is run 23
 (`runs/23_layout.rst`), which passes sign-off (SIGNOFF PASS, 28 checks, `--record`) and every own check but
 one crossing's clock skew at the slow corner (88.1 ps against 80, into a fast clock gate whose enable the commit
-mend took from a quarter-rate register; table below), so it is not released. The released GDS is still Release
-2.0's, whose RTL lacks the mends.
+mend took from a quarter-rate register; table below), so it is not released. Main's RTL has since changed the
+scaling load behind that gate (7b71ce0), which has no layout yet. The released GDS is still Release 2.0's, whose
+RTL lacks the mends.
 
 **Release 2.1, power recovery, is in progress and not released.** Its goal is at most 45.20 mW at TT over the
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
@@ -50,13 +51,14 @@ after it (ab45b9d): the divider registers now drive only their clock multiplexer
 a long reset so that the ports close from power-up. Releases 1.2 and 1.3 change no RTL, and Release 1.4's change
 was a patch on a copy. Release 2.0 changes the RTL twice: the fold of that patch (e69dfe5, whose synthesis has
 the checksum of Release 1.4's copy) and the bottom-select copies (9e727cb). After Release 2.0, main changes it
-for the four mends above and the read-select copies (merged at 54e6ef7, fc6b3f7). The metal-only ECO trial's change
+for the four mends above and the read-select copies (merged at 54e6ef7, fc6b3f7), and for the engines'
+fast-domain register of the transform-start pulse (7b71ce0). The metal-only ECO trial's change
 list (`tests/cases/eco/trial.txt`) names cells of Release 2.0's netlist, so `make eco-metal` runs as recorded at
 0f1029a and needs a new list for the next layout.
 
 ## Main's layout (run 23)
 
-Run 23 is the layout of main's RTL (flow of 768dded, whose tree stage keeps each tap's loads within 40 um; sign-off
+Run 23 is the layout of the RTL of 768dded, which holds the four mends (flow of 768dded, whose tree stage keeps each tap's loads within 40 um; sign-off
 and own checks from main at b937d87), on Release 2.0's die and pins. It replaces run 22c (`runs/22_layout.rst`) as
 main's layout. Figures from its sign-off run with `--record`, from `make -k own-checks` and from the views named
 (`runs/23_layout.rst`).
@@ -79,8 +81,11 @@ main's layout. Figures from its sign-off run with `--record`, from `make -k own-
 
 The crossing miss starts in the RTL: the mend of the commit rule loads each engine's `scale_run` on an enable taken
 from the quarter-rate transform-start pulse, and design review R6 rests on fast-clock gate enables coming from fast
-registers. `runs/23_layout.rst` gives the two mends found, one in the RTL and one in the clock balance; neither
-was run.
+registers. `runs/23_layout.rst` gives the two mends found, one in the RTL and one in the clock balance. The RTL
+mend is in main since 7b71ce0: each engine registers the pulse in the fast domain and loads `scale_run` one fast
+cycle later in the same quarter cycle, and in a synthesis of it the gate's enable comes from two fast registers.
+The bench, coverage, mutants and `make commit-sweep` pass on it; it has no layout yet, so the table above is of
+the RTL before it.
 
 ## Targets and results
 
