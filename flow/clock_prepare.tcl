@@ -140,9 +140,20 @@ detailed_placement
 
 # clock gate split
 # The engines' clock gates carried over a thousand registers each, and the tree builder delayed every other branch
-# to match their subtrees. A gate with more loads than a leaf cluster is cloned, one copy for each placement cluster
-# of its registers, placed among them, so that each copy sits where a leaf buffer would.
+# to match their subtrees. A gate with more loads than a leaf cluster, or with fewer whose registers span more than
+# gate_span_um, is cloned, one copy for each placement cluster of its registers, placed among them, so that each copy
+# sits where a leaf buffer would. In run 24 one clk_quarter gate of 12 registers (u_grid_bank30's drain_valid and
+# open_buffer beside the drain, open_symbol 60 um away beside the fill) stayed whole, drove a leaf buffer 70 um away,
+# and its local tree read 418 ps at the tree stage against the window's end of 400.
 set gate_cluster 24
+set gate_span_um 40.0
+
+proc points_span_um {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
 set split_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gate_index 0
 set spare_gates 0
@@ -164,7 +175,7 @@ foreach gate [$block getInsts] {
     }
   }
   set count [expr {int(ceil([llength $sinks] / double($gate_cluster)))}]
-  if {$count < 2} {
+  if {$count < 2 && ([llength $points] < 2 || [points_span_um $points] <= $gate_span_um)} {
     $gate swapMaster $split_master
     continue
   }
@@ -187,45 +198,22 @@ foreach gate [$block getInsts] {
     }
   }
 
-  # k-means on the register locations, seeded along x
-  set order [lsort -integer -indices [lmap point $points {lindex $point 0}]]
-  set centres {}
-  for {set k 0} {$k < $count} {incr k} {
-    lappend centres [lindex $points [lindex $order [expr {int(($k + 0.5) * [llength $points] / $count)}]]]
-  }
-  for {set iteration 0} {$iteration < 20} {incr iteration} {
-    set members [lrepeat $count {}]
-    set index 0
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set best_distance inf
-      set k 0
-      foreach centre $centres {
-        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-        if {$distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-        incr k
-      }
-      lset members $best [concat [lindex $members $best] $index]
-      incr index
+  # k-means on the register locations, seeded along x. A gate split only for its span gets more clusters until each
+  # spans at most gate_span_um. (Holding every split gate's clusters to that span as well took the engines' and the
+  # first half-band filter's gates from 153 copies to 262 on run 24's placement, and the latest clk_half local tree
+  # from 404.9 to 412.6 ps at the tree stage.)
+  set by_span [expr {$count < 2}]
+  set count [expr {max(2, $count)}]
+  while {1} {
+    lassign [kmeans $points $count] members centres
+    if {!$by_span || $count >= [llength $points]} {
+      break
     }
-    set k 0
-    foreach group $members {
-      if {[llength $group]} {
-        set sum_x 0
-        set sum_y 0
-        foreach index $group {
-          lassign [lindex $points $index] x y
-          incr sum_x $x
-          incr sum_y $y
-        }
-        lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-      }
-      incr k
+    set spans [lmap group $members {expr {[llength $group] > 1 ? [points_span_um [lmap index $group {lindex $points $index}]] : 0}}]
+    if {[tcl::mathfunc::max {*}$spans] <= $gate_span_um} {
+      break
     }
+    incr count
   }
 
   # one gate for each cluster
