@@ -522,19 +522,33 @@ close $log
 puts "hold buffers: $added, $limited endpoints limited by setup"
 
 # Cells that the ECO left alone, or only swapped to their twin of the other threshold voltage, are locked while the
-# new ones are legalised, so that no routed net loses its pins.
+# new ones are legalised, so that no routed net loses its pins. A resized tree cell, which the clock stages fixed
+# in place (FIRM), is freed for this legalisation and fixed again after it: in run 25 the split tap
+# clktap_clk_quarter_4_split went from BUFx16f to BUFx24 here, stayed where it stood, and overlapped the register
+# beside it, which stopped the final stage's placement check.
 set locked {}
+set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  set same [expr {[footprint [lindex [dict get $cells_before $name] 0]] eq [footprint [[$inst getMaster] getName]]}]
+  if {$same && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$same && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
   }
 }
+puts "legalisation: [llength $freed] resized tree cells freed"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
 }
 
 # changes
