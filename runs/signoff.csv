@@ -2,19 +2,19 @@ name,figure,value
 fhc_slice,bench_cycles,196308
 fhc_slice,bench_first_strobe_fast_cycles,2308
 fhc_slice,bench_quarter_cycles_per_word,9
-fhc_slice,cell_area_um2,10306.5
+fhc_slice,cell_area_um2,10267.8
 fhc_slice,core_area_um2,40646.7
 fhc_slice,die_area_um2,42512.9
-fhc_slice,excepted_endpoints,9988
+fhc_slice,excepted_endpoints,9990
 fhc_slice,exceptions,21
-fhc_slice,hold_slack_ns,2.8e-05
+fhc_slice,hold_slack_ns,0.000458
 fhc_slice,max_delays_ns,16.3296
 fhc_slice,period_ns,0.904224
-fhc_slice,power_mw,43.6461
-fhc_slice,setup_slack_ns,0.010176
-fhc_slice,synth_cells,64331
-fhc_slice,timed_endpoints,31375
-fhc_slice,wire_length_um,741768
+fhc_slice,power_mw,43.7154
+fhc_slice,setup_slack_ns,0.010665
+fhc_slice,synth_cells,64266
+fhc_slice,timed_endpoints,31383
+fhc_slice,wire_length_um,740950
 fhc_slice-saturated,bench_cycles,196308
 fhc_slice-saturated,bench_first_strobe_fast_cycles,2308
 fhc_slice-saturated,bench_quarter_cycles_per_word,9
