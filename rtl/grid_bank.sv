@@ -63,8 +63,8 @@ module grid_bank #(
   // The buffer after the drain buffer is always the next one to transform and then to drain.
   assign next_buffer = {role_drain[1:0], role_drain[2]};
 
-  // The wait covers at most two buffered beats and the output register, about 20 quarter cycles, while the
-  // transform ends about 430 quarter cycles before the drain start.
+  // The wait covers at most two buffered beats and the output register, at most 12 quarter cycles (Twiddle
+  // access in interface.rst), while the transform ends about 430 quarter cycles before the drain start.
   assign handoff = (xform_start | handoff_wait) & ~fill_backlog;
 
   always_ff @(posedge clk_quarter) begin

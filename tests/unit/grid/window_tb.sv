@@ -8,7 +8,8 @@ module window_tb;
 
   localparam int L15 = fhc_pkg::drain15_lead(HB1_TAPS);
   localparam longint ALIGN_FAST = 40;
-  localparam int HANDOFF_LIMIT = 64;
+  // the engine starts at most 12 quarter cycles after the transform start (Twiddle access, interface.rst)
+  localparam int HANDOFF_LIMIT = 12;
 
   // clocks: every quarter edge is a half and a fast edge
   logic   clk_fast = 1'b0;
