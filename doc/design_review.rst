@@ -116,7 +116,11 @@ flow run that was run on the design as it stands and shows the case handled.
        pulse, so that fast-clock gate's enable no longer comes from fast registers as this row's measure says
        (``runs/23_layout.rst``). At FF the check passes with 51.0 ps. Since 7b71ce0 each engine registers the
        pulse in the fast domain before that load, and in a synthesis of it the gate's enable comes from two
-       fast registers; no layout of it has been run, so the check has not been seen to pass on it.
+       fast registers. Run 25 lays out that RTL (tree stage of e7650e3, which also splits a small gate whose
+       registers span more than 40 um): both checks pass on its final database, with fast 320.0 to 344.3 ps,
+       half 364.6 to 397.7 ps and quarter 357.5 to 394.3 ps at SS, the worst crossing 74.6 ps at SS (fast to
+       half, into ``u_grid_bank15/drain_rdata[65]``) and 41.1 ps at FF; the worst quarter-to-fast capture is
+       now a register, at 71.8 ps (``runs/25_layout.rst``). Closed on run 25.
    * - R7
      - The 12 um channel between ``grid30_0`` and ``grid30_1`` took 1,046 pins and about 706 um\ :sup:`2`
        of drivers and capture registers, 70% of the channel before scan, tree and hold cells.

@@ -4,15 +4,17 @@ Integration notes
 These notes are for the chip team that places ``fhc_slice`` sixteen times in the gateway. The block is
 flat, 289.44 um by 146.88 um, with eight memories in a row along the south edge. Signals route on M1 to
 M7, and M8 and M9 carry only the supply mesh. Port timing and behaviour are specified in
-``interface.rst``. Run 16's layout (Release 1.3) passed sign-off in both modes at SS, TT and FF and every
-one of the project's own checks, and the items still open are listed at the end. Release 1.4 changes that
-layout in metal only, as described in its own section below.
+``interface.rst``. These notes describe main's layout, run 25 (``runs/25_layout.rst``), which passed sign-off in
+both modes at SS, TT and FF and every one of the project's own checks. It is not released: the released layout is
+Release 2.0's (run 18, release commit 0f1029a), whose notes are those of that commit. Run 25 has Release 2.0's
+die, pins and supply straps; the section Main's layout after Release 2.0 below gives what changed for a top. The
+items still open are listed at the end.
 
-The figures below come from the final database of run 16 (``final.odb`` with sha256 ``c5c48d86...``, the
-database that sign-off judged in that run). Run 16 is the flow of commit 5db8e20, with the designed clock
-distribution and the spare cells, from the same placed database as runs 06 to 15. The figures are the output of ``make integration-figures`` (``scripts/integration_figures.py``),
-which reads the hand-off views and the clock report that ``make handoff`` writes beside them, and they will
-be refreshed from the next run in the same way.
+The figures below come from the final database of run 25 (``final.odb`` with sha256 ``fb3c486a...``, the
+database that sign-off judged in that run). Its synthesis, floorplan and placement are run 24's (commit b79472f),
+its clock tree that of commit e7650e3 and its last stages those of 8c8fa29. The clock, port and chain figures are
+the output of ``make integration-figures`` (``scripts/integration_figures.py``), which reads the hand-off views
+and the clock report that ``make handoff`` writes beside them.
 
 Pins
 ----
@@ -64,9 +66,9 @@ Pin     Use    Layer Straps Width (um) Pitch (um) First at x (um)
 ``VSS`` ground M9    14     1.6        21.6       5.16
 ======= ====== ===== ====== ========== ========== ===============
 
-Sign-off of run 16 put 46.5 mW into the block at the typical corner over the workload bench, 35.0 mW of it
-in the memories, and found a static drop of 0.55% (3.9 mV) on VDD and 0.57% (4.0 mV) on VSS with the straps
-fed at the block pins. The memories have no power view, so sign-off adds a stated figure to each instance: 6.0 mW
+Sign-off of run 25 put 43.7 mW into the block at the typical corner over the workload bench, 35.0 mW of it
+in the memories (31.5 mW of it the stated figures below), and found a static drop of 0.62% (4.36 mV) on VDD and
+0.50% (3.48 mV) on VSS with the straps fed at the block pins. The memories have no power view, so sign-off adds a stated figure to each instance: 6.0 mW
 for a 256x256, 3.5 mW for a 256x128 and 1.5 mW for a 256x32 (``[power] macro_mw`` in
 ``signoff/fhc_slice.limits.toml``). Every power figure that includes them is an estimate. The top's own
 drop adds to the block's, so the 3% limit per rail has to be shared between the two levels.
@@ -95,20 +97,20 @@ sets on every input. That comparison was not repeated for runs 10, 15 and 16.
 =============== ========= ============ ============== ============ ==============
 Clock           Registers Mean SS (ps) Range SS (ps)  Mean FF (ps) Range FF (ps)
 =============== ========= ============ ============== ============ ==============
-``clk_fast``    3,167     317.1        45.5 to 327.2  215.8        33.9 to 222.6
-``clk_half``    2,972     359.8        340.3 to 375.0 238.9        225.9 to 249.7
-``clk_quarter`` 2,115     353.6        335.8 to 368.5 233.8        222.8 to 244.7
-``clk_apb``     704       133.3        125.2 to 144.9 93.0         86.6 to 100.3
+``clk_fast``    3,171     315.0        46.2 to 325.4  214.9        34.5 to 221.4
+``clk_half``    2,971     360.7        344.5 to 376.5 239.2        228.9 to 247.9
+``clk_quarter`` 2,104     354.4        337.5 to 374.8 233.6        223.1 to 250.5
+``clk_apb``     702       111.7        108.7 to 117.2 74.8         71.7 to 79.3
 =============== ========= ============ ============== ============ ==============
 
-The table is Release 2.0's (run 18, ``make integration-figures``). The trees meet the plan's windows: read with
-the derates off as ``scripts/check_clock_tree.py`` reads them, the ``clk_fast`` leaves lie at 325.8 to 347.0 ps
-at SS (limit 350 ps), ``clk_half`` at 360.6 to 396.9 ps and ``clk_quarter`` at 355.6 to 388.4 ps (limit 400 ps),
-and the worst crossing skew is 60.1 ps at SS and 33.0 ps at FF (limit 80 ps) (``runs/18_revision.rst``).
-Against Releases 1.3 and 1.4 (run 16: means 316.1, 352.9, 363.4 and 132.2 ps at SS) the ``clk_fast`` mean is
-1.0 ps later, ``clk_half`` 6.9 ps later, ``clk_quarter`` 9.8 ps earlier and ``clk_apb`` 1.1 ps later, and at FF
-the means moved by -7.2 to +3.6 ps. Neighbours balanced to an earlier release's figures must be balanced again to
-the table above.
+The table is run 25's (``make integration-figures``). The trees meet the plan's windows: read with the derates
+off as ``scripts/check_clock_tree.py`` reads them, the ``clk_fast`` leaves lie at 320.0 to 344.3 ps at SS (limit
+350 ps), ``clk_half`` at 364.6 to 397.7 ps and ``clk_quarter`` at 357.5 to 394.3 ps (limit 400 ps), and the worst
+crossing skew is 74.6 ps at SS and 41.1 ps at FF (limit 80 ps) (``runs/25_layout.rst``). Against Release 2.0
+(run 18: means 317.1, 359.8, 353.6 and 133.3 ps at SS) the ``clk_fast`` mean is 2.1 ps earlier, ``clk_half``
+0.9 ps later, ``clk_quarter`` 0.8 ps later and ``clk_apb`` 21.6 ps earlier, and at FF the means moved by -18.2 to
++0.3 ps. Neighbours balanced to Release 2.0's figures must be balanced again to the table above, the APB side
+above all.
 
 Resets
 ------
@@ -130,8 +132,12 @@ either order. The usual start is:
 #. Send the first frame strobe, and the symbol strobe of symbol 0 with it. The quarter-rate ports open at
    Q\ :sub:`3`, and ``STATUS.ALIGNED`` shows the alignment.
 
-``make reset-phase-gl`` releases ``rst_n`` at three fast-clock phases in the routed netlist. On run 16's
+``make reset-phase-gl`` releases ``rst_n`` at three fast-clock phases in the routed netlist. On run 25's
 netlist the first egress strobe came at E0 + 2308 in each of them.
+
+After ``rst_n`` ``CONTROL.COMMIT`` and ``STATUS.COMMIT_PENDING`` read 0. The datapath loads the last committed
+set again when it leaves reset, which ``COMMIT`` does not show, so a commit may be written while it is in reset
+(Resets in ``interface.rst``).
 
 Configuration
 -------------
@@ -154,13 +160,14 @@ wait for the handshake with the fast domain, up to 9.4 us while a transform runs
      - working registers, with no effect until the commit
    * - 3
      - ``CONTROL.COMMIT`` written 1
-     - a commit made while the datapath is in reset is loaded when it leaves reset
+     - accepted while the datapath is in reset too, and then loaded when it leaves reset
    * - 4
      - ``CONTROL.COMMIT`` read until 0
      - a second commit before that is refused with ``apb_pslverr``
 
-A later commit takes effect at the next transform start of each part, so reconfiguration in operation
-needs no reset.
+A later commit takes effect at the next transform start of each part, and every symbol uses one
+configuration whole, so reconfiguration in operation needs no reset. Symbol 0 of each part uses the set
+loaded at the alignment.
 
 Test
 ----
@@ -169,21 +176,20 @@ Scan shift runs at 100 MHz with ``scan_mode`` and ``scan_enable`` high and both 
 to 6 shift on ``clk_fast`` through the bypass multiplexers of the dividers, and chain 7 holds the APB
 registers and shifts on ``apb_pclk``. In functional operation both scan inputs are tied low, and
 ``scan_out`` is then held at 0. The chains below are traced from the hand-off netlist, and ``make
-check-scan-chains`` shifted every bit through the run 18 netlist after exactly its traced length. The eight
-chains hold 8,956 flops, with the five registers of ``STATUS.SATURATED`` and the select copies of Release 2.0 on
-them as ordinary scan flops.
+check-scan-chains`` shifted every bit through run 25's netlist after exactly its traced length. The eight
+chains hold 8,946 flops. The number of flops in each chain changes with every layout from the RTL.
 
 ===== ============== =============== ===== =======
 Chain Input          Output          Flops Inverts
 ===== ============== =============== ===== =======
-0     ``scan_in[0]`` ``scan_out[0]`` 1,582 no
-1     ``scan_in[1]`` ``scan_out[1]`` 1,583 no
+0     ``scan_in[0]`` ``scan_out[0]`` 1,584 no
+1     ``scan_in[1]`` ``scan_out[1]`` 1,585 no
 2     ``scan_in[2]`` ``scan_out[2]`` 990   no
-3     ``scan_in[3]`` ``scan_out[3]`` 991   no
+3     ``scan_in[3]`` ``scan_out[3]`` 990   no
 4     ``scan_in[4]`` ``scan_out[4]`` 991   no
-5     ``scan_in[5]`` ``scan_out[5]`` 1,057 no
-6     ``scan_in[6]`` ``scan_out[6]`` 1,058 no
-7     ``scan_in[7]`` ``scan_out[7]`` 704   no
+5     ``scan_in[5]`` ``scan_out[5]`` 1,052 no
+6     ``scan_in[6]`` ``scan_out[6]`` 1,052 no
+7     ``scan_in[7]`` ``scan_out[7]`` 702   no
 ===== ============== =============== ===== =======
 
 Hand-off views
@@ -192,8 +198,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` (``HANDOFF_DIR``) from the committed constraints and
 the flow's final database, and lists each file with its size and sha256 in ``manifest.txt`` there and in
 ``runs/handoff_manifest.txt``. It writes the manifest only after ``make check-handoff-models`` has passed at
-both corners. On run 18's database ``make handoff`` took 25 minutes beside a sign-off run, most of it in
-the model sessions. Only the manifest is committed. Layouts, netlists and parasitics follow from the database and are
+both corners. On run 25's database ``make handoff`` took 16 minutes, most of it in the model sessions, and its
+manifest is ``runs/25_handoff_manifest.txt`` (``runs/handoff_manifest.txt`` is Release 2.0's). Only the manifest is committed. Layouts, netlists and parasitics follow from the database and are
 large, and the repository holds none of them, but a delivered set can be checked against the committed
 manifest. The SDC files are those of the current commit.
 
@@ -202,10 +208,10 @@ manifest. The SDC files are those of the current commit.
 
    * - File
      - Contents
-     - Size (run 18)
+     - Size (run 25)
    * - ``fhc_slice.gds``
      - layout, with the memories as empty cells (the kit has no layout for them)
-     - 143 MB
+     - 140 MB
    * - ``fhc_slice.v``
      - final netlist, with tap, filler and tree cells
      - 31 MB
@@ -217,7 +223,7 @@ manifest. The SDC files are those of the current commit.
      - 2 kB
    * - ``fhc_slice_SS.spef``, ``fhc_slice_TT.spef``, ``fhc_slice_FF.spef``
      - extracted parasitics
-     - 148 MB each
+     - 143 MB each
    * - ``fhc_slice.lef``
      - abstract: pins, supply straps, and every layer closed over the whole outline elsewhere
      - 41 kB
@@ -342,34 +348,35 @@ functional SDC through the models in a small top: a neighbour's clock for each b
 the block's budget counts from, the specification's budgets (1.6 ns west, 1.8 ns east, 1.45 ns on
 ``symbol_strobe`` and 5.5 ns on APB) and ``fhc_slice_top_func.sdc``. It compares each port's setup and hold
 slack with flat timing of the block under the functional SDC, since a wrong multicycle changes no arc. Both
-sides are timed without derates and without clock reconvergence pessimism removal. On run 18's database:
+sides are timed without derates and without clock reconvergence pessimism removal. On run 25's database:
 
 ====== =========== ============= ================== =======================
 Corner Arc figures Budget slacks Largest difference Verdict
 ====== =========== ============= ================== =======================
-SS     904         442           0.41 ps            ``HANDOFF MODELS PASS``
-FF     904         442           0.21 ps            ``HANDOFF MODELS PASS``
+SS     904         442           0.31 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.18 ps            ``HANDOFF MODELS PASS``
 ====== =========== ============= ================== =======================
 
 ``make check-handoff-models HANDOFF_CASE=arc_moved``, ``arc_removed`` and ``wrong_clock`` run the same
-check on copies with one fault each (``tests/cases/handoff``). On run 18's models all three fail at SS and at
+check on copies with one fault each (``tests/cases/handoff``). On run 25's models all three fail at SS and at
 FF, each corner run as its own target (``runs/handoff_models.rst``).
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 78 islands of spare cells for functional fixes after the masks are made. Each island holds
+The layout carries 81 islands of spare cells for functional fixes after the masks are made. Each island holds
 two SDFHx1 scan flops, a DFFHQNx1, an ICGx2, NAND2, NOR2, AND2, OR2, XOR2, AO21, AOI21 and OAI21 gates, two
 INVx2, a BUFx6f and a tie-high and a tie-low cell, 2.48 um\ :sup:`2` in all. The islands stand on a grid over
-the north band (16 by 3) and up the ingress and combiner columns and the four pin channels (5 each), so every
-register of the block has a spare of each kind within 22.5 um. Their names give the island and kind
+the north band (16 by 3), up the ingress and combiner columns and the four pin channels (5 each), and three on
+the axis of the clock channel, so every register of run 25 has a spare of each kind within 22.79 um (limit
+25 um). Their names give the island and kind
 (``spare_i39_inv_0``), and the tie net of an island is ``spare_<island>_tie0``. ``doc/plan.rst`` gives the mix
 and the grid, and the spare stage's report ``build/flow/spares/islands.rpt`` gives every island's point.
 
 Every spare input is tied low by its island's TIELO and every spare output is open, so the spares draw only
 leakage. They are in the netlist, the GDS and the SPEF that the block hands over, and a top must not remove
-them or tie them anew. The spare registers have no clock, so a top's own constraint check lists their 234
-clock pins as unclocked. They are left out of the scan chains.
+them or tie them anew. The spare registers have no clock, so a top's own constraint check lists their 243
+clock pins as unclocked (three registers an island). They are left out of the scan chains.
 
 A fix made only in metal reconnects spares and existing cells and routes the touched nets again
 (``make eco-metal``, ``doc/plan.rst``). No cell moves and no pin of the block changes, so the LEF abstract and
@@ -377,6 +384,43 @@ the pin placement stay as delivered and the top's floorplan and power grid need 
 SPEF and the timing models change, and the top must take the new ones and time the block again. The router
 may re-route a few neighbouring wires beside the changed nets, clock wires among them, so the block's clock
 arrivals are read again on every such change and the new figures come with it.
+
+Main's layout after Release 2.0
+-------------------------------
+
+Run 25 is a new layout from main's RTL, so every layer changes and no cell keeps a place by design. The die
+(289.44 x 146.88 um), every pin, the supply straps and the LEF abstract (sha256 ``3ea0b077...``, as in ``runs/25_handoff_manifest.txt``) are Release 2.0's, so the
+top's floorplan, pin placement and power grid need nothing new. The top must load the new netlist, the three SPEF
+files, the four Liberty models and the GDS, and balance its neighbours to the clock arrival table above. The SDC
+files are those of Release 2.0. No port, register address or field is added or removed; the RTL keeps four rules
+of ``interface.rst`` that Release 2.0 broke, and a top or its software sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (``interface.rst``)
+     - Release 2.0
+     - Run 25
+   * - Receive window: a section is judged at the quarter edge that accepts the last byte of its header
+     - judged when each PRB reached the grid fill, a few quarter cycles later and later still while the port
+       stalled, so a section accepted just before a transform start could be dropped in ``DROP_LATE`` and one
+       accepted before its buffer opened could be written
+     - a section accepted before the transform start is written whole; a PRB accepted at or after it is not
+       written and its section is counted once in ``DROP_LATE``; a section accepted before the drain start of
+       symbol S-2 is counted in ``DROP_EARLY``. No PRB is written in part.
+   * - Registers, Requests that meet: ``COMMIT`` after ``rst_n``
+     - ``CONTROL.COMMIT`` and ``STATUS.COMMIT_PENDING`` read 1 after ``rst_n`` without a write, and a commit
+       written in the datapath's reset was refused with ``apb_pslverr``
+     - both read 0; a commit in the reset is accepted, reads 1, and is loaded when the datapath leaves reset
+   * - Configuration commit: one configuration a symbol
+     - a commit copied in the quarter cycle of a transform start could give the symbol the new scaling with
+       the old ``START``, increments and ``NCO_SHIFT``
+     - every setting of a symbol is taken in its transform-start quarter cycle, so the symbol has the old
+       configuration whole or the new one whole
+   * - Configuration commit, Phase rotation: symbol 0
+     - a commit copied between the alignment and the start of symbol 0 changed symbol 0's ``START`` and
+       ``NCO_SHIFT``
+     - symbol 0 of each part keeps the set loaded at the alignment
 
 Release 2.0
 -----------
@@ -386,8 +430,8 @@ front-end layers included, and no cell keeps a place by design. The footprint an
 289.44 x 146.88 um, every pin is where the tables above give it, the supply straps are unchanged, and the LEF
 abstract has Release 1.3's sha256 (``3ea0b077...``). The top's floorplan, pin placement and power grid need
 nothing new. The top must load the new netlist, the three SPEF files, the four Liberty models and the GDS, and
-balance its neighbours to the clock arrival table above, whose means moved by up to 9.8 ps. The SDC files are
-those of Release 1.3. ``STATUS.SATURATED`` is now an ordinary register path, with its five registers on the scan
+balance its neighbours to Release 2.0's clock arrival table (these notes at 0f1029a), whose means moved by up
+to 9.8 ps from Release 1.3's. The SDC files are those of Release 1.3. ``STATUS.SATURATED`` is now an ordinary register path, with its five registers on the scan
 chains, and the ECO registers and spare names of Release 1.4 no longer exist.
 
 Release 1.4
@@ -397,7 +441,8 @@ Release 1.4 added ``STATUS.SATURATED`` (``interface.rst``) to run 16's layout wi
 (the change list ``eco/saturated/changes.txt`` of its release commit bff5261, ``doc/plan.rst``). The figures in this section come from Release 1.4's ECO on
 run 16, whose ``final.odb`` has sha256 ``4b47f4fe...``, compared with run 16's own database. The release run
 (run 17, ``runs/17_saturated.rst``) built the same ``final.odb`` and ``final.v`` from a rebuilt base. Sign-off's power
-and IR drop figures, the scan chain trace and the reset-phase simulation above are run 16's.
+and IR drop figures, the scan chain trace and the reset-phase simulation of Release 1.4 are run 16's (these notes
+at bff5261); those above are run 25's.
 
 The front-end layers are Release 1.3's. Each of the 618,079 instances, the 531,478 fill cells and 5,557 taps
 among them, keeps its master, place and orientation, and no instance is added or removed. The five registers
@@ -453,7 +498,7 @@ FF     904         442           0.14 ps            ``HANDOFF MODELS PASS``
 ====== =========== ============= ================== =======================
 
 The spare registers of the change join existing leaves, two on ``clk_half``, one on ``clk_quarter`` and two
-on ``clk_apb``. The clock table above holds for Release 1.4 to 0.1 ps. Every mean is the same, and the
+on ``clk_apb``. Run 16's clock table (these notes at bff5261) holds for Release 1.4 to 0.1 ps. Every mean is the same, and the
 earliest ``clk_half`` arrival moves from 334.4 to 334.5 ps at SS and from 223.0 to 223.1 ps at FF. The
 registers counted become 2,972 on ``clk_half``, 2,115 on ``clk_quarter`` and 704 on ``clk_apb``. Five spare
 registers now have a clock, so a top's constraint check should list 229 unclocked spare clock pins, the 234 of
@@ -462,18 +507,26 @@ Release 1.3 less these five.
 Open items
 ----------
 
-Nothing is open in sign-off or in the project's own checks. Run 16 gave ``SIGNOFF PASS`` with ``--release``,
-29 checks passed and five not applicable. It met setup by 1.8 ps at SS and hold by 0.94 ps at FF, exceeded no
-slew or load limit, and had no clock pin over 60 ps at TT among the register clock pins that it reads. The
-project's clock-tree check meets the plan's windows and skews at SS and FF, its clock-slew check finds every
-tree pin within 60 ps in both modes at SS, TT and FF, and its spare check finds every spare as placed
-(``runs/16_spares.rst``). One item stays with the
-memories:
+Nothing is open in sign-off or in the project's own checks on run 25. Its sign-off gave ``SIGNOFF PASS`` with
+``--record``, 28 checks passed and six not applicable. It met setup by 10.67 ps at SS and hold by 0.46 ps at FF
+in both modes, exceeded no slew or load limit, and had no clock pin over 60 ps at TT among the 8,948 register
+clock pins that it reads. The project's clock-tree check meets the plan's windows and skews at SS and FF (worst
+crossing 74.6 ps at SS), its clock-slew check finds every tree pin within 60 ps in both modes at SS, TT and FF,
+and its spare check finds every spare as placed. These items stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
+   * - Release
+     - run 25 has no release run (``make signoff`` in a fresh clone with ``--release``); the released views are
+       Release 2.0's
+   * - Hold at FF
+     - +0.46 ps on the worst path, a scan input in the 1024-point engine; the top's own derates and flat
+       timing can take more than that
+   * - Metal-only ECO trial
+     - its change list names cells of Release 2.0's netlist and runs at 0f1029a; no trial has been made on
+       run 25
    * - Memory views
      - typical timing only and no power view, so figures that include the memories are estimates

@@ -268,3 +268,25 @@ includes a memory path is an estimate.
      - 0 (router), DRC deck clean
      - 64,331 synthesized
      - 10,306
+   * - `24 <25_layout.rst>`_
+     - b79472f, from synthesis
+     - first layout of the engines' fast load enable (7b71ce0); stopped in ``eco_func``, since ``clock_balance``
+       left quarter leaves to 403.2 ps behind a small clock gate whose registers span 60 um
+     - -16.0 at global route
+     - -44.5 at global route
+     - not read
+     - not read
+     - 0 (router)
+     - 64,274 synthesized
+     - not read
+   * - `25 <25_layout.rst>`_
+     - e7650e3 from the tree stage, 8c8fa29 from ``eco_func`` (run 24's placement)
+     - layout of main's RTL with small gates split by span: ``--record`` SIGNOFF PASS (28 checks, 43.715 mW);
+       every own check passes (worst crossing 74.6 ps at SS, clock slew 55.4 ps); main's layout of record
+     - +10.7 (SS); -4.0 at global route
+     - 0
+     - +0.46 (FF)
+     - 0 at global route
+     - 0 (router), DRC deck clean
+     - 64,266 synthesized
+     - 10,268

@@ -1,5 +1,52 @@
-Hand-off models of runs 10, 15, 16 and 18: early and late arcs on every timed port
-===================================================================================
+Hand-off models of runs 10, 15, 16, 18 and 25: early and late arcs on every timed port
+======================================================================================
+
+Main's layout (run 25)
+----------------------
+
+``make handoff HANDOFF_RECORD=runs/25_handoff_manifest.txt`` built every view from run 25's final database
+(``final.odb`` sha256 ``fb3c486a...``, ``runs/25_layout.rst``) and ``make check-handoff-models`` passed at both
+corners before the manifest was written:
+
+====== =========== ============= ================== =========================
+Corner Arc figures Budget slacks Largest difference Verdict
+====== =========== ============= ================== =========================
+SS     904         442           0.31 ps            ``HANDOFF MODELS PASS``
+FF     904         442           0.18 ps            ``HANDOFF MODELS PASS``
+====== =========== ============= ================== =========================
+
+The LEF abstract and the SDC files have the checksums of Release 2.0's manifest. The three bad inputs were run on
+run 25's models at each corner as a target of its own, and each failed with exit status 2::
+
+    make check-handoff-model-SS HANDOFF_CASE=arc_moved
+    over 2.0 ps: apb_pready setup slack flat 3948.22 models 3943.23
+    over 2.0 ps: apb_pready late rise apb_pclk rise flat 365.68 models 370.67
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 2 misses, largest difference 4.99 ps (0.27 ps optimistic)
+
+    make check-handoff-model-FF HANDOFF_CASE=arc_moved
+    over 2.0 ps: apb_pready setup slack flat 4074.43 models 4069.43
+    over 2.0 ps: apb_pready late rise apb_pclk rise flat 201.60 models 206.59
+    HANDOFF MODELS FAIL: FF, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 2 misses, largest difference 4.99 ps (0.18 ps optimistic)
+
+    make check-handoff-model-SS HANDOFF_CASE=arc_removed
+    missing in the models: egress_strobe setup slack (flat 1468.04 ps)
+    missing in the models: egress_strobe hold slack (flat 214.81 ps)
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 6 misses, largest difference 0.31 ps (0.27 ps optimistic)
+
+    make check-handoff-model-FF HANDOFF_CASE=arc_removed
+    missing in the models: egress_strobe setup slack (flat 1586.97 ps)
+    missing in the models: egress_strobe hold slack (flat 107.19 ps)
+    HANDOFF MODELS FAIL: FF, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 6 misses, largest difference 0.18 ps (0.18 ps optimistic)
+
+    make check-handoff-model-SS HANDOFF_CASE=wrong_clock
+    over 2.0 ps: egress_data[0] setup slack flat 1494.05 models 9632.07
+    over 2.0 ps: egress_data[10] setup slack flat 1492.35 models 9630.37
+    HANDOFF MODELS FAIL: SS, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 66 misses, largest difference 8138.03 ps (8138.03 ps optimistic)
+
+    make check-handoff-model-FF HANDOFF_CASE=wrong_clock
+    over 2.0 ps: egress_data[0] setup slack flat 1601.51 models 9739.51
+    over 2.0 ps: egress_data[10] setup slack flat 1601.97 models 9739.98
+    HANDOFF MODELS FAIL: FF, 904 arc figures and 442 budget slacks against the full design, 34 port sides without an arc, 66 misses, largest difference 8138.02 ps (8138.02 ps optimistic)
 
 Release 2.0 (run 18)
 --------------------

@@ -14,7 +14,7 @@ the RTL on Release 1.3's footprint: die 289.44 x 146.88 um, every pin in its pla
 checksum. The 1024-point transform has four copies of its bottom-select register (the path that bound Releases
 1.3 and 1.4), and a new last flow stage swaps LVT gates on paths short of 10 ps to their SLVT twins on the routed
 database. The release layout is run 18 (`runs/18_revision.rst`), whose `signoff run --record` wrote the rows that
-`runs/signoff.csv` held until run 22c's (commit aea6eac); it now holds run 23's. The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
+`runs/signoff.csv` held until run 22c's (commit aea6eac); it now holds run 25's (commit 91891e6). The release run is run 19 (`runs/19_release.rst`): `make signoff` in a fresh
 clone of the release commit 0f1029a, with an empty build folder, built the same `final.odb` (sha256 `4a158f47...`)
 from the RTL for the third time, ended its sign-off in SIGNOFF PASS with 29 checks, `lock` and `record` against
 the committed rows among them, passed every own check and exited 0 after 3 hours 25 minutes. The bench that
@@ -26,14 +26,13 @@ the edge that accepts its header, with no PRB written in part at a transform sta
 and a commit in the datapath's reset is accepted; every setting of a symbol is taken in its transform-start quarter
 cycle; symbol 0 keeps the set of the alignment. The bench (twelve runs, with run `windows`, case `commit_edges` and
 the words after `apb_presetn` alone in run `resets`), the unit benches, coverage (99.8% of lines, 99.3% of
-branches) and mutants (29 of 30, 18 of 20 in control logic, at 46e47fb) pass on it, each new test was seen to fail
+branches) and mutants (29 of 30, 18 of 20 in control logic, in run 25's sign-off at 8c8fa29) pass on it, each new test was seen to fail
 before its mend, and `make commit-sweep` sets a commit up 12 to 34 fast cycles before a transform start in both
-parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout of record is run 23
-(`runs/23_layout.rst`), which passes sign-off (SIGNOFF PASS, 28 checks, `--record`) and every own check but
-one crossing's clock skew at the slow corner (88.1 ps against 80, into a fast clock gate whose enable the commit
-mend took from a quarter-rate register; table below), so it is not released. Main's RTL has since changed the
-scaling load behind that gate (7b71ce0), which has no layout yet. The released GDS is still Release 2.0's, whose
-RTL lacks the mends.
+parts and finds every symbol old or new whole (`tests/commit_sweep/README.rst`). Its layout of record is run 25
+(`runs/25_layout.rst`), made from main's RTL of 7b71ce0, which passes sign-off (SIGNOFF PASS, 28 checks,
+`--record`, rows of `runs/signoff.csv`) and every own check (table below). It is not released: no release run
+(`make signoff` in a fresh clone with `--release`) has been made of it. The released GDS is still Release 2.0's,
+whose RTL lacks the mends.
 
 **Release 2.1, power recovery, is in progress and not released.** Its goal is at most 45.20 mW at TT over the
 workload bench (`[[goal]]` in `signoff/fhc_slice.toml`), with the same function, clock, footprint and pins. Clock
@@ -56,36 +55,41 @@ fast-domain register of the transform-start pulse (7b71ce0). The metal-only ECO 
 list (`tests/cases/eco/trial.txt`) names cells of Release 2.0's netlist, so `make eco-metal` runs as recorded at
 0f1029a and needs a new list for the next layout.
 
-## Main's layout (run 23)
+## Main's layout (run 25)
 
-Run 23 is the layout of the RTL of 768dded, which holds the four mends (flow of 768dded, whose tree stage keeps each tap's loads within 40 um; sign-off
-and own checks from main at b937d87), on Release 2.0's die and pins. It replaces run 22c (`runs/22_layout.rst`) as
-main's layout. Figures from its sign-off run with `--record`, from `make -k own-checks` and from the views named
-(`runs/23_layout.rst`).
+Run 25 is the layout of main's RTL since 7b71ce0, which holds the four mends and takes each engine's scaling load
+enable from fast registers, on Release 2.0's die and pins. Its synthesis, floorplan, scan, power grid, placement
+and spares are those of run 24 (flow of b79472f); its tree stage is that of e7650e3, which also splits a small
+clock gate whose registers span more than 40 um, and its stages from `eco_func` on are those of 8c8fa29. Sign-off
+and own checks ran from main at 8c8fa29. Main's RTL has changed since only in a comment (5d70f9b), and its
+synthesis gives a netlist byte-identical to run 25's. It replaces run 23 (`runs/23_layout.rst`) as main's layout. Figures from
+its sign-off run with `--record`, from `make -k own-checks` and from the views named (`runs/25_layout.rst`).
 
-| Target | Limit | Run 23 | Run 22c | State |
+![routed layout of run 25, main's layout, cells coloured by unit, spare cells in magenta](runs/25_final_layout.png)
+
+| Target | Limit | Run 25 | Run 23 | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks | met |
-| Setup at SS, hold at FF | slack >= 0 | +10.2 ps, +0.028 ps (sign-off `slack`) | +10.2 ps, +0.36 ps | met, hold thin |
-| Bench, gate level, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 16 items; 24 of 24 netlist runs; 29 of 30 and 18 of 20 | the same | met |
-| Size | at most 103,500 synthesized cells | 64,331 | 64,331 | met |
-| Power goal of Release 2.1 | at most 45.20 mW at TT over the workload bench | 43.646 mW | 43.593 mW | met |
-| Clock-tree slew, every pin | 60 ps at SS, TT and FF in both modes | 54.1 ps at SS, 51.5 ps at TT, 51.3 ps at FF on `clktop_clk_quarter_1_1/A`, none over | 72.5 ps, 2 pins over | met |
-| Insertion delay and windows at SS | fast 350, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps | fast 323.6 to 345.7, half 355.2 to 390.7, quarter 355.4 to 399.4 ps, every leaf in its window | quarter to 410 ps, 143 leaves outside | met |
-| Skew across crossings | 80 ps | 88.1 ps at SS from the quarter register `u_symbol_timer/xform15_start` to the fast clock gate of `u_ifft15/scale_run`; every other crossing within 61.9 ps; 51.0 ps at FF | 90.5 and 84.0 ps at SS | missed at SS |
-| Scan chains, reset X, latency, utilization, SLVT, spares, gate enables | own checks | all pass (8 chains of 8,944 flops; 3.50 to 4.00 quarter cycles; 54.8%; 2.4%; 1,377 spares, every register within 25 um; 317 gates) | the same | met |
-| Crossing table | every cell >= 0 | every cell non-negative, tightest setup +18.5 ps (quarter to fast, SS), tightest hold +31.5 ps (quarter to fast, FF) (`runs/23_crossing_table.rst`) | not run | met |
-| Egress strobe after the frame strobe, on the routed netlist | E0 + 2308 | E0 + 2308 in release phases 0, 1 and 2 (`make reset-phase-gl`) | not run | met |
-| Hand-off views | built, models within flat timing | all built (`runs/23_handoff_manifest.txt`); models within 0.27 ps at SS and 0.15 ps at FF; LEF and SDC files with Release 2.0's checksums | not run | met |
-| Long run and ECO trial on the netlist | built and checked | `make long-run LONG_NETLIST=build/flow/final.v`: 311,900 words of one frame and the start of the next as the model; no ECO trial (the trial list names Release 2.0's cells) | not run | long run met; ECO trial open |
+| Setup at SS, hold at FF | slack >= 0 | +10.67 ps, +0.46 ps (sign-off `slack`) | +10.2 ps, +0.028 ps | met, hold thin |
+| Bench, gate level, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 16 items; 24 of 24 netlist runs; 99.8% and 99.3%; 29 of 30 and 18 of 20 | the same | met |
+| Size | at most 103,500 synthesized cells, buffers and ties aside | 64,266 synthesized, 60,311 without buffers and ties | 64,331 synthesized | met |
+| Power goal of Release 2.1 | at most 45.20 mW at TT over the workload bench | 43.715 mW | 43.646 mW | met |
+| Static IR drop | 3% per rail | 0.623% (4.36 mV) on VDD, 0.497% (3.48 mV) on VSS | not recorded | met (memory power from its stated figure, an estimate) |
+| Clock-tree slew, every pin | 60 ps at SS, TT and FF in both modes | 55.4 ps at SS, 47.7 ps at TT, 45.8 ps at FF on `_116221_/CLK`, none over | 54.1, 51.5, 51.3 ps | met |
+| Insertion delay and windows at SS | fast 350, divided 420 ps; leaves fast 320 to 350, divided 350 to 400 ps | fast 320.0 to 344.3, half 364.6 to 397.7, quarter 357.5 to 394.3 ps, every leaf in its window | fast 323.6 to 345.7, half 355.2 to 390.7, quarter 355.4 to 399.4 ps | met |
+| Skew across crossings | 80 ps | 74.6 ps at SS (fast to half, into `u_grid_bank15/drain_rdata[65]`); quarter to fast 71.8 ps, into a register; 41.1 ps at FF | 88.1 ps at SS (quarter register into a fast clock gate), 51.0 ps at FF | met |
+| Scan chains, reset X, latency, utilization, SLVT, spares, gate enables | own checks | all pass (8 chains of 8,946 flops; 3.50 to 4.00 quarter cycles; 54.8%; 2.5%; 1,377 spares in 81 islands, every register within 22.79 um of each kind; 318 gates) | the same with 8,944 flops and 317 gates | met |
+| Crossing table | every cell >= 0 | every cell non-negative, tightest setup +14.7 ps (quarter to fast, SS), tightest hold +32.5 ps (quarter to fast, FF) (`runs/25_crossing_table.rst`) | +18.5 ps, +31.5 ps | met |
+| Egress strobe after the frame strobe, on the routed netlist | E0 + 2308 | E0 + 2308 in release phases 0, 1 and 2 (`make reset-phase-gl`) | the same | met |
+| Hand-off views | built, models within flat timing | all built (`runs/25_handoff_manifest.txt`); models within 0.31 ps at SS and 0.18 ps at FF, the three bad inputs fail at both (`runs/handoff_models.rst`); LEF and SDC files with Release 2.0's checksums | all built, 0.27 and 0.15 ps | met |
+| Long run and ECO trial on the netlist | built and checked | `make long-run LONG_NETLIST=build/flow/final.v`: 311,900 words of one frame and the start of the next as the model; no ECO trial (the trial list names Release 2.0's cells) | the same | long run met; ECO trial open |
 
-The crossing miss starts in the RTL: the mend of the commit rule loads each engine's `scale_run` on an enable taken
-from the quarter-rate transform-start pulse, and design review R6 rests on fast-clock gate enables coming from fast
-registers. `runs/23_layout.rst` gives the two mends found, one in the RTL and one in the clock balance. The RTL
-mend is in main since 7b71ce0: each engine registers the pulse in the fast domain and loads `scale_run` one fast
-cycle later in the same quarter cycle, and in a synthesis of it the gate's enable comes from two fast registers.
-The bench, coverage, mutants and `make commit-sweep` pass on it; it has no layout yet, so the table above is of
-the RTL before it.
+Run 23's one miss was a crossing into the fast clock gate of `u_ifft15/scale_run`, whose enable the commit mend
+had taken from the quarter-rate transform-start pulse. 7b71ce0 registers that pulse in the fast domain before the
+load, and run 24, its first layout, was stopped when its clock balance left quarter leaves to 403.2 ps behind a
+clock gate of 12 registers in two groups 60 um apart. The tree stage of e7650e3 splits such a gate, and 8c8fa29
+lets the ECO's legalisation move a tree cell that it resizes (`runs/25_layout.rst`). Hold at FF is thin
+(+0.46 ps, on a scan input in the 1024-point engine).
 
 ## Targets and results
 
