@@ -91,6 +91,10 @@ database; the rows of ``runs/signoff.csv`` are from this run::
              setup_slack_ns=0.010665 hold_slack_ns=0.000458 timed_endpoints=31383 excepted_endpoints=9990
     SIGNOFF PASS fhc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same command from main at e48ecc8 (after the comment change of 5d70f9b and the records of this run), with
+``--out build/signoff/head``, ended in SIGNOFF PASS with 28 checks and wrote the same 16 figures, so
+``runs/signoff.csv`` did not change.
+
 Setup at SS is +10.67 ps (``u_serial_mac/port_b`` to ``u_serial_mac/sum[31]``), hold at FF +0.46 ps
 (``u_ifft30/wdata[110]`` to the scan input of ``u_ifft30/result_word[0][137]``), in both modes. The size check
 counts 60,311 cells without buffers and ties (at most 103,500). The clock-pin slew is 30.8 ps at TT on 8,948

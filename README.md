@@ -61,8 +61,9 @@ Run 25 is the layout of main's RTL since 7b71ce0, which holds the four mends and
 enable from fast registers, on Release 2.0's die and pins. Its synthesis, floorplan, scan, power grid, placement
 and spares are those of run 24 (flow of b79472f); its tree stage is that of e7650e3, which also splits a small
 clock gate whose registers span more than 40 um, and its stages from `eco_func` on are those of 8c8fa29. Sign-off
-and own checks ran from main at 8c8fa29. Main's RTL has changed since only in a comment (5d70f9b), and its
-synthesis gives a netlist byte-identical to run 25's. It replaces run 23 (`runs/23_layout.rst`) as main's layout. Figures from
+and own checks ran from main at 8c8fa29. Main's RTL has changed since only in a comment (5d70f9b), its
+synthesis gives a netlist byte-identical to run 25's, and sign-off from main at e48ecc8 passed again with the same
+figures. It replaces run 23 (`runs/23_layout.rst`) as main's layout. Figures from
 its sign-off run with `--record`, from `make -k own-checks` and from the views named (`runs/25_layout.rst`).
 
 ![routed layout of run 25, main's layout, cells coloured by unit, spare cells in magenta](runs/25_final_layout.png)
